@@ -1,0 +1,509 @@
+.. ===========================================================================
+.. interface.rst : ports, messages and registers of Baroghil-HA
+.. ===========================================================================
+
+=============================
+Baroghil-HA Interface
+=============================
+
+Baroghil-HA is the conflict tracker of a source-snoop home agent. It receives
+requests, writebacks, snoop responses and conflict acknowledgements from the
+mesh stop, orders the requests to each line, and sends completions, forwards
+and memory commands back. Eight identical slices each home one eighth of the
+lines. This document fixes everything that can be seen at the ports of the top
+(``ha_top``) and of a slice (``ha_slice``), fully enough to verify from.
+
+1. Parameters
+=============
+
+The following table lists the parameters and fixed sizes.
+
+============================  =======  =====================================
+Name                          Value    Meaning
+============================  =======  =====================================
+``ENTRIES``                   32       tracker entries per slice (24 to 48)
+``SLICES``                    8        slices, fixed
+``NODES``                     32       caching agents, node numbers 0 to 31
+Tracker index field           6 bits   at every value of ``ENTRIES``
+Line address                  46 bits
+Inbound credit depth          8        per inbound channel, granted by the block
+Outbound credit depth         8        per outbound channel, the stop's buffer
+============================  =======  =====================================
+
+2. Top Ports
+============
+
+2.1 Clocks, resets and test
+---------------------------
+
+The top has three clocks. ``clk_core`` and ``clk_reg`` are asynchronous to each
+other, and ``clk_scan`` is asynchronous to both.
+
+================  =====  ========  ==========================================
+Port              Dir    Width     Function
+================  =====  ========  ==========================================
+``clk_core``      in     1         core clock, 1.25 ns
+``clk_reg``       in     1         register-port clock, 10 ns
+``clk_scan``      in     1         scan shift clock, 10 ns
+``rst_core_n``    in     1         core-domain reset, active low, asynchronous
+                                   assertion
+``rst_reg_n``     in     1         register-domain reset, active low,
+                                   asynchronous assertion
+``test_mode``     in     1         1 selects ``clk_scan`` for both domains
+``scan_en``       in     1         1 shifts every scan chain
+``scan_in``       in     36        chain inputs
+``scan_out``      out    36        chain outputs
+================  =====  ========  ==========================================
+
+In functional operation ``test_mode`` and ``scan_en`` are held at 0. Chains 0
+to 31 belong to the slices (slice ``k`` owns chains ``4k`` to ``4k+3``),
+chains 32 to 34 to the top's core domain and chain 35 to the register domain.
+The chains use ``SDFHx1`` flops, whose output is inverted, so a chain may
+invert the data shifted through it. Chain lengths are given in the
+specification after scan insertion.
+
+2.2 Mesh-stop channels
+----------------------
+
+All mesh-stop ports are synchronous to ``clk_core``. A channel carries one
+message in each cycle in which its valid is 1. Every channel uses credits: the
+sender may send only while it holds a credit, and the receiver returns one
+credit in each cycle in which its credit output is 1.
+
+========================  =====  =====  ===================================
+Port                      Dir    Width  Function
+========================  =====  =====  ===================================
+``mesh_req_valid``        in     1      request or writeback valid
+``mesh_req_data``         in     96     request message
+``mesh_req_credit``       out    1      one inbound request credit
+``mesh_rsp0_valid``       in     1      snoop response channel 0 valid
+``mesh_rsp0_data``        in     32     response message
+``mesh_rsp0_credit``      out    1      one inbound response-0 credit
+``mesh_rsp1_valid``       in     1      snoop response channel 1 valid
+``mesh_rsp1_data``        in     32     response message
+``mesh_rsp1_credit``      out    1      one inbound response-1 credit
+``mesh_cmp_valid``        out    1      completion or forward valid
+``mesh_cmp_data``         out    72     completion message
+``mesh_cmp_credit``       in     1      one outbound completion credit
+``mesh_mem_valid``        out    1      memory command valid
+``mesh_mem_data``         out    64     memory command message
+``mesh_mem_credit``       in     1      one outbound memory credit
+========================  =====  =====  ===================================
+
+2.3 Register port
+-----------------
+
+The register port is synchronous to ``clk_reg`` and uses a four-phase
+handshake.
+
+================  =====  =====  ==============================================
+Port              Dir    Width  Function
+================  =====  =====  ==============================================
+``reg_req``       in     1      access request
+``reg_write``     in     1      1 for a write, 0 for a read
+``reg_addr``      in     16     byte address, bits 1:0 ignored
+``reg_wdata``     in     32     write data
+``reg_ack``       out    1      access acknowledge
+``reg_rdata``     out    32     read data, valid while ``reg_ack`` is 1
+================  =====  =====  ==============================================
+
+The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, and holds them until ``reg_ack`` is 1. It then lowers
+``reg_req``, and the block lowers ``reg_ack`` in answer. A new access may start
+once ``reg_ack`` is 0. An access takes about four ``clk_reg`` cycles and a few
+``clk_core`` cycles, because the request and the acknowledge each cross a
+two-stage synchronizer.
+
+3. Messages
+===========
+
+Unused bits are reserved. The block ignores reserved bits of inbound messages
+and drives reserved bits of outbound messages to 0.
+
+3.1 Request (96 bits)
+---------------------
+
+==========  ===================  ============================================
+Bits        Field                Values
+==========  ===================  ============================================
+1:0         type                 0 ``RD_SHARED``, 1 ``RD_OWN``, 2 ``WB``,
+                                 3 reserved (error)
+6:2         requester node       0 to 31
+12:7        tracker index        0 to ``ENTRIES`` - 1
+58:13       line address         46 bits
+95:59       reserved
+==========  ===================  ============================================
+
+The home slice of a line is an XOR fold of its address: bit ``k`` of the slice
+number (``k`` = 0, 1, 2) is the XOR of every address bit ``j`` with
+``j mod 3 = k``, for ``j`` = 0 to 45. A request is steered to its home slice.
+
+3.2 Response (32 bits)
+----------------------
+
+==========  ===================  ============================================
+Bits        Field                Values
+==========  ===================  ============================================
+2:0         type                 0 ``RSP_I``, 1 ``RSP_S``, 2 ``RSP_FWD_I``,
+                                 3 ``RSP_FWD_S``, 4 ``RSP_CNFLT``,
+                                 5 ``ACK_CNFLT``, 6 and 7 reserved (error)
+7:3         responder            node that sends the message
+12:8        requester            node whose request the message answers
+15:13       home slice           slice that holds the entry
+21:16       tracker index        the entry addressed
+27:22       conflictor index     ``RSP_CNFLT`` only: the responder's own
+                                 entry for the line
+31:28       reserved
+==========  ===================  ============================================
+
+A response is steered by its home slice field. ``ACK_CNFLT`` is sent by a
+requester about its own entry, so its responder and requester fields are both
+that node.
+
+3.3 Completion or forward (72 bits)
+-----------------------------------
+
+==========  ===================  ============================================
+Bits        Field                Values
+==========  ===================  ============================================
+1:0         type                 0 ``CMP``, 1 ``CMP_MEM``, 2 ``CMP_FWD_S``,
+                                 3 ``CMP_FWD_I``
+6:2         destination node     the entry's requester
+12:7        tracker index        the entry
+15:13       home slice           the slice that sent it
+16          acknowledge required 1 if the requester must send ``ACK_CNFLT``
+21:17       forward target node  ``CMP_FWD_*`` only, else 0
+27:22       forward target index ``CMP_FWD_*`` only, else 0
+71:28       reserved
+==========  ===================  ============================================
+
+3.4 Memory command (64 bits)
+----------------------------
+
+==========  ===================  ============================================
+Bits        Field                Values
+==========  ===================  ============================================
+0           type                 0 ``MEM_RD``, 1 ``MEM_WR``
+46:1        line address
+51:47       node                 the entry's requester
+57:52       tracker index        the entry
+60:58       home slice
+63:61       reserved
+==========  ===================  ============================================
+
+A ``MEM_RD`` asks the memory controller to send the line to the node. A
+``MEM_WR`` asks it to take the writeback data from the node.
+
+4. Credits
+==========
+
+4.1 Inbound channels
+--------------------
+
+The block grants 8 credits on each inbound channel (request, response 0,
+response 1). After a core reset it grants none until the enable bit is set
+(section 6). In the cycles after the enable bit is set it returns the 8
+credits of each channel, at most one per cycle. After that it returns one
+credit for each message it has taken off a channel, at most one per cycle and
+channel. A sender that keeps a full window of 8 credits can send in every
+cycle.
+
+A message sent without a credit is a fault of the sender. The block neither
+detects nor tolerates it.
+
+4.2 Outbound channels
+---------------------
+
+The block's credit counters for the completion and memory channels reset to
+8, the depth of the stop's buffers, and the stop returns no credit pulses
+after a reset. The block sends a message only while its counter is above 0,
+and the stop returns a credit pulse for each message taken from its buffer.
+
+5. Transaction Behaviour
+========================
+
+5.1 Entries
+-----------
+
+Each slice has ``ENTRIES`` tracker entries. The requesters preallocate them:
+a requester sends a request with a tracker index of the home slice that it
+owns, and every response and acknowledgement about that transaction names the
+same slice and index. The block does not check ownership.
+
+An entry is free until the first message that addresses it: its request, or a
+response about it. It is then live. An entry becomes free again when it is
+retired (sections 5.4 and 5.6). A live entry keeps:
+
+- the request once it has arrived (type, node and line address),
+- the requester node, from the request or from any response about it,
+- one received bit and one conflict bit per caching agent,
+- whether a peer forwarded it the data (``RSP_FWD_I`` or ``RSP_FWD_S``),
+- whether the home forwarded data to it (a ``CMP_FWD_*`` target),
+- its place in its line's chain, and its wait row.
+
+The participant mask (register ``PARTICIPANTS``) names the caching agents that
+are snooped. The expected responses of a read are the participant mask without
+the requester's own bit. A writeback expects none.
+
+5.2 Chains
+----------
+
+The requests to one line are linked into a chain in the order in which they
+reach the slice. Only the head of a chain is served. A new request to a line
+with no live request starts a chain of its own. The following entries move to
+the front of their chain, ahead of every entry that has not been served:
+
+- a writeback, when its request arrives,
+- a read, when a ``RSP_FWD_I`` or ``RSP_FWD_S`` about it arrives, if its
+  request is in,
+- a read, when it becomes the target of a home forward (section 5.6).
+
+An entry that moves to the front goes behind a head that has been served and
+is waiting for its acknowledgement, since that head keeps its place until it
+retires. Of several entries that move to the front, the one that moved last is
+nearest the front. A read whose ``RSP_FWD_*`` arrives before its request moves
+to the front when its request arrives.
+
+5.3 Responses
+-------------
+
+A response sets the responder's received bit in the addressed entry.
+``RSP_CNFLT`` also sets the responder's conflict bit. ``RSP_FWD_I`` and
+``RSP_FWD_S`` mark the entry as served by a peer. The other fields of a
+response carry no further meaning to the home.
+
+``RSP_CNFLT`` for entry ``b`` names the responder's own entry ``a`` for the
+same line. If ``a``'s request is in and ``a`` is in a chain, nothing more is
+recorded, because chain order decides. Otherwise (``a`` is free, or live
+without its request) ``b`` waits on ``a``: the wait bit (row ``b``, column
+``a``) is set. The bit is cleared by ``a``'s next event:
+
+- ``a``'s request: the bit clears, and chain order decides between the two,
+- ``a``'s ``ACK_CNFLT``: section 5.6 answers it.
+
+A wait bit set in the cycle in which ``a``'s request links into a chain is
+resolved against that link, so it is never left set.
+
+5.4 Service
+-----------
+
+The head of a chain is served when all of the following hold:
+
+- its request is in,
+- every expected response is in,
+- its wait row is empty.
+
+The service sends:
+
+=====================================  ======================  ============
+Entry                                  Completion              Memory
+=====================================  ======================  ============
+read, served by a peer                 ``CMP``                 none
+read, target of a home forward         ``CMP``                 none
+read, otherwise                        ``CMP_MEM``             ``MEM_RD``
+writeback                              ``CMP``                 ``MEM_WR``
+=====================================  ======================  ============
+
+The acknowledge-required bit is 1 when, at the service, the chain has another
+live member, any of the entry's conflict bits is 1, or some entry waits on it.
+An entry served with the bit at 0 retires at once. An entry served with the
+bit at 1 stays at the head of its chain until its ``ACK_CNFLT``. When an entry
+retires its chain successor becomes the head.
+
+5.5 Requester obligations
+-------------------------
+
+These rules bind the caching agents. The testbench's agents follow them.
+
+- A requester sends ``ACK_CNFLT`` after its completion when it answered a
+  snoop with ``RSP_CNFLT`` while its own request was outstanding, or when the
+  completion's acknowledge-required bit was 1.
+- From its ``ACK_CNFLT`` until the home's answer, it holds every snoop to the
+  line and answers it afterwards. It keeps its tracker index until the answer.
+- An agent with a writeback outstanding answers a snoop to that line with
+  ``RSP_CNFLT`` naming the writeback's entry.
+- Every caching agent sends all its responses and acknowledgements on one
+  response channel, in order.
+
+5.6 Acknowledgements
+--------------------
+
+``ACK_CNFLT`` for entry ``a`` is answered with one completion to ``a``'s
+requester.
+
+For a read ``a`` the target is ``a``'s chain successor, or else the oldest
+entry that waits on ``a``. Age is the order in which entries became live, and
+the order between entries that became live in the same cycle is free.
+
+=============================================  ==============================
+Case                                           Answer
+=============================================  ==============================
+``a`` is a writeback                           ``CMP``
+``a`` is a read with no target                 ``CMP``
+target's request is in, and the target, every  ``CMP_FWD_S`` to the target
+later entry of its chain and every other
+waiter on ``a`` are ``RD_SHARED``
+any other target                               ``CMP_FWD_I`` to the target
+=============================================  ==============================
+
+The answer has the acknowledge-required bit at 0. A ``CMP_FWD_*`` carries the
+target's node and index in its forward fields, and the target's node comes
+from its request or its responses. The target moves to the front of its chain
+and is marked as forwarded by the home. The other waiters on ``a`` now wait on
+the target. Entry ``a`` then retires, and its wait column clears.
+
+``ACK_CNFLT`` for a free entry is legal (the requester answered
+``RSP_CNFLT`` to a request that was later served), and is answered by the same
+table with ``a``'s requester taken from the acknowledgement.
+
+5.7 Issue order
+---------------
+
+Each slice sends at most one completion and one memory command per cycle.
+Among the entries ready to be served or answered, writebacks go first, and
+then the oldest. The top merges the slices' completions and memory commands
+round-robin, one per channel and cycle. The following orders are kept:
+
+- completions of one line leave in the order of service,
+- memory commands of one line leave in the order of service, so a
+  ``MEM_WR`` of a writeback leaves before the ``MEM_RD`` of a read chained
+  behind it,
+- the memory command of a service never leaves later than 8 cycles after its
+  completion, and vice versa, when the stop returns credits at once.
+
+The order between different lines is free.
+
+5.8 Errors
+----------
+
+A message that breaks the following rules is dropped and recorded in the
+slice's error register (section 6). It changes no entry and never stalls the
+slice.
+
+====  ====================  ================================================
+Bit   Name                  Message dropped
+====  ====================  ================================================
+0     ``BAD_TYPE``          reserved type code
+1     ``BAD_INDEX``         tracker or conflictor index at or above
+                            ``ENTRIES``
+2     ``DUP_REQUEST``       request to an entry whose request is in
+3     ``DUP_RESPONSE``      response whose responder's received bit is set
+4     ``UNEXPECTED``        response from a node outside the expected set,
+                            response to a writeback, or a requester field
+                            that disagrees with the entry's requester
+5     ``BAD_ACK``           ``ACK_CNFLT`` for a live entry not waiting for
+                            one
+====  ====================  ================================================
+
+5.9 Throughput and latency
+--------------------------
+
+Each cycle the block takes one request and two responses, when the two
+responses address different slices, and sends one completion and one memory
+command. Two responses for one slice in one cycle are taken one per cycle, in
+order on each channel. A request is never stalled by the block.
+
+Without contention the completion is valid at the pins 10 cycles after the
+last expected response was valid at the pins. The request, if it arrives
+last, is valid at the pins at least 2 cycles before that response.
+
+6. Registers
+============
+
+The registers are held in the core domain. Reads of reserved bits return 0,
+and writes to them are ignored. An address not listed reads 0, ignores a
+write, sets ``BAD_ADDRESS`` and is acknowledged like any other access.
+
+==========  ===================  ======  ====================================
+Address     Name                 Access  Function
+==========  ===================  ======  ====================================
+0x0000      ``ID``               RO      bits 31:16 0x4841, bits 15:8 1,
+                                         bits 7:0 ``ENTRIES``
+0x0004      ``CTRL``             RW      bit 0 ``ENABLE``
+0x0008      ``STATUS``           RO/W1C  bit 0 ``ENABLED``, bit 1
+                                         ``CORE_RESET`` (W1C), bit 2 ``IDLE``
+0x000C      ``PARTICIPANTS``     RW      participant mask, one bit per node
+0x0010      ``ERROR``            RO/W1C  bit 0 ``MASK_REFUSED``, bit 1
+                                         ``DISABLE_REFUSED``, bit 2
+                                         ``BAD_ADDRESS`` (W1C); bits 15:8
+                                         slice ``k`` has an error bit set
+                                         (RO)
+0x0100 +    ``SLICE_ERROR[k]``   W1C     error bits of slice ``k``
+4k                                       (section 5.8)
+0x0200 +    ``SLICE_COUNT[k]``   RO      bits 15:0 requests taken, bits
+4k                                       31:16 completions sent, by slice
+                                         ``k``, each wrapping
+==========  ===================  ======  ====================================
+
+The reset values are 0, except ``STATUS.CORE_RESET``, which a core reset sets
+to 1. ``ENABLE`` can be set only once per core reset: writing 0 to it while it
+is 1 is ignored and sets ``DISABLE_REFUSED``. ``PARTICIPANTS`` can be written
+only while ``ENABLE`` is 0, and a write while it is 1 is ignored and sets
+``MASK_REFUSED``. ``IDLE`` is 1 when no entry of any slice is live.
+
+7. Resets
+=========
+
+7.1 Core reset alone
+--------------------
+
+``rst_core_n`` resets every register of the core domain: the slices, the
+steering, the merge and the register storage. It also resets the stop's ends
+of the five mesh channels, which is an integration rule. The reset is released
+through a two-stage synchronizer, so the core leaves reset on the second or
+third ``clk_core`` edge after ``rst_core_n`` rises.
+
+While the core is in reset and after it, until software sets ``ENABLE`` again,
+the block returns no inbound credit, sends no message and takes none.
+``STATUS.CORE_RESET`` reads 1 after a core reset. A register access that is
+in flight when the core reset is asserted is not acknowledged while the core
+is in reset, nor until the reset has been synchronized into ``clk_reg``. If
+``reg_req`` is still 1 then, the access is made afresh and acknowledged once.
+A register access that starts in the first ``clk_reg`` cycle after the core
+reset ends is acknowledged once the reset flag has cleared.
+
+7.2 Register reset alone
+------------------------
+
+``rst_reg_n`` resets the register port's handshake in ``clk_reg``. The core
+keeps running, and the mesh channels are unaffected. ``reg_ack`` is 0 while
+the register domain is in reset. An access in flight is abandoned, and its
+write takes effect or not. The first access after the reset ends is made
+normally once the previous access has finished in the core, within a few
+``clk_core`` cycles.
+
+8. Slice Ports
+==============
+
+A slice has one clock and one reset. Its inputs are the top's steered
+messages, already in slice form, and its outputs go to the top's per-slice
+skid buffers.
+
+===================  =====  =====  =========================================
+Port                 Dir    Width  Function
+===================  =====  =====  =========================================
+``clk``              in     1      ``clk_core``, or ``clk_scan`` in shift
+``rst_n``            in     1      synchronized core reset, active low
+``scan_en``          in     1      scan shift enable
+``scan_in``          in     4      chain inputs
+``scan_out``         out    4      chain outputs
+``cfg_participants`` in     32     participant mask
+``req_valid``        in     1      request valid
+``req_data``         in     59     request message bits 58:0
+``rsp_valid``        in     1      response valid
+``rsp_data``         in     28     response message bits 27:0
+``cmp_valid``        out    1      completion valid
+``cmp_data``         out    28     completion bits 27:0, home slice 0
+``cmp_credit``       in     1      one completion credit from the skid buffer
+``mem_valid``        out    1      memory command valid
+``mem_data``         out    58     memory command bits 57:0
+``mem_credit``       in     1      one memory credit from the skid buffer
+``busy``             out    1      some entry is live
+``error_set``        out    6      one-cycle pulses, bits as in section 5.8
+``count_req``        out    1      one-cycle pulse per request taken
+``count_cmp``        out    1      one-cycle pulse per completion sent
+===================  =====  =====  =========================================
+
+The slice takes a request and a response in every cycle without stall. Its
+outbound credit counters reset to 4, the depth of the top's skid buffers. The
+top inserts the home slice number into each message it merges.
