@@ -1,0 +1,136 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+=============================
+Baroghil-HA Design Review
+=============================
+
+The implementation plan was reviewed before any design work, against the
+requirements alone. Each fault below was shown with a failing case and fixed in
+the plan, and later changes to the architecture add rows after the same
+review.
+
+1. Severity
+===========
+
+Each finding is given one of the following severities.
+
+==========  ==================================================================
+Severity    Meaning
+==========  ==================================================================
+serious     the design would lose data, hang, break the protocol or miss a
+            limit of the specification
+minor       a size, balance or count is wrong, without a failure
+==========  ==================================================================
+
+2. Findings
+===========
+
+The findings are listed below under their identifiers. The fix column cites
+the Baroghil-HA Interface and the Baroghil-HA Specification by section, and
+the last column names the model, bench run or flow run that covers the
+finding.
+
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| ID     | Severity | Failing case                         | Fix                                | Covered by                         |
++========+==========+======================================+====================================+====================================+
+| DR-1   | serious  | C holds line X modified. A's read a  | An entry that holds or receives    | Message model, 3 agents and 1      |
+|        |          | and B's read b are outstanding, and  | the line's data moves to the front | line, with single-writer and       |
+|        |          | b's request reaches the home first.  | of its chain: a writeback on       | data-value invariants. Top bench   |
+|        |          | C forwards X to A (``RSP_FWD_I`` for | arrival, a read on a peer's        | conflict run in this order,        |
+|        |          | a), but b heads the chain and is     | ``RSP_FWD_*``, and a read that is  | checking that no ``MEM_RD`` leaves |
+|        |          | served from memory with ``CMP_MEM``. | the target of a home forward       | for b.                             |
+|        |          | A and B then both hold X             | (Interface 5.2).                   |                                    |
+|        |          | exclusively.                         |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-2   | serious  | W's writeback w is slow. B's read b  | A wait on an entry whose request   | Message model with writebacks and  |
+|        |          | gets ``RSP_CNFLT`` naming w before w | has not arrived clears when it     | requests that arrive after their   |
+|        |          | arrives. The plan turned the wait    | arrives, and chain order then      | responses. Top bench writeback and |
+|        |          | round when w linked ahead of b, so   | decides. An agent with a writeback | early_rsp runs with ``RSP_CNFLT``  |
+|        |          | the head w waited on b and the line  | outstanding answers a snoop with   | ahead of the writeback, checking   |
+|        |          | deadlocked.                          | ``RSP_CNFLT`` naming it (Interface | that ``MEM_WR`` leaves before      |
+|        |          |                                      | 5.3 and 5.5).                      | ``MEM_RD`` and both completions    |
+|        |          |                                      |                                    | arrive within a bound.             |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-3   | serious  | A's read-own a acknowledges with     | ``CMP_FWD_S`` only when the        | Message model with mixed request   |
+|        |          | waiters b (read-shared) and c        | target's request is in and the     | types and the invariant that no    |
+|        |          | (read-own). ``CMP_FWD_S`` to b       | target, every later entry of its   | shared copy stands beside an       |
+|        |          | leaves A with a shared copy, and c   | chain and every other waiter are   | owner. Top bench conflict run in   |
+|        |          | later owns X while A still reads it. | ``RD_SHARED``, otherwise           | this order, and with the           |
+|        |          |                                      | ``CMP_FWD_I`` (Interface 5.6).     | acknowledgement ahead of b's       |
+|        |          |                                      |                                    | request.                           |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-4   | serious  | The pick closes a chain's only entry | ``ha_intake`` alone writes the     | Pipeline model. Top bench          |
+|        |          | h in the cycle in which request n    | chain pointers. A leave and a link | chain_sweep run, placing n from 3  |
+|        |          | links behind h as tail. No entry     | at the same tail make the new      | cycles before to 3 cycles after    |
+|        |          | becomes head and n hangs. A wait bit | entry head, and a wait bit         | the head's service, and a request  |
+|        |          | written in the cycle in which its    | resolves against a same-cycle      | against an ``RSP_CNFLT`` that      |
+|        |          | named request links hangs the same   | link. The pipeline model holds     | names it, each completing within a |
+|        |          | way.                                 | exactly these bypasses             | bound.                             |
+|        |          |                                      | (Specification 3.3).               |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-5   | serious  | A has sent ``ACK_CNFLT``, and B's    | From its ``ACK_CNFLT`` until the   | Message model with snoops          |
+|        |          | snoop arrives before the home        | home's answer, a requester holds   | delivered in the acknowledgement   |
+|        |          | answers. Answering ``RSP_FWD_I``     | every snoop to the line and        | window. Top bench conflict and     |
+|        |          | loses the forward that the home is   | answers it afterwards (Interface   | random runs.                       |
+|        |          | about to order. Answering            | 5.5).                              |                                    |
+|        |          | ``RSP_CNFLT`` arrives after a has    |                                    |                                    |
+|        |          | retired, and b waits without end.    |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-6   | serious  | Two responses for entry 5 arrive two | The merge forwards from every      | Pipeline model. Slice bench, DR-6  |
+|        |          | cycles apart. The second reads the   | merged word not yet readable from  | sweep, with same-entry responses   |
+|        |          | SRAM on the edge on which the first  | the SRAM, at distances 1 and 2.    | 1, 2, 3 and 4 cycles apart on an   |
+|        |          | is written, gets the old word, and   | The stale flag clears when the     | entry whose previous word was      |
+|        |          | either completes early or overwrites | first response is taken in. The    | complete, repeated on the netlist. |
+|        |          | the first and hangs.                 | wrapper's read-during-write result |                                    |
+|        |          |                                      | is stated (Specification 3.4 and   |                                    |
+|        |          |                                      | 5).                                |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-7   | serious  | After a core reset alone, the        | ``rst_core_n`` also resets the     | Top bench core_reset run, with a   |
+|        |          | outbound counters wait for pulses    | stop's channel ends. The outbound  | core reset alone at random points  |
+|        |          | that a running stop never sends      | counters reset to the stop's       | of the workload, every counter     |
+|        |          | (deadlock), and the inbound side     | depth, and inbound credits are     | checked after release, and the     |
+|        |          | grants its depth twice (overflow). A | granted only after ``ENABLE`` is   | rate back at 1,000 per 1,000       |
+|        |          | release skew of 2 to 3 cycles loses  | set (Interface 4 and 7.1,          | cycles.                            |
+|        |          | pulses and throughput.               | Specification 2.5).                |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-8   | serious  | A register read is acknowledged in   | A core-in-reset flag in            | Top bench core_reset run,          |
+|        |          | the core, and the core resets        | ``clk_reg`` clears the acknowledge | asserting ``rst_core_n`` at each   |
+|        |          | between the two stages of the        | synchronizer and blocks            | core cycle around the acknowledge. |
+|        |          | acknowledge synchronizer.            | ``reg_ack``. Read data is captured | No ``reg_ack`` after the reset     |
+|        |          | ``reg_ack`` then rises with reset    | only on the synchronized           | starts, every acknowledged read    |
+|        |          | data.                                | acknowledge (Specification 2.5).   | correct, and an access in the      |
+|        |          |                                      |                                    | first cycle after release.         |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-9   | serious  | After a core reset alone the         | No inbound credit until the mask   | Top bench core_reset run with a    |
+|        |          | participant mask returns to its      | is written and ``ENABLE`` is set.  | request in the first cycle after   |
+|        |          | reset value while traffic resumes at | The mask is writable only while    | release. Top bench regs run with a |
+|        |          | once, and entries hang or complete   | ``ENABLE`` is 0, ``ENABLE`` cannot | mask write while enabled, which is |
+|        |          | early. A mask write in mid-traffic   | be cleared, and                    | refused and recorded.              |
+|        |          | changes the expected set of waiting  | ``STATUS.CORE_RESET`` records the  |                                    |
+|        |          | entries.                             | reset (Interface 6 and 7.1).       |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-10  | serious  | The SRAM Liberty charges 1.345 pJ    | Both SRAM clocks are gated by      | ha_slice power and IR runs, then   |
+|        |          | per clock edge on both clocks,       | their enables. The top is fed      | ha_top power and IR runs with the  |
+|        |          | besides the 2 mW per SRAM. A slice   | along the M9 straps under each     | planned feed points, each          |
+|        |          | draws 1.5 to 1.9 W/mm2, and one feed | pad. The limit is split 0.5% to a  | ``ir_drop_pct`` read against its   |
+|        |          | point per bump gives 2.5 to 3.2% at  | slice and 2.5% to the top          | share.                             |
+|        |          | the top against the 2% share then    | (Specification 5 and 10).          |                                    |
+|        |          | planned.                             |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-11  | serious  | A 120 x 75 um outline holds the      | The outline is sized from the      | Slice first synthesis with scan    |
+|        |          | synthesized slice at 47 to 48.5%     | first scan-inserted synthesis plus | and the cell list, taken through   |
+|        |          | before the SRAM and scan hold        | its growth (planning figure 129 x  | the tree and hold repair. ha_slice |
+|        |          | buffers and the 8 to 24% growth to   | 81 um), the array and top are      | placement, reading                 |
+|        |          | routing, so the placed slice misses  | re-derived, and the age matrix is  | ``utilisation_pct`` and the        |
+|        |          | 48%.                                 | stored as a triangle               | floorplan check.                   |
+|        |          |                                      | (Specification 3.5 and 8).         |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-12  | minor    | The top needs at least 2,100 to      | The top's flops are derived from   | ha_top first synthesis, flops per  |
+|        |          | 3,200 flops (input, steering, skid,  | its registers, queues and skid     | domain. Scan shift simulation,     |
+|        |          | arbitration and output registers,    | buffers (Specification 4.2). The   | chain lengths.                     |
+|        |          | queues), not 1,500. One core chain   | top has 4 chains of its own, 36 in |                                    |
+|        |          | would then be twice as long as a     | all (Specification 7).             |                                    |
+|        |          | slice chain.                         |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+

@@ -1,0 +1,861 @@
+.. ===========================================================================
+.. specification.rst : design, floorplan and clocking of Baroghil-HA
+.. ===========================================================================
+
+=============================
+Baroghil-HA Specification
+=============================
+
+Baroghil-HA is the conflict tracker of a source-snoop home agent. It orders the
+requests and writebacks to each cache line, collects the snoop responses for
+every request, and sends the completions, forwards and memory commands that
+follow. The design is built as eight identical slices (``ha_slice``), each
+hardened once and placed eight times, under a top (``ha_top``) that steers the
+mesh-stop traffic to the slices and merges their output. A slice homes one
+eighth of the lines. It holds 32 tracker entries, links the requests to one
+line into a chain in an address CAM, merges responses in one SRAM and keeps
+each entry's record in a second one.
+
+The design runs at 800 MHz on ASAP7. What is seen at the ports and registers
+is given in the Baroghil-HA Interface. This specification describes how the
+design meets it, and derives its sizes, floorplan, clocking and margins.
+
+1. Levels and Names
+===================
+
+The design has two sign-off levels. Their names are used unchanged by the
+locked limits, the sign-off configurations and the flow, as listed below.
+
+=========  ============  ==============================  =============================
+Level      Module        Placed                          Sign-off configuration
+=========  ============  ==============================  =============================
+slice      ``ha_slice``  eight times, ``u_slice0`` to    ``signoff/ha_slice.toml``
+                         ``u_slice7``
+top        ``ha_top``    once                            ``signoff/ha_top.toml``
+=========  ============  ==============================  =============================
+
+Slice ``u_sliceK`` homes the lines whose address fold is ``K`` (Baroghil-HA
+Interface, section 3.1). The sizing parameter ``ENTRIES`` sets the tracker
+entries per slice. It is 32 and may be set from 24 to 48. Every table indexed
+by entry scales with it, the tracker index field stays 6 bits wide, and both
+SRAMs (64 words) hold one word per entry at every value.
+
+The sizes are estimated as follows. The limits' cell ceilings are twice the
+cell estimates.
+
+=========  ==========  ===============  ==========  ===================
+Level      Cells       Flops            SRAMs       Measured cells
+=========  ==========  ===============  ==========  ===================
+slice      22,000      4,900            2           to be measured
+top        12,000 own  4,600 own        none        to be measured
+total      188,000     43,800           16          to be measured
+=========  ==========  ===============  ==========  ===================
+
+The flop counts are derived in sections 3.6 and 4.2.
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+Three clocks enter the top. Their SDC names equal their port names.
+
+==============  ========  =======================================================
+Clock           Period    Drives
+==============  ========  =======================================================
+``clk_core``    1.25 ns   slices, steering, output merge, register storage
+``clk_reg``     10 ns     register-port handshake only
+``clk_scan``    10 ns     scan shift of both domains
+==============  ========  =======================================================
+
+``clk_core`` and ``clk_reg`` are asynchronous to each other. ``clk_scan`` is
+asynchronous to both and is used only in shift. A slice has one clock port
+``clk``, which carries ``clk_core`` in functional operation and ``clk_scan`` in
+shift.
+
+2.2 Test-mode multiplexers
+--------------------------
+
+A clock multiplexer wrapper sits at the root of each domain, one for the core
+and one for the register domain. It passes ``clk_scan`` when ``test_mode`` is 1
+and the domain's own clock otherwise. The core multiplexer's output feeds the
+top's core tree and the eight slice clock pins. ``test_mode`` is static. It is
+changed only while both clocks are stopped, to avoid a glitch at the domain
+roots.
+
+2.3 Timing modes and corners
+----------------------------
+
+Both levels are timed in two modes, listed below.
+
+=========  =============  ===========  ============================  =============
+Mode       ``test_mode``  ``scan_en``  Clocks at the top             Slice ``clk``
+=========  =============  ===========  ============================  =============
+func       0              0            ``clk_core``, ``clk_reg``     ``clk_core``
+shift      1              1            ``clk_scan`` on both roots    ``clk_scan``
+=========  =============  ===========  ============================  =============
+
+A slice has no ``test_mode`` port. Its mode is set by ``scan_en`` and by the
+name of the clock on ``clk``. Setup and hold are signed off in both modes at
+SS (0.63 V, 100 C) and FF, with 5% early and late derates on cells and nets
+and 10% on the SRAMs, which have only a typical view.
+
+2.4 Resets
+----------
+
+Each domain has an active-low reset port (``rst_core_n``, ``rst_reg_n``). It is
+asserted asynchronously and released through a two-stage synchronizer wrapper
+in its own clock. A domain leaves reset on the second or third edge after its
+reset port rises. The synchronizer flops are the kit's flop with
+asynchronous reset (``DFFASRHQNx1``) and are kept off the scan chains. Every
+other flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one.
+
+The synchronized core reset drives the top's core flops and the ``rst_n`` pin
+of every slice. Its synchronizer is placed at the centre of the slice array
+(section 8.4), so that the reset reaches every slice pin within a cycle.
+
+2.5 Reset of one domain alone
+-----------------------------
+
+The behaviour at the ports is given in the Baroghil-HA Interface, sections 4,
+6 and 7. No port accepts a transfer while the logic behind it is in reset. The
+design meets these rules as described below.
+
+A core reset alone resets every core register and, by an integration rule, the
+stop's ends of the five mesh channels. The block's outbound credit counters
+reset to the stop's buffer depth of 8 and need no pulses. The inbound grant
+logic returns no credit until ``CTRL.ENABLE`` is set, and then grants the 8
+credits of each inbound channel one per cycle. ``ENABLE`` resets to 0 and can
+only be set once per core reset, and ``PARTICIPANTS`` is refused while
+``ENABLE`` is 1. The expected set of a live entry therefore never changes, and
+no message reaches a slice before software has set ``ENABLE``, which it does
+after writing the participant mask.
+``STATUS.CORE_RESET`` records the reset.
+
+A register access that meets a core reset is handled in ``clk_reg``. A
+core-in-reset flag is set directly by ``rst_core_n`` and released through a
+two-stage ``clk_reg`` synchronizer. While the flag is set it clears the
+acknowledge synchronizer and holds ``reg_ack`` at 0, and read data is captured
+into ``clk_reg`` only on the synchronized acknowledge while the flag is clear.
+An acknowledge that was in the synchronizer when the core reset began is lost,
+so ``reg_ack`` can never rise with reset data. If ``reg_req`` is still 1 when
+the flag clears, the access is made afresh.
+
+A register reset alone returns the handshake to idle and leaves the core
+running. The core side completes any access in flight, and the next access
+starts once that access has finished.
+
+3. Slice
+========
+
+3.1 Units
+---------
+
+The slice is made of the following units.
+
+========================  =======================  ============================================  =====================
+Unit                      Module                   Function                                      Storage
+========================  =======================  ============================================  =====================
+intake                    ``ha_intake``            address CAM over live entries, chain head,    flops, clock gated
+                                                   tail and next pointers, front insertion       per entry
+response merge            ``ha_rsp_merge``         read, merge and masked write of received      response SRAM
+                                                   and conflict bits, completion check, bypass
+entry control             ``ha_entry_ctrl``        entry states, wait matrix, acknowledgement    flops
+                                                   and forward decisions
+issue                     ``ha_issue``             age matrix, age-ordered pick, writebacks      flops
+                                                   first
+output                    ``ha_out``               record read, message formatting, completion   record SRAM
+                                                   and memory queues, skid credit counters
+configuration             ``ha_slice_cfg``         participant mask copy, error and count        flops
+                                                   pulses
+SRAM wrapper              ``ha_sram_1r1w_64x64``   wraps ``fakeregfile_64x64`` and its model     macro
+========================  =======================  ============================================  =====================
+
+A slice takes one request and one response in every cycle and never stalls
+them. It sends at most one completion and one memory command per cycle, each
+against a credit counter that resets to 4, the depth of the top's skid
+buffers.
+
+3.2 Pipeline
+------------
+
+Latency is counted from the cycle in which the last expected response is valid
+at the top's pins (cycle 0) to the cycle in which its completion is valid at
+the pins. Each cycle below names the register that holds the message in that
+cycle and the work done from it.
+
+=====  ==========================================  ======  ===================================
+Cycle  Register and work                           Level   Place
+=====  ==========================================  ======  ===================================
+1      input register                              top     north band, at the pins
+2      steering register (slice select, channel    top     north band, above the slice's
+       conflict)                                           column
+3      slice input register, response SRAM read    slice   beside the input pins
+       address
+4      response SRAM read data, bypass, merge,     slice   beside the response SRAM
+       completion check
+5      merge register, SRAM write, entry-control   slice   core of the slice
+       update, age-ordered pick
+6      record SRAM read data, message format       slice   beside the record SRAM
+7      slice output register                       slice   beside the output pins
+8      skid buffer                                 top     north band, above the slice's
+                                                           column
+9      output arbitration register                 top     north band, beside the channel's
+                                                           pins
+10     output register, completion valid at the    top     north band, at the pins
+       pins
+=====  ==========================================  ======  ===================================
+
+The pick in cycle 5 sees the entry made ready in the same cycle, and it
+presents the picked entry's index to the record SRAM, which captures it at the
+end of cycle 5. The memory command of a service takes the same stages on its
+own channel. An ``ACK_CNFLT`` passes through cycles 1 to 4 like any response,
+and its answer is picked in cycle 5.
+
+A request takes cycles 1 to 3 like a response. In cycle 3 it is matched in the
+CAM and linked into its chain, and in cycle 4 its type, node and address are
+written to the record SRAM. A request that is valid at the pins at least two
+cycles before the last response (Baroghil-HA Interface, section 5.9) is
+therefore linked and recorded before that response reaches the pick.
+
+3.3 Intake and chains
+---------------------
+
+The CAM compares a request's line address with every live entry that holds a
+request, including the request linked in the previous cycle, and updates the
+chain's tail in the same cycle. ``ha_intake`` is the only writer of the head,
+tail and next pointers. Entry control sends it leave and move requests and
+never writes a pointer itself.
+
+Two same-cycle cases are resolved directly, without a cycle of delay:
+
+- A leave of a chain's only entry and a link of a new request behind it in the
+  same cycle make the new request the head of a chain of its own. This is
+  resolved in ``ha_intake``.
+- A wait bit written in the cycle in which its named entry's request links is
+  resolved against that link and never left set. Entry control takes the link
+  from ``ha_intake`` in the same cycle.
+
+These are the only bypasses in the chain logic, and the pipeline model holds
+exactly these.
+
+3.4 Response merge
+------------------
+
+The response SRAM holds one 64-bit word per entry. Bits 31:0 are the received
+bits and bits 63:32 the conflict bits, with bit ``n`` of each for node ``n``.
+A response sets its responder's received bit and, for ``RSP_CNFLT``, its
+conflict bit, by a masked write of those bits alone.
+
+The word is not cleared when an entry retires. A stale flag per entry is set at
+retirement and cleared when the entry's first response is taken in. That
+response writes the whole word, starting from zero, and uses neither the SRAM
+nor the bypass.
+
+A read and a write of one address on one edge give an undefined word in the
+macro, so the merge forwards from every merged word not yet readable from the
+SRAM. The distances between two responses to one entry are covered as
+follows.
+
+=========  ==============================================  =======================
+Distance   Second response's read                          Word used in the merge
+=========  ==============================================  =======================
+1 cycle    before the first response's write               merge register
+2 cycles   on the edge of the first response's write       copy of the last
+                                                           written word
+3 or more  after the write                                 SRAM read data
+=========  ==============================================  =======================
+
+When both sources match, the merge register wins, because it holds the newer
+word.
+
+3.5 Entry control and issue
+---------------------------
+
+Entry control keeps each entry's state and the wait matrix (row waits on
+column) and decides completions and forwards by the Baroghil-HA Interface,
+sections 5.2 to 5.6. An entry becomes ready when its request and every
+expected response are in and its wait row is empty.
+
+The issue unit keeps an age matrix over the entries. Because it only records
+which of two entries became live first, it stores the triangle above the
+diagonal, ``ENTRIES`` x (``ENTRIES`` - 1) / 2 = 496 bits at 32 entries. Among
+the ready entries the pick takes writebacks first and then the oldest.
+
+3.6 Storage
+-----------
+
+The slice's flop count is derived from its tables at 32 entries as follows.
+
+============================================  ===============================  =======
+Storage                                       Size                             Flops
+============================================  ===============================  =======
+CAM line addresses                            32 x 46                          1,472
+wait matrix                                   32 x 32                          1,024
+age matrix                                    32 x 31 / 2                      496
+chain next pointers, head and tail flags      32 x (6 + 2)                     256
+entry state (live, request in, type, node,    32 x about 12                    384
+forwarded, served, awaiting acknowledge,
+stale)
+pipeline registers                            cycles 3 to 7, merge copy        480
+queues, counters, configuration copy,         remainder of the estimate        790
+error and count pulses
+total                                                                          4,900
+============================================  ===============================  =======
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The top contains the following units around the eight slices.
+
+=================================  ================================================
+Unit                               Function
+=================================  ================================================
+steering (``ha_steer``)            input registers, home slice fold of the request
+                                   address, steering registers per column,
+                                   per-channel response queues, inbound credit
+                                   grant
+output merge (``ha_out_merge``)    skid buffers per slice, round-robin arbitration
+                                   per channel, output registers, outbound credit
+                                   counters, home slice insertion
+register block (``ha_regs``)       register storage in ``clk_core``, slice status
+                                   capture registers
+register crossing                  four-phase handshake in ``clk_reg``, request
+(``ha_reg_cdc``)                   and acknowledge synchronizers, core-in-reset
+                                   flag
+clock multiplexer wrapper          one at each domain root (section 2.2)
+reset synchronizer wrapper         one per domain, and one for the core-in-reset
+                                   flag
+=================================  ================================================
+
+Requests are steered by the fold of their line address and responses by their
+home slice field. Two responses that address one slice in one cycle are taken
+one per cycle from per-channel queues, in order on each channel. The output
+merge takes the slices' completions and memory commands round-robin, one per
+channel and cycle, and inserts the home slice number into each message.
+
+The register block sits in the south band, but its paths to the slices do not
+fit a slice port's 625 ps from there (section 11.2). The participant mask
+register is therefore placed at the centre of the array, and the registers that
+capture each slice's ``busy``, ``error_set``, ``count_req`` and ``count_cmp``
+are placed beside that slice's pins.
+
+4.2 Storage
+-----------
+
+The top's own flops are derived as follows.
+
+==============================================  ===============================  =======
+Storage                                         Size                             Flops
+==============================================  ===============================  =======
+skid buffers                                    8 slices x 4 x (28 + 58 + 2)     2,816
+register storage, status and counters           ``SLICE_COUNT`` 256, others      480
+                                                about 220
+response queues                                 2 channels x 8 x 29              464
+steering registers                              4 columns x 89, valids 16        372
+arbitration and output registers                2 x (32 + 62)                    188
+input registers                                 60 + 29 + 29 + 2                 120
+slice status capture registers                  8 x 9                            72
+credit counters and grant logic                 about 40                         40
+total, core domain                                                               4,552
+register domain (handshake, synchronizers,      about 50                         50
+read data)
+==============================================  ===============================  =======
+
+The skid buffers take more than half of the total, because each of the eight
+holds four completions and four memory commands.
+
+5. Memories
+===========
+
+Both SRAMs of a slice are the kit's ``fakeregfile_64x64``, instantiated only
+through ``ha_sram_1r1w_64x64``. The macro's figures are listed below.
+
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+organization                64 words x 64 bits, one read and one write port
+size                        8.36 x 28 um (234 um2)
+pins                        left edge, M4, 208 signal pins over 25.8 um
+clocks                      ``rclk`` and ``wclk``, separate enables, bit mask
+clock to read data          218 ps (typical view only)
+setup and hold              50 ps each (typical view only)
+clock energy                1.345 pJ per edge on each clock pin
+==========================  ====================================================
+
+The Liberty file has only a typical view. Every timing and power figure that
+rests on it is an estimate, and the macro is timed with a 10% derate.
+
+The two SRAMs are used as follows.
+
+===============  =====================================  ==========================  ===========================
+SRAM             Word                                   Write                       Read
+===============  =====================================  ==========================  ===========================
+response SRAM    received bits 31:0, conflict bits      each response, masked,      each response, address in
+                 63:32                                  in cycle 5                  cycle 3, data in cycle 4
+record SRAM      request type, node and line address    each request, in cycle 4    each pick, address in
+                 (53 of 64 bits)                                                    cycle 5, data in cycle 6
+===============  =====================================  ==========================  ===========================
+
+Both clocks of each SRAM are gated by their enables through the clock-gate
+wrapper, so a macro draws clock energy only in cycles in which it is read or
+written (section 10). The macro leaves undefined a read of the address written on
+the same edge. The design never uses that word (section 3.4), and the
+wrapper's model returns the old word in that case, which a missing bypass would
+then merge into a wrong result that the benches see.
+
+The 50 ps hold of the SRAM inputs applies at every corner, because the view is
+typical. The kit's delay cells are below x1 and off the cell list, so hold is
+fixed with chains of ``BUFx2`` (13 to 15 ps each at FF). About 140 input pins
+per SRAM at 4 to 5 buffers each take about 50 um2 per SRAM, and room for them
+is left beside each SRAM's pin edge (section 8.2).
+
+6. Cell List
+============
+
+The approved cell list is built by a script from the installed libraries. The
+cell classes are admitted as follows.
+
+================================================  =====  =====  =====
+Cell class                                        RVT    LVT    SLVT
+================================================  =====  =====  =====
+combinational, x1 or stronger, at most 4 inputs   yes    yes    yes
+flops, scan flops                                 yes    yes    no
+latches                                           yes    yes    no
+clock gates                                       yes    yes    no
+any cell with a drive below x1                    no     no     no
+combinational cell with more than 4 inputs        no     no     no
+physical-only cells (tap, filler, decap)          yes    yes    yes
+================================================  =====  =====  =====
+
+No instance outside the list may appear at any level or stage, and SLVT cells
+may make up at most 32% of the instances of each level. The list removes the
+delay cells (``HB*xp67``), the four-input NAND and NOR (only ``xp25`` and
+``xp75`` exist), the half adder and most AOI and OAI cells. Compare trees are
+therefore built from ``XNOR2x1`` and ``AND4x1``, which take one more stage than
+a NAND4 and NOR4 tree, and hold is fixed with buffers.
+
+7. Scan
+=======
+
+Full scan uses ``SDFHx1``, whose only output is ``QN``. Every flop inverts, and
+a chain inverts the shifted data when its length is odd. Clock gates are
+``ICGx1`` with the test enable on ``scan_en``, which runs every gated clock in
+shift. Chains never cross a level boundary or a domain. A lockup latch
+(``DLLx1``) is placed only where a chain changes clock tree, which no chain is
+planned to do. The reset synchronizer flops and the SRAMs are not scanned.
+
+The chains are assigned as follows.
+
+==========  =======================  =========  ====================  ==============
+Chains      Owner                    Domain     Flops per chain       Measured
+                                                (planned)             length
+==========  =======================  =========  ====================  ==============
+4k to 4k+3  slice ``u_sliceK``       core       4,900 / 4 = 1,225     to be measured
+32 to 34    top                      core       4,552 / 3 = 1,517     to be measured
+35          top                      register   about 50              to be measured
+==========  =======================  =========  ====================  ==============
+
+The top's ports carry all 36 chains. The longest chain (about 1,520 flops)
+loads in about 15 us at the 100 MHz shift clock.
+
+8. Floorplan
+============
+
+8.1 Slice outline
+-----------------
+
+The slice is a 1.6:1 rectangle with its long edge east to west, sized for 48%
+utilization (cells, taps and SRAMs over the core) after placement, clock tree
+and repair. Its area is derived from the first scan-inserted synthesis with
+the cell list and from the growth that this netlist shows through the tree and
+hold repair, which is 8 to 24% on this kit. Until those runs are in, the
+planning figures below are used.
+
+==================================================  ======================  ==============
+Step                                                Planning                Measured
+==================================================  ======================  ==============
+scan flops, 4,900 x 0.3645 um2                      1,790 um2               to be measured
+other cells, 17,100 at about 0.12 um2               2,040 um2               to be measured
+SRAMs, 2 x 8.36 x 28 um                             470 um2                 470 um2
+synthesized slice                                   4,300 um2               to be measured
+growth through tree and repair (middle of range)    16%                     to be measured
+placed slice, 4,300 x 1.16                          4,990 um2               to be measured
+area at 48%, 4,990 / 0.48                           10,400 um2
+1.6:1, width sqrt(10,400 x 1.6), height / 1.6       129 x 81 um
+die on the site grid, 2,400 sites by 300 rows       129.6 x 81.0 um
+core, 1.08 um inside each edge                      127.44 x 78.84 um
+                                                    (10,047 um2)
+placed slice over the core, 4,990 / 10,047          49.7%                   to be measured
+==================================================  ======================  ==============
+
+The planning outline is sized as an area of 10,400 um2, but utilization is
+measured over the core, which the site grid and the core margin make 3.4%
+smaller. The 129.6 x 81.0 um die therefore holds a growth of only 12% at 48%
+(10,047 x 0.48 = 4,823 um2), and would read 53% at 24%. The outline is fixed
+at RTL freeze from the measured synthesis and growth so that the core, not the
+die, holds the placed slice at 48%. With the planning figures that is a die of
+131.76 x 82.35 um (2,440 sites by 305 rows) and a core of 10,393 um2. The
+sizes in the rest of this section follow the slice outline and are given for
+the 129.6 x 81.0 um die.
+
+8.2 Inside the slice
+--------------------
+
+The slice is placed R0. Both SRAMs are stacked against its west edge from the
+core's south-west corner, flush with the core edges, so that no short row
+without a tap is left beside them. Each is mirrored about its vertical axis
+(MY), so that its pin edge faces east, toward the logic. A 5.4 um strip east of
+the stack is held at half density for the SRAMs' hold buffers (section 5).
+
+All signal pins of the slice are on its north edge, on M5, with the inputs in
+the west half and the outputs in the east half. Each half is shared evenly
+among its pins in the port order of the Baroghil-HA Interface, section 8, and
+``clk`` ends the input half at the middle of the edge, where the slice's tree
+is rooted. The west half carries 130 pins and the east half 101 pins over
+64.8 um each, which is one pin per 0.5 um.
+
+8.3 Array and top outline
+-------------------------
+
+The slices form two rows of four. The top's outline follows from the slice
+outline, with origins snapped to a 1.728 um grid in x (a common multiple of
+the site and of the M1 to M7 track pitches) and a 2.16 um grid in y (eight
+rows). It is derived as follows.
+
+===========================================================  ==================
+Step                                                         Size
+===========================================================  ==================
+width needed, 4 x 129.6 + 3 x 12 channels + 2 x 12 edges     578.4 um
+height, 2:1, 578.4 / 2, up to a multiple of 4.32 um          289.44 um
+width, 2 x 289.44                                            578.88 um
+column step, 129.6 + 12 snapped down to 1.728 um             139.97 um
+vertical channels, 139.97 - 129.6                            10.37 um
+array width, 3 x 139.97 + 129.6                              549.5 um
+array height, 2 x 81 + 11.88 um channel between rows         173.88 um
+left for the bands, 289.44 - 173.88                          115.56 um
+south band, a third of the spare height, snapped             36.72 um
+north band                                                   78.84 um
+===========================================================  ==================
+
+The 2:1 outline and the array's width set the top's height, not the bands'
+contents. The top's own cells need about 2,600 um2 (4,600 flops at 0.3645 um2
+and 7,400 other cells at about 0.12 um2), and the bands are sparse. The north
+band's depth serves the buses that run along it. The slices are placed at the
+following lower-left corners, with the origin at the top's south-west corner.
+
+=====  ==============  ================================  ======
+Row    Slices          x (um)                            y (um)
+=====  ==============  ================================  ======
+north  0, 1, 2, 3      13.82, 153.79, 293.76, 433.73     129.60
+south  4, 5, 6, 7      13.82, 153.79, 293.76, 433.73     36.72
+=====  ==============  ================================  ======
+
+The north row faces the north band. The pins of a south-row slice face the
+channel between the rows and are reached over the north row on M7 and down the
+vertical channels.
+
+8.4 Placement of the top's units
+--------------------------------
+
+The top's units are placed as follows.
+
+==================================  =============================================
+Unit                                Place
+==================================  =============================================
+input and output registers          north band, at their channel's pins
+steering registers, skid buffers    north band, above the column of their slices
+arbitration registers               north band, beside their channel's pins
+response queues                     north band, beside their channel's pins
+participant mask register           centre of the array
+slice status capture registers      beside each slice's pins, in the north band
+                                    for the north row and in the channel between
+                                    rows for the south row
+register block, register crossing   south band, middle, beside the register port
+clock multiplexers, register reset  south band, beside the clock pins
+synchronizer
+core reset synchronizer             centre of the array, where the middle vertical
+                                    channel meets the channel between rows
+==================================  =============================================
+
+8.5 Pins of the top
+-------------------
+
+The north edge carries every mesh-stop channel in the stop's port order, west
+to east: response 0, completion, request, memory command, response 1. Within a
+channel the order is valid, credit, then data from bit 0. The order is kept in
+a committed pin-order file and is never rearranged. The 306 pins are placed at
+about 1 um pitch in the middle of the edge (x from about 136 to 442 um), which
+keeps every input register within about 400 um of the farthest column.
+
+The south edge carries, west to east: the register port (``reg_req``,
+``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``),
+``rst_reg_n``, ``clk_reg``, ``clk_core``, ``rst_core_n``, ``clk_scan``,
+``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``. These 162 pins are
+placed at about 1 um pitch in the middle of the edge, with ``clk_core`` at the
+foot of the middle vertical channel.
+
+8.6 Layers
+----------
+
+The layers are assigned as follows.
+
+=========  ====================  =================================================
+Level      Signal layers         Supply layers
+=========  ====================  =================================================
+slice      M1 to M6              M1 and M2 rails, M5 and M6 straps, grid exposed
+                                 on M6
+top        M1 to M7              M1 and M2 rails in the bands, M7, M8 and M9 mesh
+=========  ====================  =================================================
+
+M8 and M9 carry only power. M7 carries the top's vertical signal routes over
+the slices and the mesh straps that drop onto the slices' M6 grid.
+
+9. Clock Distribution
+=====================
+
+The ``clk_core`` tree is rooted at the core multiplexer in the south band. Its
+trunk runs north along the middle vertical channel to the centre of the array,
+where it branches to the clock pins of the eight slices and on to the north
+band. The top's tree is balanced against each slice's own insertion delay,
+which the slice's timing model carries, and the remaining skew between a top
+register and a slice register is charged to the slice port budgets
+(section 11.2).
+
+Inside a slice the tree is rooted at ``clk``. The CAM entries and both SRAM
+clocks are gated by ``ICGx1`` cells. The registers on port paths (cycles 1 and
+10 in the top, cycles 3 and 7 in a slice) must meet the sign-off skew rule for
+port registers and are placed on balanced leaves.
+
+The ``clk_reg`` tree is local to the south band and drives about 50 flops.
+``clk_scan`` reaches both multiplexers and is not otherwise distributed.
+
+10. Power Grid and IR Drop
+==========================
+
+The static IR-drop limit is 3% per rail. The drops of the two levels add, so
+the limit is shared between them as follows, at the typical corner's 0.7 V.
+
+=========  ===========  ==========  =================  =====================
+Level      Share        Drop        Fed at             Measured drop
+=========  ===========  ==========  =================  =====================
+slice      0.5%         3.5 mV      its M6 grid pins   to be measured
+top        2.5%         17.5 mV     bump points on M9  to be measured
+total      3.0%         21.0 mV
+=========  ===========  ==========  =================  =====================
+
+A slice is fed from above along its M6 straps. Its own drop is only the short
+path down to the rails, and 0.5% is enough for it. The top carries the current
+of all eight slices sideways from the bumps and takes the larger share. The
+SRAMs' supply pins are M4 stripes across the macro. The slice's M5 straps pass
+over each SRAM and connect to them.
+
+The top is fed from bumps on a 50 um pitch per rail, 11 columns by 5 rows or 55
+per rail, with the other rail's bumps offset by half a pitch. Each bump is
+modelled as the points where the M9 straps run under its pad, because a single
+point per bump concentrates the current and gives 2.5 to 3.2% at the top
+(DR-10).
+
+The power that the grid carries is estimated as follows. Each SRAM adds 2 mW
+to the figures that the sign-off judges.
+
+=====================================================  ==============  ==============
+Item                                                   Estimate        Measured
+=====================================================  ==============  ==============
+SRAM clock power, ungated, 4 x 1.345 pJ x 800 MHz      4.3 mW each     to be measured
+response SRAM clock power, gated (0.25 access/cycle)   1.1 mW          to be measured
+record SRAM clock power, gated (0.125 access/cycle)    0.5 mW          to be measured
+slice, 1.5 to 1.9 W/mm2 x 0.0104 mm2 (DR-10)           16 to 20 mW     to be measured
+slice current at 0.7 V                                 23 to 29 mA     to be measured
+top, 8 slices and about 10 mW of its own               140 to 170 mW   to be measured
+current per bump at 0.7 V, 55 per rail                 about 4.4 mA    to be measured
+=====================================================  ==============  ==============
+
+The access rates are those of the sustained workload, in which each slice
+takes a quarter of the two responses and an eighth of the requests and
+completions per cycle. Gating removes about 7 mW of SRAM clock power per
+slice.
+
+11. Timing Budgets
+==================
+
+11.1 Targets
+------------
+
+The timing targets are the specification's limits, listed below.
+
+=====================================  ==============================================
+Item                                   Target
+=====================================  ==============================================
+core clock                             800 MHz (1.25 ns) at SS, 0.63 V, 100 C
+register and scan clocks               100 MHz (10 ns) each
+OCV derate                             5% early and late, 10% on the SRAMs
+hold corners                           SS and FF
+uncertainty                            40 ps setup, 10 ps hold
+mesh-stop input delay                  500 ps
+mesh-stop output delay                 550 ps
+register port                          4 ns each way
+slice ports                            625 ps each way (section 11.2)
+SLVT share                             at most 32% of instances per level
+=====================================  ==============================================
+
+The estimates in this section use the following kit figures at SS: an
+``SDFHx1`` clock to output of about 100 ps and a setup of about 40 ps, about
+50 ps per gate level (``AND4x1``, ``XNOR2x1``, ``AO22x1`` at 3 fF), and about
+1.2 ps/um of repeated wire (a ``BUFx4`` every 60 um, 55 to 63 ps at 11.5 fF,
+plus 10 ps of wire RC).
+
+11.2 Slice port budgets
+-----------------------
+
+A slice is hardened before the top exists, and each slice port gets a fixed
+share of the cycle. The longest top run to a slice pin sets the share. The
+steering and skid registers of a column sit in the north band above it, so
+the farthest pin is on a south-row slice, 81 um + 11.88 um = 93 um below the band,
+up to 65 um along the slice's half edge and about 10 um into the band. That is
+about 170 um. The two sides of a slice input and output are estimated as
+follows.
+
+===================================  =============================  ===========
+Side of a slice port                 Content                        Estimate
+===================================  =============================  ===========
+top side of a slice input            clock to output 100, 170 um    305 ps
+                                     of wire 205
+slice side of an input               buffer 50, setup 40            90 ps
+slice side of an output              clock to output 100,           150 ps
+                                     buffer 50
+top side of a slice output           170 um of wire 205, setup 40   245 ps
+===================================  =============================  ===========
+
+Every side fits in half the period with at least 320 ps to spare, which covers
+the 40 ps uncertainty, the derates and the clock skew across the boundary,
+which is known only after the top's tree is built. The budget is therefore set
+at half the period, 625 ps each way. The slice's configuration gives every
+slice input an input delay of 625 ps and every slice output an output delay of
+625 ps against the slice's clock in each mode, with a ``BUFx2`` driver and a
+5 fF load.
+
+The register block's signals would run up to about 470 um from the south band
+to a slice pin, which is 665 ps with the clock to output and does not fit the
+top's 625 ps. Their registers are therefore placed at the array's centre and
+beside each slice (section 4.1).
+
+11.3 Longest paths
+------------------
+
+The longest path of each stage is estimated below against the 1,210 ps left
+after the setup uncertainty. Each estimate counts the launching clock to
+output, the logic, the wire, the setup and a 5% derate.
+
+=======  ==================================================  ========  ==============
+Cycle    Path                                                Estimate  Measured slack
+=======  ==================================================  ========  ==============
+1 to 2   input register, 410 um to the farthest column,      820 ps    to be measured
+         slice select, response queue
+3        CAM: address fan-out, XNOR2, three AND4 levels,     750 ps    to be measured
+         previous link, tail select, pointer write
+4        SRAM read 240, bypass select, merge, completion     620 ps    to be measured
+         check over 32 bits
+5        ready update, age-ordered pick over 31 older        760 ps    to be measured
+         entries, index encode, SRAM address setup 55
+6        SRAM read 240, format, wire to output register      570 ps    to be measured
+8 to 9   skid head select, 410 um, 8-way select, grant       930 ps    to be measured
+=======  ==================================================  ========  ==============
+
+The CAM is the slice's main timing risk. It has about 460 ps of margin
+in this estimate, and the cell list's missing NAND4 and NOR4 cost about one
+gate level of it. The bypass compare of cycle 4 runs in parallel with the SRAM
+read, and only its select follows the read data.
+
+11.4 Crossings and asynchronous inputs
+--------------------------------------
+
+Every path between ``clk_core`` and ``clk_reg`` passes the register crossing's
+synchronizers or is held stable by its handshake for at least two cycles of
+the receiving clock. Each such path is bounded by a maximum delay of 1.25 ns,
+ignoring clock latency, and its hold check is removed. The reset ports are
+asynchronous inputs to their synchronizers and to the core-in-reset flag, and
+are bounded in the same way. ``clk_scan`` is timed only in mode shift, where
+case analysis on ``test_mode`` selects it at both multiplexers, and the scan
+ports are timed against it with 4 ns each way.
+
+12. Latency Budget
+==================
+
+The specification's limit is 11 cycles from the last snoop response in to the
+completion or forward out, without contention. The design uses 10 of them, as
+follows.
+
+===========================================  ========  ======
+Part                                         Cycles    Count
+===========================================  ========  ======
+inbound crossing of the top                  1 to 2    2
+slice                                        3 to 7    5
+outbound crossing of the top                 8 to 10   3
+total                                                  10
+spare                                                  1
+===========================================  ========  ======
+
+Both crossings of the top are set by distance. The spare cycle is kept for one
+more register on either crossing, should the top's measured timing need it.
+Using it changes the latency given in the Baroghil-HA Interface, section 5.9.
+
+13. Throughput Budget
+=====================
+
+Each cycle the block takes one request and two responses at different slices
+and sends one completion and one memory command. Every channel is held at that
+rate by a credit loop that is no longer than its depth, as derived below.
+
+=======================  =====  ================================================  ==========
+Loop                     Depth  Path of one credit, in cycles                     Loop
+=======================  =====  ================================================  ==========
+inbound, each channel    8      input register 1, steering 1, credit register     5
+                                1, stop's turn-around (assumed) 2
+outbound, each channel   8      output register 1, stop's return, credit          3 plus the
+                                register 1, counter 1                             stop's
+skid, each slice         4      skid write 1, arbitration 1, credit register      4
+                                1, counter 1
+=======================  =====  ================================================  ==========
+
+The inbound depth of 8 covers the loop with 3 cycles to spare, which absorb the
+stop's own turn-around beyond the assumed 2 cycles or a response held in a
+queue. The outbound loop is full rate when the stop returns a credit within 5
+cycles of taking a message. The skid depth of 4 lets a slice that wins every
+grant send in every cycle.
+
+A slice takes one response per cycle. When both channels address one slice in
+one cycle, one response waits a cycle in its channel's queue, and that channel
+regains the cycle only when it is idle. The rate of two responses per cycle is
+therefore held for traffic with at most one response per slice and cycle. In
+the sustained workload each request draws two responses (three participants),
+so the rates are 1,000 requests, 2,000 responses and 1,000 completions per
+1,000 cycles.
+
+14. Protocol Models
+===================
+
+The protocol at the home is model-checked in two models, which run outside CI.
+Their scope and results are listed below.
+
+====================  ==============================================  ==============
+Model                 Scope and checks                                Result
+====================  ==============================================  ==============
+message model         3 agents, 1 line, ``RD_SHARED``, ``RD_OWN``     to be measured
+                      and ``WB``, requests after their responses,
+                      snoops in the acknowledgement window. Checks
+                      single writer, data value, no shared copy
+                      beside an owner, order and deadlock.
+pipeline model        slice pipeline cycle by cycle with its CAM,     to be measured
+                      chain, wait, age and response tables and only
+                      the bypasses of sections 3.3 and 3.4. Checks
+                      the same properties as the message model.
+====================  ==============================================  ==============
+
+Each counterexample found by a model becomes a directed test of the top
+bench.
