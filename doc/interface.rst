@@ -204,8 +204,9 @@ The block grants 8 credits on each inbound channel (request, response 0,
 response 1). After a core reset it grants none until the enable bit is set
 (section 6). In the cycles after the enable bit is set it returns the 8
 credits of each channel, at most one per cycle. After that it returns one
-credit for each message it has taken off a channel, at most one per cycle and
-channel. A sender that keeps a full window of 8 credits can send in every
+credit for each message it has taken off a channel. Initial grants and
+returned credits share the one pulse per cycle and channel, so a credit owed
+while a pulse is being sent follows in a later cycle. A sender that keeps a full window of 8 credits can send in every
 cycle.
 
 A message sent without a credit is a fault of the sender. The block neither
@@ -368,10 +369,9 @@ round-robin, one per channel and cycle. The following orders are kept:
 - memory commands of one line leave in the order of service, so a
   ``MEM_WR`` of a writeback leaves before the ``MEM_RD`` of a read chained
   behind it,
-- the memory command of a service never leaves later than 8 cycles after its
-  completion, and vice versa, when the stop returns credits at once.
-
-The order between different lines is free.
+The order between different lines is free, and so is the order between a
+service's completion and its memory command, which leave on separate channels
+through separate arbiters.
 
 5.8 Errors
 ----------
@@ -401,7 +401,8 @@ Bit   Name                  Message dropped
 Each cycle the block takes one request and two responses, when the two
 responses address different slices, and sends one completion and one memory
 command. Two responses for one slice in one cycle are taken one per cycle, in
-order on each channel. A request is never stalled by the block.
+order on each channel. The order between the two channels is free. A request
+is never stalled by the block.
 
 Without contention the completion is valid at the pins 10 cycles after the
 last expected response was valid at the pins. The request, if it arrives
@@ -423,11 +424,11 @@ Address     Name                 Access  Function
 0x0008      ``STATUS``           RO/W1C  bit 0 ``ENABLED``, bit 1
                                          ``CORE_RESET`` (W1C), bit 2 ``IDLE``
 0x000C      ``PARTICIPANTS``     RW      participant mask, one bit per node
-0x0010      ``ERROR``            RO/W1C  bit 0 ``MASK_REFUSED``, bit 1
+0x0010      ``ERROR``            RO/W1C  bits 2:0 (W1C): bit 0
+                                         ``MASK_REFUSED``, bit 1
                                          ``DISABLE_REFUSED``, bit 2
-                                         ``BAD_ADDRESS`` (W1C); bits 15:8
+                                         ``BAD_ADDRESS``; bits 15:8 (RO):
                                          slice ``k`` has an error bit set
-                                         (RO)
 0x0100 +    ``SLICE_ERROR[k]``   W1C     error bits of slice ``k``
 4k                                       (section 5.8)
 0x0200 +    ``SLICE_COUNT[k]``   RO      bits 15:0 requests taken, bits
@@ -437,9 +438,11 @@ Address     Name                 Access  Function
 
 The reset values are 0, except ``STATUS.CORE_RESET``, which a core reset sets
 to 1. ``ENABLE`` can be set only once per core reset: writing 0 to it while it
-is 1 is ignored and sets ``DISABLE_REFUSED``. ``PARTICIPANTS`` can be written
+is 1 is ignored and sets ``DISABLE_REFUSED``. Where an error is recorded in
+the cycle in which a write clears the same bit, the bit stays set. ``PARTICIPANTS`` can be written
 only while ``ENABLE`` is 0, and a write while it is 1 is ignored and sets
-``MASK_REFUSED``. ``IDLE`` is 1 when no entry of any slice is live.
+``MASK_REFUSED``. ``IDLE`` is 1 when no entry of any slice is live, as seen 2 cycles earlier.
+``ENABLED`` reads as ``ENABLE``.
 
 7. Resets
 =========
@@ -470,7 +473,9 @@ keeps running, and the mesh channels are unaffected. ``reg_ack`` is 0 while
 the register domain is in reset. An access in flight is abandoned, and its
 write takes effect or not. The first access after the reset ends is made
 normally once the previous access has finished in the core, within a few
-``clk_core`` cycles.
+``clk_core`` cycles. This rests on the core answering an access within one
+``clk_reg`` period, which holds while ``clk_core`` is at least four times as
+fast as ``clk_reg``.
 
 8. Slice Ports
 ==============

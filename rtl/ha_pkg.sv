@@ -95,4 +95,20 @@ package ha_pkg;
     return fold;
   endfunction
 
+  // ---------------------------------------------------------------- top
+  localparam int SLICE_ENTRIES  = 32;
+  localparam int SCAN_CHAINS    = 36;
+  localparam int SLICE_CHAINS   = 4;
+  localparam int REG_ADDR_W     = 16;
+  localparam int REG_DATA_W     = 32;
+  localparam int REG_VERSION    = 1;
+
+  localparam logic [15:0] REG_ID           = 16'h0000;
+  localparam logic [15:0] REG_CTRL         = 16'h0004;
+  localparam logic [15:0] REG_STATUS       = 16'h0008;
+  localparam logic [15:0] REG_PARTICIPANTS = 16'h000C;
+  localparam logic [15:0] REG_ERROR        = 16'h0010;
+  localparam logic [15:0] REG_SLICE_ERROR  = 16'h0100;
+  localparam logic [15:0] REG_SLICE_COUNT  = 16'h0200;
+
 endpackage
