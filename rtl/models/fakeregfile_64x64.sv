@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeregfile_64x64.sv : behavioural model of the 64x64 register file
+// ============================================================================
+
+// Read data is registered on rclk and held while ren_in is low. A read and a
+// write of one address on one edge return the old word. Words that were never
+// written read as unknown.
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
