@@ -96,7 +96,9 @@ package ha_pkg;
   endfunction
 
   // ---------------------------------------------------------------- top
-  localparam int SLICE_ENTRIES  = 32;
+  // 24 entries bring a slice nearest its planned 22,000 cells. The first
+  // synthesis mapped 35,742 cells at 32, and the tables grow with the square.
+  localparam int SLICE_ENTRIES  = 24;
   localparam int SCAN_CHAINS    = 36;
   localparam int SLICE_CHAINS   = 4;
   localparam int REG_ADDR_W     = 16;
