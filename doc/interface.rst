@@ -262,8 +262,9 @@ the front of their chain, ahead of every entry that has not been served:
 An entry that moves to the front goes behind a head that has been served and
 is waiting for its acknowledgement, since that head keeps its place until it
 retires. Of several entries that move to the front, the one that moved last is
-nearest the front. A read whose ``RSP_FWD_*`` arrives before its request moves
-to the front when its request arrives.
+nearest the front. A read whose ``RSP_FWD_*`` arrives before its request, or
+that becomes a home-forward target before its request, moves to the front
+when its request arrives.
 
 5.3 Responses
 -------------
@@ -274,16 +275,19 @@ A response sets the responder's received bit in the addressed entry.
 response carry no further meaning to the home.
 
 ``RSP_CNFLT`` for entry ``b`` names the responder's own entry ``a`` for the
-same line. If ``a``'s request is in and ``a`` is in a chain, nothing more is
-recorded, because chain order decides. Otherwise (``a`` is free, or live
-without its request) ``b`` waits on ``a``: the wait bit (row ``b``, column
-``a``) is set. The bit is cleared by ``a``'s next event:
+same line. If the requests of both ``a`` and ``b`` are in, both entries are in
+the line's chain, and nothing more is recorded because chain order decides.
+Otherwise (``a`` is free, ``a`` is live without its request, or ``b``'s
+request is not in) ``b`` waits on ``a``: the wait bit (row ``b``, column
+``a``) is set. The bit is cleared by the first of these events:
 
-- ``a``'s request: the bit clears, and chain order decides between the two,
-- ``a``'s ``ACK_CNFLT``: section 5.6 answers it.
+- the later of the two requests links, so both are in the chain, and chain
+  order decides between them,
+- ``a``'s ``ACK_CNFLT``, which section 5.6 answers.
 
-A wait bit set in the cycle in which ``a``'s request links into a chain is
-resolved against that link, so it is never left set.
+A wait bit set in the cycle in which the later request links is resolved
+against that link, so it is never left set. An ``RSP_CNFLT`` that names its
+own entry (``a`` equal to ``b``) records no wait.
 
 5.4 Service
 -----------
@@ -332,9 +336,12 @@ These rules bind the caching agents. The testbench's agents follow them.
 ``ACK_CNFLT`` for entry ``a`` is answered with one completion to ``a``'s
 requester.
 
-For a read ``a`` the target is ``a``'s chain successor, or else the oldest
-entry that waits on ``a``. Age is the order in which entries became live, and
-the order between entries that became live in the same cycle is free.
+For a read ``a`` the target is the first read behind ``a`` in its chain, or
+else the oldest read that waits on ``a``. A writeback is never a target. Age
+is the order in which entries became live, and the order between entries that
+became live in the same cycle is free. An entry keeps its request type after
+it retires, until its next request, so the acknowledgement of a retired
+writeback is answered as a writeback's.
 
 =============================================  ==============================
 Case                                           Answer
@@ -351,7 +358,9 @@ The answer has the acknowledge-required bit at 0. A ``CMP_FWD_*`` carries the
 target's node and index in its forward fields, and the target's node comes
 from its request or its responses. The target moves to the front of its chain
 and is marked as forwarded by the home. The other waiters on ``a`` now wait on
-the target. Entry ``a`` then retires, and its wait column clears.
+the target, except those whose requests are in together with the target's,
+for which chain order decides. Entry ``a`` then retires, and its wait column
+clears.
 
 ``ACK_CNFLT`` for a free entry is legal (the requester answered
 ``RSP_CNFLT`` to a request that was later served), and is answered by the same
@@ -384,8 +393,8 @@ slice.
 Bit   Name                  Message dropped
 ====  ====================  ================================================
 0     ``BAD_TYPE``          reserved type code
-1     ``BAD_INDEX``         tracker or conflictor index at or above
-                            ``ENTRIES``
+1     ``BAD_INDEX``         tracker index at or above ``ENTRIES``, or the
+                            conflictor index of ``RSP_CNFLT``
 2     ``DUP_REQUEST``       request to an entry whose request is in
 3     ``DUP_RESPONSE``      response whose responder's received bit is set
 4     ``UNEXPECTED``        response from a node outside the expected set,
@@ -509,6 +518,9 @@ Port                 Dir    Width  Function
 ``count_cmp``        out    1      one-cycle pulse per completion sent
 ===================  =====  =====  =========================================
 
-The slice takes a request and a response in every cycle without stall. Its
+The slice takes a request and a response in every cycle without stall.
+Without contention its completion is valid at ``cmp_valid`` 5 cycles after the
+last expected response was valid at ``rsp_valid``. ``count_req`` pulses for
+every valid request, including one that is dropped as an error. Its
 outbound credit counters reset to 4, the depth of the top's skid buffers. The
 top inserts the home slice number into each message it merges.

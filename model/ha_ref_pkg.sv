@@ -1,0 +1,979 @@
+// ============================================================================
+// ha_ref_pkg.sv : reference model of one tracker slice
+// ============================================================================
+
+package ha_ref_pkg;
+
+  import ha_pkg::*;
+
+  localparam int MAX_ENTRIES = 64;
+
+  // ---------------------------------------------------------------- owed outputs
+  // A memory command owed by a service, or one seen ahead of its completion.
+  typedef struct {
+    bit          early;
+    int          index;
+    logic [45:0] address;
+    logic        mem_type;
+    logic [4:0]  node;
+    longint      due;
+    longint      order;
+  } owed_t;
+
+  typedef struct {
+    logic [1:0] cmp_type;
+    int         target;
+  } answer_t;
+
+  class ha_slice_model;
+
+    // ---------------------------------------------------------------- settings
+    int     entries;
+    int     slice_number = 0;
+
+    // The design may decide on a state that lags its inputs by up to this many cycles.
+    int     lag = 4;
+
+    // Largest distance between the completion and the memory command of one service.
+    int     pair_bound = 8;
+
+    // ---------------------------------------------------------------- state
+    logic [31:0] participants;
+    logic [5:0]  errors;
+    bit          dropped;
+    longint      now;
+
+    bit          live          [MAX_ENTRIES];
+    bit          request_in    [MAX_ENTRIES];
+    logic [1:0]  kind          [MAX_ENTRIES];
+    logic [4:0]  node          [MAX_ENTRIES];
+    bit          node_known    [MAX_ENTRIES];
+    logic [45:0] address       [MAX_ENTRIES];
+    logic [31:0] received      [MAX_ENTRIES];
+    logic [31:0] conflict      [MAX_ENTRIES];
+    bit          peer_forward  [MAX_ENTRIES];
+    bit          home_forward  [MAX_ENTRIES];
+    bit          served        [MAX_ENTRIES];
+    bit          await_ack     [MAX_ENTRIES];
+    bit          ack_in        [MAX_ENTRIES];
+    logic [4:0]  ack_node      [MAX_ENTRIES];
+    longint      ack_cycle     [MAX_ENTRIES];
+    longint      live_cycle    [MAX_ENTRIES];
+    longint      link_cycle    [MAX_ENTRIES];
+    longint      order_key     [MAX_ENTRIES];
+    longint      previous_key  [MAX_ENTRIES];
+    longint      service_order [MAX_ENTRIES];
+    longint      ready_first   [MAX_ENTRIES];
+    longint      moved_cycle   [MAX_ENTRIES];
+    longint      move_floor    [MAX_ENTRIES];
+    longint      release_floor [MAX_ENTRIES];
+    logic [63:0] wait_row      [MAX_ENTRIES];
+    longint      wait_cycle    [MAX_ENTRIES][MAX_ENTRIES];
+    logic [63:0] maybe_row     [MAX_ENTRIES];
+    longint      named_cycle   [MAX_ENTRIES][MAX_ENTRIES];
+    longint      service_start [MAX_ENTRIES];
+
+    longint      column_change [MAX_ENTRIES];
+    logic [1:0]  last_kind     [MAX_ENTRIES];
+    logic [45:0] last_address  [MAX_ENTRIES];
+    bit          last_valid    [MAX_ENTRIES];
+
+    longint      line_event [logic [45:0]];
+    owed_t       owed[$];
+    longint      front_count;
+    longint      back_count;
+    longint      service_count;
+    longint      early_count;
+
+    // ---------------------------------------------------------------- construction
+    function new(int entries);
+      this.entries = entries;
+      participants = '0;
+      reset();
+    endfunction
+
+    function void reset();
+      errors        = '0;
+      now           = 0;
+      front_count   = 0;
+      back_count    = 0;
+      service_count = 0;
+      early_count   = 0;
+      owed.delete();
+      line_event.delete();
+      for (int index = 0; index < MAX_ENTRIES; index++) begin
+        clear_entry(index);
+        last_valid[index]    = 0;
+        last_kind[index]     = '0;
+        ack_in[index]        = 0;
+        column_change[index] = -1000;
+      end
+    endfunction
+
+    function void set_participants(logic [31:0] mask);
+      participants = mask;
+    endfunction
+
+    function void clear_entry(int index);
+      live[index]          = 0;
+      request_in[index]    = 0;
+      kind[index]          = '0;
+      node[index]          = '0;
+      node_known[index]    = 0;
+      address[index]       = '0;
+      received[index]      = '0;
+      conflict[index]      = '0;
+      peer_forward[index]  = 0;
+      home_forward[index]  = 0;
+      served[index]        = 0;
+      await_ack[index]     = 0;
+      live_cycle[index]    = 0;
+      link_cycle[index]    = 0;
+      order_key[index]     = 0;
+      previous_key[index]  = 0;
+      service_order[index] = 0;
+      ready_first[index]   = -1;
+      moved_cycle[index]   = -1000;
+      move_floor[index]    = -1000;
+      release_floor[index] = -1;
+      wait_row[index]      = '0;
+      maybe_row[index]     = '0;
+      service_start[index] = 0;
+      for (int column = 0; column < MAX_ENTRIES; column++) named_cycle[index][column] = -1000;
+    endfunction
+
+    // ---------------------------------------------------------------- entry queries
+    function logic [31:0] expected_set(int index);
+      if (request_in[index] && kind[index] == WB) return '0;
+      return participants & ~(32'd1 << node[index]);
+    endfunction
+
+    function bit responses_complete(int index);
+      logic [31:0] expected;
+      expected = expected_set(index);
+      return (received[index] & expected) == expected;
+    endfunction
+
+    function bit is_waited_on(int index);
+      for (int row = 0; row < entries; row++)
+        if (wait_row[row][index]) return 1;
+      return 0;
+    endfunction
+
+    function bit is_maybe_waited_on(int index);
+      for (int row = 0; row < entries; row++)
+        if (maybe_row[row][index]) return 1;
+      return 0;
+    endfunction
+
+    function void touch_line(logic [45:0] line);
+      line_event[line] = now;
+    endfunction
+
+    function longint last_line_event(logic [45:0] line);
+      if (line_event.exists(line)) return line_event[line];
+      return -1000;
+    endfunction
+
+    // Chain of a line in order, leaving out requests linked after the cutoff.
+    function void chain_of(logic [45:0] line, longint cutoff, ref int chain[$]);
+      chain.delete();
+      for (int index = 0; index < entries; index++) begin
+        int place;
+        if (!(live[index] && request_in[index] && address[index] == line)) continue;
+        if (link_cycle[index] > cutoff) continue;
+        place = chain.size();
+        for (int slot = 0; slot < chain.size(); slot++) begin
+          if (precedes_at(index, chain[slot], cutoff)) begin
+            place = slot;
+            break;
+          end
+        end
+        chain.insert(place, index);
+      end
+    endfunction
+
+    // A read already served from memory cannot have been the target of a home forward,
+    // though the design may have served it before the answer was seen.
+    function bit served_from_memory(int index);
+      if (kind[index] == WB || !request_in[index]) return 0;
+      if (served[index]) return !peer_forward[index] && !home_forward[index];
+      foreach (owed[slot])
+        if (owed[slot].index == index && owed[slot].early) return 1;
+      return 0;
+    endfunction
+
+    // Two entries moved to the front so close together that the design may have
+    // taken the moves in either order.
+    function bit order_free(int first, int second);
+      if (served[first] || served[second] || order_key[first] >= 0 || order_key[second] >= 0) return 0;
+      return move_floor[first] <= moved_cycle[second] + lag && move_floor[second] <= moved_cycle[first] + lag;
+    endfunction
+
+    function bit precedes(int first, int second);
+      if (served[first] != served[second]) return served[first];
+      if (served[first]) return service_order[first] < service_order[second];
+      return order_key[first] < order_key[second];
+    endfunction
+
+    // Order as it stood at the cutoff, undoing the last move to the front.
+    function bit precedes_at(int first, int second, longint cutoff);
+      longint first_key;
+      longint second_key;
+      if (served[first] != served[second]) return served[first];
+      if (served[first]) return service_order[first] < service_order[second];
+      first_key  = (moved_cycle[first] > cutoff) ? previous_key[first] : order_key[first];
+      second_key = (moved_cycle[second] > cutoff) ? previous_key[second] : order_key[second];
+      return first_key < second_key;
+    endfunction
+
+    function int head_of(logic [45:0] line);
+      int chain[$];
+      chain_of(line, now, chain);
+      if (chain.size() == 0) return -1;
+      return chain[0];
+    endfunction
+
+    function bit serviceable(int index, bit need_head);
+      if (!(live[index] && request_in[index]) || served[index]) return 0;
+      if (!responses_complete(index) || wait_row[index] != 0) return 0;
+      if (need_head && head_of(address[index]) != index) return 0;
+      return 1;
+    endfunction
+
+    // Note the first cycle in which each entry could be served. The design retires an
+    // entry when it decides its completion, before the model sees it, so an entry behind
+    // a ready entry, or behind a head whose acknowledgement is in, counts as ready too.
+    function void refresh_ready();
+      bit changed;
+      changed = 1;
+      while (changed) begin
+        changed = 0;
+        for (int index = 0; index < entries; index++) begin
+          bit     head;
+          longint candidate;
+          if (ready_first[index] >= 0) continue;
+          if (!serviceable(index, 0)) continue;
+          candidate = (release_floor[index] >= 0) ? release_floor[index] : now;
+          head = 1;
+          for (int other = 0; other < entries; other++) begin
+            if (other == index || !(live[other] && request_in[other]) || address[other] != address[index]) continue;
+            if (!precedes(other, index)) continue;
+            if (served[other] && ack_in[other]) continue;
+            if (!served[other] && ready_first[other] >= 0) continue;
+            if (!served[other] && moved_cycle[other] >= candidate - lag) continue;
+            head = 0;
+          end
+          if (head) begin
+            ready_first[index] = candidate;
+            changed = 1;
+          end
+        end
+      end
+    endfunction
+
+    function void move_to_front(int index, longint floor);
+      front_count++;
+      previous_key[index] = order_key[index];
+      order_key[index]    = -front_count;
+      moved_cycle[index]  = now;
+      move_floor[index]   = floor;
+      touch_line(address[index]);
+    endfunction
+
+    function void retire(int index);
+      logic [45:0] line;
+      line = address[index];
+
+      // A conflict naming this entry that arrived while its service was being decided
+      // may have found it free in the design.
+      if (served[index]) begin
+        for (int row = 0; row < entries; row++) begin
+          if (live[row] && !served[row] && !wait_row[row][index] && named_cycle[row][index] >= service_start[index])
+            maybe_row[row][index] = 1'b1;
+        end
+      end
+      last_valid[index]   = request_in[index];
+      last_kind[index]    = kind[index];
+      last_address[index] = address[index];
+      for (int row = 0; row < entries; row++) begin
+        if (wait_row[row][index]) begin
+          wait_row[row][index] = 1'b0;
+          column_change[index] = now;
+        end
+      end
+      clear_entry(index);
+      touch_line(line);
+    endfunction
+
+    function void set_wait(int row, int column);
+      wait_row[row][column]   = 1'b1;
+      wait_cycle[row][column] = now;
+      column_change[column]   = now;
+    endfunction
+
+    // ---------------------------------------------------------------- inbound
+    function void note_error(int bit_index);
+      errors[bit_index] = 1'b1;
+      dropped           = 1;
+    endfunction
+
+    function void advance(longint cycle);
+      if (cycle > now) now = cycle;
+    endfunction
+
+    function void put_request(logic [58:0] req, longint cycle);
+      logic [1:0]  req_type;
+      logic [4:0]  req_node;
+      int          index;
+      logic [45:0] line;
+      advance(cycle);
+      dropped  = 0;
+      req_type = req[REQ_TYPE_LSB +: 2];
+      req_node = req[REQ_NODE_LSB +: NODE_W];
+      index    = int'(req[REQ_INDEX_LSB +: INDEX_W]);
+      line     = req[REQ_ADDR_LSB +: ADDR_W];
+
+      // errors
+      if (req_type == 2'd3) begin
+        note_error(ERR_BAD_TYPE);
+        return;
+      end
+      if (index >= entries) begin
+        note_error(ERR_BAD_INDEX);
+        return;
+      end
+      if (live[index] && request_in[index]) begin
+        note_error(ERR_DUP_REQUEST);
+        return;
+      end
+
+      // take the request
+      if (!live[index]) begin
+        live[index]       = 1;
+        live_cycle[index] = now;
+      end
+      request_in[index] = 1;
+      kind[index]       = req_type;
+      node[index]       = req_node;
+      node_known[index] = 1;
+      address[index]    = line;
+      link_cycle[index] = now;
+
+      // link into the chain
+      if (req_type == WB || peer_forward[index] || home_forward[index]) begin
+        move_to_front(index, now);
+      end else begin
+        back_count++;
+        order_key[index] = back_count;
+        touch_line(line);
+      end
+
+      // waits on this entry resolve against the link
+      for (int row = 0; row < entries; row++) begin
+        maybe_row[row][index] = 1'b0;
+        if (wait_row[row][index]) begin
+          wait_row[row][index] = 1'b0;
+          column_change[index] = now;
+        end
+      end
+      refresh_ready();
+    endfunction
+
+    function void put_response(logic [27:0] rsp, longint cycle);
+      logic [2:0]  rsp_type;
+      logic [4:0]  responder;
+      logic [4:0]  requester;
+      int          index;
+      int          conflictor;
+      logic [31:0] expected;
+      advance(cycle);
+      dropped    = 0;
+      rsp_type   = rsp[RSP_TYPE_LSB +: 3];
+      responder  = rsp[RSP_RESPONDER_LSB +: NODE_W];
+      requester  = rsp[RSP_REQUESTER_LSB +: NODE_W];
+      index      = int'(rsp[RSP_INDEX_LSB +: INDEX_W]);
+      conflictor = int'(rsp[RSP_CONFLICTOR_LSB +: INDEX_W]);
+
+      // errors common to every response
+      if (rsp_type > ACK_CNFLT) begin
+        note_error(ERR_BAD_TYPE);
+        return;
+      end
+      if (index >= entries || (rsp_type == RSP_CNFLT && conflictor >= entries)) begin
+        note_error(ERR_BAD_INDEX);
+        return;
+      end
+
+      // acknowledgement
+      if (rsp_type == ACK_CNFLT) begin
+        if (live[index]) begin
+          if (!await_ack[index]) begin
+            note_error(ERR_BAD_ACK);
+            return;
+          end
+          if (node_known[index] && node[index] != requester) begin
+            note_error(ERR_UNEXPECTED);
+            return;
+          end
+          await_ack[index] = 0;
+          ack_in[index]    = 1;
+          ack_node[index]  = node[index];
+          ack_cycle[index] = now;
+        end else begin
+          if (ack_in[index]) begin
+            note_error(ERR_BAD_ACK);
+            return;
+          end
+          ack_in[index]    = 1;
+          ack_node[index]  = requester;
+          ack_cycle[index] = now;
+        end
+        refresh_ready();
+        return;
+      end
+
+      // snoop responses
+      if (live[index] && request_in[index] && kind[index] == WB) begin
+        note_error(ERR_UNEXPECTED);
+        return;
+      end
+      if (live[index] && node_known[index] && node[index] != requester) begin
+        note_error(ERR_UNEXPECTED);
+        return;
+      end
+      expected = participants & ~(32'd1 << requester);
+      if (!expected[responder]) begin
+        note_error(ERR_UNEXPECTED);
+        return;
+      end
+      if (live[index] && received[index][responder]) begin
+        note_error(ERR_DUP_RESPONSE);
+        return;
+      end
+      if (!live[index]) begin
+        live[index]       = 1;
+        live_cycle[index] = now;
+        node[index]       = requester;
+        node_known[index] = 1;
+      end
+      received[index][responder] = 1'b1;
+      case (rsp_type)
+        RSP_CNFLT: begin
+          conflict[index][responder] = 1'b1;
+          named_cycle[index][conflictor] = now;
+          if (!(live[conflictor] && request_in[conflictor])) set_wait(index, conflictor);
+        end
+        RSP_FWD_I, RSP_FWD_S: begin
+          peer_forward[index] = 1;
+          if (request_in[index]) move_to_front(index, now);
+        end
+        default: ;
+      endcase
+      refresh_ready();
+    endfunction
+
+    // ---------------------------------------------------------------- service rules
+    function string describe_entry(int index);
+      return $sformatf("entry %0d (live %0d request %0d type %0d node %0d served %0d ack %0d received %h wait %h)",
+                       index, live[index], request_in[index], kind[index], node[index],
+                       served[index], await_ack[index], received[index], wait_row[index]);
+    endfunction
+
+    // Entry may be served now, or was the head until entries moved ahead of it within
+    // the design's lag. A served head whose acknowledgement is in may still have its
+    // answer queued in the design.
+    function bit may_serve(int index, output string why);
+      int chain[$];
+      if (!(live[index] && request_in[index])) begin
+        why = $sformatf("service of %s without its request", describe_entry(index));
+        return 0;
+      end
+      if (served[index]) begin
+        why = $sformatf("second service of %s", describe_entry(index));
+        return 0;
+      end
+      if (!responses_complete(index)) begin
+        why = $sformatf("service of %s before every expected response (expected %h)",
+                        describe_entry(index), expected_set(index));
+        return 0;
+      end
+      if (wait_row[index] != 0) begin
+        why = $sformatf("service of %s while it waits", describe_entry(index));
+        return 0;
+      end
+      chain_of(address[index], now, chain);
+      foreach (chain[slot]) begin
+        int ahead;
+        ahead = chain[slot];
+        if (ahead == index) return 1;
+        if (!served[ahead] && ready_first[index] >= 0 && moved_cycle[ahead] >= ready_first[index] - lag) continue;
+        if (!served[ahead] && order_key[index] < 0 && move_floor[ahead] <= moved_cycle[index] + lag) continue;
+        if (served[ahead] && ack_in[ahead]) continue;
+        why = $sformatf("service of %s while entry %0d is ahead of it in its chain (moved there in cycle %0d, first ready in cycle %0d)",
+                        describe_entry(index), ahead, moved_cycle[ahead], ready_first[index]);
+        return 0;
+      end
+      why = $sformatf("service of %s not in a chain", describe_entry(index));
+      return 0;
+    endfunction
+
+    function longint window_start(int index);
+      if (ready_first[index] < 0) return now - lag;
+      return ready_first[index] - lag;
+    endfunction
+
+    function bit ack_required(int index);
+      int chain[$];
+      int members;
+      chain_of(address[index], now, chain);
+      members = 0;
+      foreach (chain[slot])
+        if (!(served[chain[slot]] && ack_in[chain[slot]])) members++;
+      return members > 1 || conflict[index] != 0 || is_waited_on(index);
+    endfunction
+
+    function bit ack_free_choice(int index);
+      longint start;
+      start = window_start(index);
+      return last_line_event(address[index]) >= start || column_change[index] >= start || is_maybe_waited_on(index);
+    endfunction
+
+    function bit earlier_owed_on_line(logic [45:0] line, int skip);
+      foreach (owed[slot]) begin
+        if (slot == skip) continue;
+        if (!owed[slot].early && owed[slot].address == line) return 1;
+      end
+      return 0;
+    endfunction
+
+    function int find_owed(int index);
+      foreach (owed[slot])
+        if (owed[slot].index == index) return slot;
+      return -1;
+    endfunction
+
+    function logic [1:0] service_type(int index);
+      if (kind[index] == WB) return CMP;
+      if (peer_forward[index] || home_forward[index]) return CMP;
+      return CMP_MEM;
+    endfunction
+
+    function bit needs_memory(int index);
+      return kind[index] == WB || !(peer_forward[index] || home_forward[index]);
+    endfunction
+
+    // Service finished: stay at the head for the acknowledgement, or retire.
+    function void finish_service(int index, bit ack);
+      touch_line(address[index]);
+      if (ack) await_ack[index] = 1;
+      else retire(index);
+    endfunction
+
+    // ---------------------------------------------------------------- acknowledgement answers
+    function void answers_at(int index, longint cutoff, logic [63:0] assumed, ref answer_t answers[$]);
+      int          chain[$];
+      int          waiters[$];
+      int          targets[$];
+      int          successors[$];
+      logic [45:0] line;
+      bit          position_found;
+      answer_t     answer;
+      line = live[index] ? address[index] : '0;
+
+      // a writeback, or a free entry that last held one
+      if (live[index] && kind[index] == WB) begin
+        answer.cmp_type = CMP;
+        answer.target   = -1;
+        answers.push_back(answer);
+        return;
+      end
+      if (!live[index] && last_valid[index] && last_kind[index] == WB) begin
+        answer.cmp_type = CMP;
+        answer.target   = -1;
+        answers.push_back(answer);
+      end
+
+      // chain successor, or any entry whose move to the front may have come first
+      if (live[index]) begin
+        chain_of(line, cutoff, chain);
+        position_found = 0;
+        foreach (chain[slot]) begin
+          if (position_found && !served_from_memory(chain[slot])) successors.push_back(chain[slot]);
+          if (chain[slot] == index) position_found = 1;
+        end
+        foreach (successors[slot]) begin
+          bit possible;
+          possible = 1;
+          for (int earlier = 0; earlier < slot; earlier++)
+            if (!order_free(successors[earlier], successors[slot])) possible = 0;
+          if (possible) targets.push_back(successors[slot]);
+        end
+      end
+
+      // waiters on the entry, oldest first, ties free
+      for (int row = 0; row < entries; row++)
+        if ((wait_row[row][index] && wait_cycle[row][index] <= cutoff) || assumed[row]) waiters.push_back(row);
+      if (targets.size() == 0 && waiters.size() != 0) begin
+        longint oldest;
+        oldest = live_cycle[waiters[0]];
+        foreach (waiters[slot])
+          if (live_cycle[waiters[slot]] < oldest) oldest = live_cycle[waiters[slot]];
+        foreach (waiters[slot])
+          if (live_cycle[waiters[slot]] == oldest) targets.push_back(waiters[slot]);
+      end
+
+      if (targets.size() == 0) begin
+        answer.cmp_type = CMP;
+        answer.target   = -1;
+        answers.push_back(answer);
+        return;
+      end
+
+      foreach (targets[choice]) begin
+        int  target;
+        int  target_chain[$];
+        bit  shared;
+        bit  after;
+        target = targets[choice];
+        shared = request_in[target] && link_cycle[target] <= cutoff && kind[target] == RD_SHARED;
+        if (successors.size() != 0) begin
+          foreach (successors[slot])
+            if (kind[successors[slot]] != RD_SHARED) shared = 0;
+        end else if (shared) begin
+          chain_of(address[target], cutoff, target_chain);
+          after = 0;
+          foreach (target_chain[slot]) begin
+            if (after && kind[target_chain[slot]] != RD_SHARED) shared = 0;
+            if (target_chain[slot] == target) after = 1;
+          end
+        end
+        foreach (waiters[slot]) begin
+          int waiter;
+          waiter = waiters[slot];
+          if (waiter == target) continue;
+          if (!(request_in[waiter] && link_cycle[waiter] <= cutoff && kind[waiter] == RD_SHARED)) shared = 0;
+        end
+        answer.cmp_type = shared ? CMP_FWD_S : CMP_FWD_I;
+        answer.target   = target;
+        answers.push_back(answer);
+      end
+    endfunction
+
+    function void apply_answer(int index, int target, logic [63:0] assumed);
+      for (int row = 0; row < entries; row++) begin
+        if (wait_row[row][index] || assumed[row]) begin
+          wait_row[row][index] = 1'b0;
+          release_floor[row]   = ack_cycle[index];
+          if (target >= 0 && row != target) set_wait(row, target);
+        end else if (maybe_row[row][index] && target >= 0 && row != target) begin
+          maybe_row[row][target] = 1'b1;
+        end
+        maybe_row[row][index] = 1'b0;
+      end
+      if (live[index]) retire(index);
+      column_change[index] = now;
+      if (target >= 0) begin
+        home_forward[target]  = 1;
+        release_floor[target] = ack_cycle[index];
+        if (request_in[target]) move_to_front(target, ack_cycle[index] - lag);
+      end
+      ack_in[index]   = 0;
+    endfunction
+
+    // ---------------------------------------------------------------- outbound checks
+    function bit check_completion(logic [27:0] cmp, longint cycle, output string why);
+      logic [1:0] cmp_type;
+      logic [4:0] destination;
+      int         index;
+      logic [2:0] slice;
+      logic       ack;
+      logic [4:0] forward_node;
+      int         forward_index;
+      int         slot;
+      advance(cycle);
+      why           = "";
+      cmp_type      = cmp[CMP_TYPE_LSB +: 2];
+      destination   = cmp[CMP_NODE_LSB +: NODE_W];
+      index         = int'(cmp[CMP_INDEX_LSB +: INDEX_W]);
+      slice         = cmp[CMP_SLICE_LSB +: SLICE_W];
+      ack           = cmp[CMP_ACK_BIT];
+      forward_node  = cmp[CMP_FWD_NODE_LSB +: NODE_W];
+      forward_index = int'(cmp[CMP_FWD_INDEX_LSB +: INDEX_W]);
+
+      if (slice != 3'(slice_number)) begin
+        why = $sformatf("completion %h carries home slice %0d", cmp, slice);
+        return 0;
+      end
+      if (index >= entries) begin
+        why = $sformatf("completion %h names entry %0d", cmp, index);
+        return 0;
+      end
+
+      // answer to an acknowledgement
+      if (ack_in[index]) begin
+        answer_t answers[$];
+        longint  cutoffs[$];
+        int      maybes[$];
+        logic [63:0] assumptions[$];
+        logic [63:0] chosen;
+        bit      matched;
+        int      target;
+        logic [45:0] line;
+        if (destination != ack_node[index]) begin
+          why = $sformatf("answer %h to entry %0d goes to node %0d, not %0d", cmp, index, destination, ack_node[index]);
+          return 0;
+        end
+        if (ack) begin
+          why = $sformatf("answer %h to entry %0d asks for an acknowledgement", cmp, index);
+          return 0;
+        end
+        line = live[index] ? address[index] : last_address[index];
+        cutoffs.push_back(now);
+        for (int other = 0; other < entries; other++) begin
+          if ((live[index] || last_valid[index]) && live[other] && request_in[other] && address[other] == line) begin
+            if (link_cycle[other] >= ack_cycle[index] - lag) cutoffs.push_back(link_cycle[other] - 1);
+            if (moved_cycle[other] >= ack_cycle[index] - lag) cutoffs.push_back(moved_cycle[other] - 1);
+          end
+          if (wait_row[other][index] && wait_cycle[other][index] >= ack_cycle[index] - lag)
+            cutoffs.push_back(wait_cycle[other][index] - 1);
+        end
+        maybes.delete();
+        for (int row = 0; row < entries && maybes.size() < 4; row++)
+          if (maybe_row[row][index]) maybes.push_back(row);
+        for (int subset = 0; subset < (1 << maybes.size()); subset++) begin
+          logic [63:0] assumed;
+          assumed = '0;
+          foreach (maybes[slot_maybe])
+            if (subset[slot_maybe]) assumed[maybes[slot_maybe]] = 1'b1;
+          foreach (cutoffs[slot_cut]) begin
+            int first;
+            first = answers.size();
+            answers_at(index, cutoffs[slot_cut], assumed, answers);
+            for (int added = first; added < answers.size(); added++) assumptions.push_back(assumed);
+          end
+        end
+        matched = 0;
+        target  = -1;
+        chosen  = '0;
+        foreach (answers[choice]) begin
+          chosen = assumptions[choice];
+          if (answers[choice].cmp_type != cmp_type) continue;
+          if (answers[choice].target < 0) begin
+            if (forward_node == 0 && forward_index == 0) matched = 1;
+          end else begin
+            int candidate;
+            candidate = answers[choice].target;
+            if (forward_index == candidate && forward_node == node[candidate]) begin
+              matched = 1;
+              target  = candidate;
+            end
+          end
+          if (matched) break;
+        end
+        if (!matched) begin
+          string allowed;
+          allowed = "";
+          foreach (answers[choice])
+            allowed = {allowed, $sformatf(" type %0d target %0d", answers[choice].cmp_type, answers[choice].target)};
+          why = $sformatf("answer %h to the acknowledgement of entry %0d (type %0d target %0d node %0d) is not one of:%s",
+                          cmp, index, cmp_type, forward_index, forward_node, allowed);
+          return 0;
+        end
+        apply_answer(index, target, chosen);
+        refresh_ready();
+        return 1;
+      end
+
+      // fields every service completion shares
+      if (forward_node != 0 || forward_index != 0 || cmp_type == CMP_FWD_S || cmp_type == CMP_FWD_I) begin
+        why = $sformatf("completion %h for entry %0d is a forward without an acknowledgement", cmp, index);
+        return 0;
+      end
+
+      // new service
+      if (!may_serve(index, why)) return 0;
+      if (cmp_type != service_type(index) || destination != node[index]) begin
+        why = $sformatf("completion %h for %s, expected type %0d to node %0d",
+                        cmp, describe_entry(index), service_type(index), node[index]);
+        return 0;
+      end
+      if (!ack_allowed(index, ack, why)) return 0;
+      slot = find_owed(index);
+      if (slot >= 0 && !owed[slot].early) slot = -1;
+      if (slot >= 0) begin
+        if (now > owed[slot].due) begin
+          why = $sformatf("completion for entry %0d came %0d cycles after its memory command", index, now - owed[slot].due + pair_bound);
+          return 0;
+        end
+        foreach (owed[other]) begin
+          if (other != slot && owed[other].early && owed[other].address == address[index] && owed[other].order < owed[slot].order) begin
+            why = $sformatf("memory command for entry %0d overtook that of entry %0d, served earlier on line %h",
+                            owed[other].index, index, address[index]);
+            return 0;
+          end
+        end
+      end
+      begin_service(index);
+      if (slot >= 0) begin
+        owed.delete(slot);
+      end else if (needs_memory(index)) begin
+        owed_t item;
+        item.early     = 0;
+        item.index     = index;
+        item.address   = address[index];
+        item.mem_type  = (kind[index] == WB) ? MEM_WR : MEM_RD;
+        item.node      = node[index];
+        item.due       = now + pair_bound;
+        item.order     = service_count;
+        owed.push_back(item);
+      end
+      finish_service(index, ack);
+      refresh_ready();
+      return 1;
+    endfunction
+
+    function bit owed_before(int slot);
+      foreach (owed[other])
+        if (other != slot && !owed[other].early && owed[other].address == owed[slot].address &&
+            owed[other].order < owed[slot].order) return 1;
+      return 0;
+    endfunction
+
+    function bit ack_allowed(int index, logic ack, output string why);
+      bit required;
+      why = "";
+      required = ack_required(index);
+      if (ack == required || ack_free_choice(index)) return 1;
+      why = $sformatf("completion for %s has acknowledge-required %0d, expected %0d", describe_entry(index), ack, required);
+      return 0;
+    endfunction
+
+    function void begin_service(int index);
+      service_count++;
+      service_start[index] = window_start(index);
+      service_order[index] = service_count;
+      maybe_row[index]   = '0;
+      served[index]      = 1;
+      ready_first[index] = -1;
+      touch_line(address[index]);
+    endfunction
+
+    function bit check_memory(logic [57:0] mem, longint cycle, output string why);
+      logic        mem_type;
+      logic [45:0] line;
+      logic [4:0]  mem_node;
+      int          index;
+      int          slot;
+      advance(cycle);
+      why      = "";
+      mem_type = mem[MEM_TYPE_BIT];
+      line     = mem[MEM_ADDR_LSB +: ADDR_W];
+      mem_node = mem[MEM_NODE_LSB +: NODE_W];
+      index    = int'(mem[MEM_INDEX_LSB +: INDEX_W]);
+      if (index >= entries) begin
+        why = $sformatf("memory command %h names entry %0d", mem, index);
+        return 0;
+      end
+
+      // second half of a service whose completion was seen first
+      slot = find_owed(index);
+      if (slot >= 0 && owed[slot].early) begin
+        why = $sformatf("second memory command %h for entry %0d before its completion", mem, index);
+        return 0;
+      end
+      if (slot >= 0) begin
+        owed_t item;
+        item = owed[slot];
+        if (mem_type != item.mem_type || line != item.address || mem_node != item.node) begin
+          why = $sformatf("memory command %h for entry %0d, expected type %0d line %h node %0d",
+                          mem, index, item.mem_type, item.address, item.node);
+          return 0;
+        end
+        if (now > item.due) begin
+          why = $sformatf("memory command for entry %0d came %0d cycles after its completion", index, now - item.due + pair_bound);
+          return 0;
+        end
+        if (owed_before(slot)) begin
+          why = $sformatf("memory command for entry %0d overtakes an earlier service of line %h", index, line);
+          return 0;
+        end
+        owed.delete(slot);
+        return 1;
+      end
+
+      // ahead of its completion
+      if (!(live[index] && request_in[index]) || served[index]) begin
+        why = $sformatf("memory command %h for %s, which is not waiting for service", mem, describe_entry(index));
+        return 0;
+      end
+      if (!needs_memory(index)) begin
+        why = $sformatf("memory command %h for %s, which is served without memory", mem, describe_entry(index));
+        return 0;
+      end
+      if (mem_type != ((kind[index] == WB) ? MEM_WR : MEM_RD) || line != address[index] || mem_node != node[index]) begin
+        why = $sformatf("memory command %h for %s has wrong fields", mem, describe_entry(index));
+        return 0;
+      end
+      if (earlier_owed_on_line(line, -1)) begin
+        why = $sformatf("memory command for entry %0d overtakes an earlier service of line %h", index, line);
+        return 0;
+      end
+      begin
+        owed_t item;
+        early_count++;
+        item.early     = 1;
+        item.index     = index;
+        item.address   = line;
+        item.mem_type  = mem_type;
+        item.node      = node[index];
+        item.due       = now + pair_bound;
+        item.order     = early_count;
+        owed.push_back(item);
+      end
+      return 1;
+    endfunction
+
+    // ---------------------------------------------------------------- end of run
+    function logic [5:0] expected_errors();
+      return errors;
+    endfunction
+
+    function int live_entries();
+      int count;
+      count = 0;
+      for (int index = 0; index < entries; index++) count += live[index];
+      return count;
+    endfunction
+
+    // Entry that is owed an answer or a service, for the bench's agents.
+    function bit entry_free(int index);
+      if (live[index] || ack_in[index]) return 0;
+      foreach (owed[slot])
+        if (owed[slot].index == index) return 0;
+      return 1;
+    endfunction
+
+    function bit all_done(output string why);
+      why = "";
+      foreach (owed[slot]) begin
+        why = owed[slot].early ? $sformatf("memory command of entry %0d without its completion", owed[slot].index)
+                               : $sformatf("memory command of entry %0d never sent", owed[slot].index);
+        return 0;
+      end
+      for (int index = 0; index < entries; index++) begin
+        if (ack_in[index]) begin
+          why = $sformatf("acknowledgement of entry %0d never answered", index);
+          return 0;
+        end
+        if (live[index]) begin
+          why = $sformatf("%s still live", describe_entry(index));
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+  endclass
+
+endpackage
