@@ -275,19 +275,19 @@ A response sets the responder's received bit in the addressed entry.
 response carry no further meaning to the home.
 
 ``RSP_CNFLT`` for entry ``b`` names the responder's own entry ``a`` for the
-same line. If the requests of both ``a`` and ``b`` are in, both entries are in
-the line's chain, and nothing more is recorded because chain order decides.
-Otherwise (``a`` is free, ``a`` is live without its request, or ``b``'s
-request is not in) ``b`` waits on ``a``: the wait bit (row ``b``, column
-``a``) is set. The bit is cleared by the first of these events:
+same line. ``b`` then waits on ``a``: the wait bit (row ``b``, column ``a``) is
+set, unless the requests of both entries are in and ``a`` already has every
+expected response, in which case chain order decides at once. The bit is
+cleared by the first of these events:
 
-- the later of the two requests links, so both are in the chain, and chain
-  order decides between them,
+- the requests of both entries are in and ``a`` has every expected response,
+  so both are in the line's chain and chain order decides between them,
 - ``a``'s ``ACK_CNFLT``, which section 5.6 answers.
 
-A wait bit set in the cycle in which the later request links is resolved
-against that link, so it is never left set. An ``RSP_CNFLT`` that names its
-own entry (``a`` equal to ``b``) records no wait.
+The condition is judged every cycle on the state after that cycle's links,
+responses and retirements, so a bit set in the cycle in which the condition
+becomes true is never left set. An ``RSP_CNFLT`` that names its own entry
+(``a`` equal to ``b``) records no wait.
 
 5.4 Service
 -----------
@@ -309,6 +309,11 @@ read, otherwise                        ``CMP_MEM``             ``MEM_RD``
 writeback                              ``CMP``                 ``MEM_WR``
 =====================================  ======================  ============
 
+A read is not served from memory while any live entry of the slice has a
+peer forward or a home forward but no request yet, because the home cannot
+know that entry's line until its request arrives. Such a read waits, and the
+other services go on.
+
 The acknowledge-required bit is 1 when, at the service, the chain has another
 live member, any of the entry's conflict bits is 1, or some entry waits on it.
 An entry served with the bit at 0 retires at once. An entry served with the
@@ -329,6 +334,8 @@ These rules bind the caching agents. The testbench's agents follow them.
   ``RSP_CNFLT`` naming the writeback's entry.
 - Every caching agent sends all its responses and acknowledgements on one
   response channel, in order.
+- A ``RD_SHARED`` requester installs the line shared, whatever forward brought
+  it, unless the line came from a modified copy.
 
 5.6 Acknowledgements
 --------------------
