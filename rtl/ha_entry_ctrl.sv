@@ -17,8 +17,9 @@ module ha_entry_ctrl
   input  logic [NODE_W-1:0]                link_node,
 
   input  logic [ENTRIES-1:0][ENTRIES-1:0]  same_line,
+  input  logic [ENTRIES-1:0][ENTRIES-1:0]  ahead_of,
   input  logic [ENTRIES-1:0]               head,
-  input  logic [ENTRIES-1:0]               first_unserved,
+  input  logic [ENTRIES-1:0]               first_read,
   input  logic [ENTRIES-1:0]               chain_mate,
 
   input  logic                             read_ack_valid,
@@ -30,6 +31,7 @@ module ha_entry_ctrl
   input  logic [NODE_W-1:0]                merge_requester,
   input  logic [INDEX_W-1:0]               merge_conflictor,
   input  logic                             merge_complete,
+  input  logic [ENTRIES-1:0]               response_in_flight,
 
   input  logic [ENTRIES-1:0][ENTRIES-1:0]  older,
   input  logic [ENTRIES-1:0]               pick,
@@ -50,7 +52,6 @@ module ha_entry_ctrl
   output logic [ENTRIES-1:0]               move_forwarded,
 
   output logic [ENTRIES-1:0]               became_live_request,
-  output logic [ENTRIES-1:0]               became_live_response,
   output logic [ENTRIES-1:0]               writeback_class,
   output logic [ENTRIES-1:0]               ready_serve,
   output logic [ENTRIES-1:0]               ready_answer,
@@ -71,19 +72,27 @@ module ha_entry_ctrl
   logic [ENTRIES-1:0]        answering_q;
   logic [ENTRIES-1:0][ENTRIES-1:0] wait_q;
 
+  // a request linked this cycle counts as in for the wait rules
+  logic [ENTRIES-1:0] request_in_next;
+
+  assign request_in_next = request_in_q | link_select;
+
   // --------------------------------------------------------------- merge events
   logic               merge_ack;
   logic               merge_conflict;
   logic               merge_forward;
   logic [ENTRIES-1:0] merge_select;
   logic [ENTRIES-1:0] conflictor_select;
-  logic               conflictor_chained;
+  logic               conflictor_in;
+  logic               conflictor_in_next;
   logic [ENTRIES-1:0] response_now;
   logic [ENTRIES-1:0] answer_now;
   logic [ENTRIES-1:0] complete_now;
   logic [ENTRIES-1:0] forward_now;
   logic [ENTRIES-1:0] conflict_now;
+  logic [ENTRIES-1:0] named_now;
   logic [ENTRIES-1:0] wait_now;
+  logic [ENTRIES-1:0] wait_hold;
 
   assign merge_ack      = merge_type == ACK_CNFLT;
   assign merge_conflict = merge_type == RSP_CNFLT;
@@ -94,14 +103,23 @@ module ha_entry_ctrl
     assign conflictor_select[e] = merge_conflictor == INDEX_W'(e);
   end
 
-  assign conflictor_chained = |(conflictor_select & request_in_q);
+  assign conflictor_in      = |(conflictor_select & request_in_q);
+  assign conflictor_in_next = |(conflictor_select & request_in_next);
 
   assign response_now = merge_select & {ENTRIES{!merge_ack}};
   assign answer_now   = merge_select & {ENTRIES{merge_ack}};
   assign complete_now = response_now & {ENTRIES{merge_complete}};
   assign forward_now  = response_now & {ENTRIES{merge_forward}};
   assign conflict_now = response_now & {ENTRIES{merge_conflict}};
-  assign wait_now     = conflict_now & ~conflictor_select & {ENTRIES{!conflictor_chained}};
+  assign named_now    = conflictor_select & ~merge_select & {ENTRIES{merge_valid && merge_conflict}};
+
+  // A wait is recorded unless both requests are in once this cycle's link is
+  // taken. Service only looks at the registered requests, which can hold the
+  // entry one cycle longer but keeps the link out of the pick path.
+  assign wait_now  = conflict_now & ~conflictor_select
+                     & ~({ENTRIES{conflictor_in_next}} & request_in_next);
+  assign wait_hold = conflict_now & ~conflictor_select
+                     & ~({ENTRIES{conflictor_in}} & request_in_q);
 
   // --------------------------------------------------------------- answer target
   // The target is taken one cycle before the acknowledgement commits, from the
@@ -114,9 +132,11 @@ module ha_entry_ctrl
   logic               mover_in_chain;
   logic [ENTRIES-1:0] next_in_chain;
   logic               has_successor;
+  logic               conflictor_is_answered;
+  logic [ENTRIES-1:0] known_writeback;
+  logic [ENTRIES-1:0] waiter_column;
   logic [ENTRIES-1:0] waiters;
   logic [ENTRIES-1:0] oldest_waiter;
-  logic               conflictor_is_answered;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_answer_select
     assign answer_select[e] = read_index == INDEX_W'(e);
@@ -129,17 +149,27 @@ module ha_entry_ctrl
     end
   end
 
-  assign successor      = answer_row & first_unserved;
+  assign successor      = answer_row & first_read;
   assign moving         = move_target | move_forwarded;
   assign mover_in_chain = |(moving & answer_row);
   assign next_in_chain  = mover_in_chain ? moving : successor;
   assign has_successor  = mover_in_chain || |successor;
 
+  // Waiters that are writebacks, or link as one now, are never a target. A
+  // wait added by the message ahead is judged without this cycle's link, to
+  // keep the link off this path. The only extra waiter this admits is a read
+  // linking behind the acknowledged head, which is a valid target as well.
   assign conflictor_is_answered = merge_conflictor == read_index;
+  assign known_writeback        = (request_in_q & writeback)
+                                  | (link_select & {ENTRIES{link_type == WB}});
 
   for (genvar b = 0; b < ENTRIES; b++) begin : g_waiters
-    assign waiters[b] = |(wait_q[b] & answer_select)
-                        || (wait_now[b] && conflictor_is_answered);
+    assign waiter_column[b] = |(wait_q[b] & answer_select) || (wait_hold[b] && conflictor_is_answered);
+  end
+
+  assign waiters = waiter_column & ~known_writeback;
+
+  for (genvar b = 0; b < ENTRIES; b++) begin : g_oldest
     assign oldest_waiter[b] = waiters[b] && !(|(waiters & older[b]));
   end
 
@@ -152,7 +182,7 @@ module ha_entry_ctrl
   always_ff @(posedge clk) begin
     if (read_ack_valid) begin
       target_q             <= has_successor ? next_in_chain : oldest_waiter;
-      waiters_q            <= waiters;
+      waiters_q            <= waiter_column;
       has_target_q         <= has_successor || |waiters;
       answered_writeback_q <= |(answer_select & writeback);
     end
@@ -161,10 +191,12 @@ module ha_entry_ctrl
   logic               answer_commit;
   logic               forward_to_target;
   logic [ENTRIES-1:0] target_now;
-  logic [ENTRIES-1:0] target_row;
+  logic [ENTRIES-1:0] target_later;
+  logic [ENTRIES-1:0] moved_waiters;
   logic [ENTRIES-1:0] shared;
+  logic               target_in_next;
   logic               target_shared;
-  logic               chain_exclusive;
+  logic               later_exclusive;
   logic               waiter_exclusive;
   logic [1:0]         answer_type_now;
   logic [INDEX_W-1:0] answer_target_now;
@@ -177,29 +209,36 @@ module ha_entry_ctrl
     assign shared[e] = request_in_q[e] && type_q[e] == RD_SHARED;
   end
 
+  // entries behind the target in its chain, before it moves to the front
   always_comb begin
-    target_row        = '0;
+    target_later      = '0;
     answer_target_now = '0;
+    for (int f = 0; f < ENTRIES; f++) begin
+      target_later[f] = |(target_q & same_line[f] & ahead_of[f]);
+    end
     for (int e = 0; e < ENTRIES; e++) begin
-      target_row        = target_row | (same_line[e] & {ENTRIES{target_q[e]}});
       answer_target_now = answer_target_now | (INDEX_W'(e) & {INDEX_W{target_q[e]}});
     end
   end
 
-  // the acknowledged entry leaves, so its own type does not count
   assign target_shared    = |(target_q & shared);
-  assign chain_exclusive  = |(target_row & ~shared & ~merge_select);
-  assign waiter_exclusive = |(waiters_q & ~shared);
+  assign later_exclusive  = |(target_later & ~shared);
+  assign waiter_exclusive = |(waiters_q & ~target_q & ~shared);
+  assign target_in_next   = |(target_q & request_in_next);
 
   always_comb begin
     if (!forward_to_target) begin
       answer_type_now = CMP;
-    end else if (target_shared && !chain_exclusive && !waiter_exclusive) begin
+    end else if (target_shared && !later_exclusive && !waiter_exclusive) begin
       answer_type_now = CMP_FWD_S;
     end else begin
       answer_type_now = CMP_FWD_I;
     end
   end
+
+  // the other waiters follow the target unless chain order already decides
+  assign moved_waiters = waiters_q & ~target_q & {ENTRIES{forward_to_target}}
+                         & ~(request_in_next & {ENTRIES{target_in_next}});
 
   logic [ENTRIES-1:0][1:0]         answer_type_q;
   logic [ENTRIES-1:0][INDEX_W-1:0] answer_target_q;
@@ -232,14 +271,17 @@ module ha_entry_ctrl
 
   assign forwarded = peer_forward_q | home_forward_q | forward_now;
 
+  // An entry named by a conflict committing now keeps its place for an
+  // acknowledgement, because the wait that conflict may record is not yet seen.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_ready
     assign writeback_class[e] = request_in_q[e] && type_q[e] == WB;
-    assign ready_serve[e]     = head[e] && !served_q[e] && !waiting[e] && !wait_now[e]
+    assign ready_serve[e]     = head[e] && !served_q[e] && !waiting[e] && !wait_hold[e]
                                 && (writeback_class[e] || done_q[e] || complete_now[e]);
     assign ready_answer[e]    = answering_q[e] || answer_now[e];
     assign service_type[e]    = writeback_class[e] || forwarded[e] ? CMP : CMP_MEM;
     assign service_memory[e]  = writeback_class[e] || !forwarded[e];
-    assign acknowledge[e]     = chain_mate[e] || conflict_q[e] || conflict_now[e] || waited_on[e];
+    assign acknowledge[e]     = chain_mate[e] || conflict_q[e] || conflict_now[e]
+                                || waited_on[e] || named_now[e];
   end
 
   assign pick_service = pick & ready_serve;
@@ -250,8 +292,7 @@ module ha_entry_ctrl
   assign move_target    = target_now & request_in_q;
   assign front_pending  = peer_forward_q | home_forward_q | forward_now | target_now;
 
-  assign became_live_request  = link_select & ~live_q;
-  assign became_live_response = merge_select & ~live_q;
+  assign became_live_request = link_select & ~live_q & ~response_in_flight;
 
   always_comb begin
     link_node_bit = '0;
@@ -320,18 +361,22 @@ module ha_entry_ctrl
   end
 
   // --------------------------------------------------------------- wait matrix
-  // Row waits on column. A link or a retirement of the column's entry clears
-  // the column in the same cycle that a conflict would set a bit there.
+  // Row waits on column. A bit clears when the later of its two requests
+  // links, or when the column's entry retires. The column of an acknowledged
+  // entry is kept until its answer is picked, so that the target is never
+  // served ahead of the forward that feeds it.
   for (genvar b = 0; b < ENTRIES; b++) begin : g_wait_row
     for (genvar a = 0; a < ENTRIES; a++) begin : g_wait_column
       if (a == b) begin : g_diagonal
         assign wait_q[b][a] = 1'b0;
       end else begin : g_bit
         always_ff @(posedge clk) begin
-          if (!rst_n || retire[a] || retire[b] || link_select[a]) begin
+          if (!rst_n || retire[a] || retire[b]
+              || (link_select[a] && request_in_q[b])
+              || (link_select[b] && request_in_q[a])) begin
             wait_q[b][a] <= 1'b0;
           end else if ((wait_now[b] && conflictor_select[a])
-                       || (target_now[a] && waiters_q[b])) begin
+                       || (moved_waiters[b] && target_now[a])) begin
             wait_q[b][a] <= 1'b1;
           end
         end

@@ -15,6 +15,7 @@ module ha_intake
   input  logic [SLICE_REQ_W-1:0]          req_data,
 
   input  logic [ENTRIES-1:0]              request_in,
+  input  logic [ENTRIES-1:0]              writeback,
   input  logic [ENTRIES-1:0]              served,
   input  logic [ENTRIES-1:0]              served_next,
   input  logic [ENTRIES-1:0]              front_pending,
@@ -30,8 +31,9 @@ module ha_intake
   output logic [ADDR_W-1:0]               link_address,
 
   output logic [ENTRIES-1:0][ENTRIES-1:0] same_line,
+  output logic [ENTRIES-1:0][ENTRIES-1:0] ahead_of,
   output logic [ENTRIES-1:0]              head,
-  output logic [ENTRIES-1:0]              first_unserved,
+  output logic [ENTRIES-1:0]              first_read,
   output logic [ENTRIES-1:0]              chain_mate,
 
   output logic                            request_taken,
@@ -118,8 +120,7 @@ module ha_intake
   // rewrites every bit of its entry's row, so concurrent links, moves and
   // leaves never need to walk a list. Leave clears membership before a link
   // sets it, which makes a request linked behind a leaving tail the new head.
-  logic [ENTRIES-1:0]              front;
-  logic [ENTRIES-1:0][ENTRIES-1:0] ahead_of;
+  logic [ENTRIES-1:0] front;
 
   assign front = front_pending | {ENTRIES{request_type_q == WB}};
 
@@ -169,10 +170,15 @@ module ha_intake
   end
 
   // --------------------------------------------------------------- chain views
+  // Writebacks are never forward targets, so the first read skips them.
+  logic [ENTRIES-1:0] waiting_read;
+
+  assign waiting_read = request_in & ~served & ~writeback;
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_view
-    assign head[e]           = request_in[e] && !(|(same_line[e] & ahead_of[e]));
-    assign first_unserved[e] = request_in[e] && !served[e] && !(|(same_line[e] & ahead_of[e] & ~served));
-    assign chain_mate[e]     = |same_line[e];
+    assign head[e]       = request_in[e] && !(|(same_line[e] & ahead_of[e]));
+    assign first_read[e] = waiting_read[e] && !(|(same_line[e] & ahead_of[e] & waiting_read));
+    assign chain_mate[e] = |same_line[e];
   end
 
 endmodule

@@ -63,7 +63,6 @@ module ha_issue
   end
 
   // --------------------------------------------------------------- pick
-  // An entry answered in the cycle it becomes live is youngest.
   logic [ENTRIES-1:0]              ready;
   logic [ENTRIES-1:0][ENTRIES-1:0] beaten_by;
 
@@ -71,9 +70,7 @@ module ha_issue
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_priority
     for (genvar f = 0; f < ENTRIES; f++) begin : g_other
-      logic f_older;
-      assign f_older = (older[e][f] || became_live_response[e]) && !became_live_response[f];
-      assign beaten_by[e][f] = writeback_class[f] == writeback_class[e] ? f_older
+      assign beaten_by[e][f] = writeback_class[f] == writeback_class[e] ? older[e][f]
                                                                         : writeback_class[f];
     end
     assign pick[e] = room && ready[e] && !(|(ready & beaten_by[e]));

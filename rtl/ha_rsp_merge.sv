@@ -35,7 +35,10 @@ module ha_rsp_merge
   output logic [NODE_W-1:0]              merge_requester,
   output logic [INDEX_W-1:0]             merge_conflictor,
   output logic                           merge_complete,
-  output logic [ERROR_W-1:0]             response_error
+  output logic [ERROR_W-1:0]             response_error,
+
+  output logic [ENTRIES-1:0]             became_live_response,
+  output logic [ENTRIES-1:0]             response_in_flight
 );
 
   localparam logic [INDEX_W-1:0] LAST_INDEX = INDEX_W'(ENTRIES - 1);
@@ -315,6 +318,17 @@ module ha_rsp_merge
   assign merge_conflictor = merge_conflictor_q;
   assign merge_complete   = merge_complete_q;
   assign response_error   = merge_error_q;
+
+  // --------------------------------------------------------------- arrival age
+  // A response takes its entry's age in the input register, the stage in
+  // which a request links, so that age follows arrival at the slice. A
+  // message for the same entry further down the pipe has taken it already.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_in_flight
+    assign response_in_flight[e] = (read_valid_q && read_select[e])
+                                   || (merge_valid_q && merge_index_q == INDEX_W'(e));
+  end
+
+  assign became_live_response = input_select & ~live & ~response_in_flight & {ENTRIES{input_ok}};
 
   // --------------------------------------------------------------- written word
   always_ff @(posedge clk) begin

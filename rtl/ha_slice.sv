@@ -66,6 +66,7 @@ module ha_slice
 
   // --------------------------------------------------------------- intake
   logic [ENTRIES-1:0]              request_in;
+  logic [ENTRIES-1:0]              writeback;
   logic [ENTRIES-1:0]              served;
   logic [ENTRIES-1:0]              served_next;
   logic [ENTRIES-1:0]              front_pending;
@@ -79,8 +80,9 @@ module ha_slice
   logic [INDEX_W-1:0]              link_index;
   logic [ADDR_W-1:0]               link_address;
   logic [ENTRIES-1:0][ENTRIES-1:0] same_line;
+  logic [ENTRIES-1:0][ENTRIES-1:0] ahead_of;
   logic [ENTRIES-1:0]              head;
-  logic [ENTRIES-1:0]              first_unserved;
+  logic [ENTRIES-1:0]              first_read;
   logic [ENTRIES-1:0]              chain_mate;
 
   ha_intake #(
@@ -92,6 +94,7 @@ module ha_slice
     .req_valid      (req_valid),
     .req_data       (req_data),
     .request_in     (request_in),
+    .writeback      (writeback),
     .served         (served),
     .served_next    (served_next),
     .front_pending  (front_pending),
@@ -105,15 +108,15 @@ module ha_slice
     .link_index     (link_index),
     .link_address   (link_address),
     .same_line      (same_line),
+    .ahead_of       (ahead_of),
     .head           (head),
-    .first_unserved (first_unserved),
+    .first_read     (first_read),
     .chain_mate     (chain_mate),
     .request_taken  (request_taken),
     .request_error  (request_error)
   );
 
   // --------------------------------------------------------------- response merge
-  logic [ENTRIES-1:0]             writeback;
   logic [ENTRIES-1:0]             answering;
   logic [ENTRIES-1:0][NODE_W-1:0] node;
   logic                           read_ack_valid;
@@ -124,32 +127,36 @@ module ha_slice
   logic [NODE_W-1:0]              merge_requester;
   logic [INDEX_W-1:0]             merge_conflictor;
   logic                           merge_complete;
+  logic [ENTRIES-1:0]             became_live_response;
+  logic [ENTRIES-1:0]             response_in_flight;
 
   ha_rsp_merge #(
     .ENTRIES (ENTRIES)
   ) u_rsp_merge (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .rsp_valid        (rsp_valid),
-    .rsp_data         (rsp_data),
-    .participants     (participants),
-    .live             (live),
-    .request_in       (request_in),
-    .writeback        (writeback),
-    .served           (served),
-    .answering        (answering),
-    .node             (node),
-    .retire           (retire),
-    .read_ack_valid   (read_ack_valid),
-    .read_index       (read_index),
-    .merge_valid      (merge_valid),
-    .merge_type       (merge_type),
-    .merge_index      (merge_index),
-    .merge_requester  (merge_requester),
-    .merge_conflictor (merge_conflictor),
-    .merge_complete   (merge_complete),
-    .response_error   (response_error)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .rsp_valid            (rsp_valid),
+    .rsp_data             (rsp_data),
+    .participants         (participants),
+    .live                 (live),
+    .request_in           (request_in),
+    .writeback            (writeback),
+    .served               (served),
+    .answering            (answering),
+    .node                 (node),
+    .retire               (retire),
+    .read_ack_valid       (read_ack_valid),
+    .read_index           (read_index),
+    .merge_valid          (merge_valid),
+    .merge_type           (merge_type),
+    .merge_index          (merge_index),
+    .merge_requester      (merge_requester),
+    .merge_conflictor     (merge_conflictor),
+    .merge_complete       (merge_complete),
+    .response_error       (response_error),
+    .became_live_response (became_live_response),
+    .response_in_flight   (response_in_flight)
   );
 
   // --------------------------------------------------------------- entry control
@@ -158,7 +165,6 @@ module ha_slice
   logic [ENTRIES-1:0][1:0]         answer_type;
   logic [ENTRIES-1:0][INDEX_W-1:0] answer_target;
   logic [ENTRIES-1:0]              became_live_request;
-  logic [ENTRIES-1:0]              became_live_response;
   logic [ENTRIES-1:0]              writeback_class;
   logic [ENTRIES-1:0]              ready_serve;
   logic [ENTRIES-1:0]              ready_answer;
@@ -176,8 +182,9 @@ module ha_slice
     .link_type            (link_type),
     .link_node            (link_node),
     .same_line            (same_line),
+    .ahead_of             (ahead_of),
     .head                 (head),
-    .first_unserved       (first_unserved),
+    .first_read           (first_read),
     .chain_mate           (chain_mate),
     .read_ack_valid       (read_ack_valid),
     .read_index           (read_index),
@@ -187,6 +194,7 @@ module ha_slice
     .merge_requester      (merge_requester),
     .merge_conflictor     (merge_conflictor),
     .merge_complete       (merge_complete),
+    .response_in_flight   (response_in_flight),
     .older                (older),
     .pick                 (pick),
     .live                 (live),
@@ -203,7 +211,6 @@ module ha_slice
     .move_target          (move_target),
     .move_forwarded       (move_forwarded),
     .became_live_request  (became_live_request),
-    .became_live_response (became_live_response),
     .writeback_class      (writeback_class),
     .ready_serve          (ready_serve),
     .ready_answer         (ready_answer),
