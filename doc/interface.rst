@@ -21,7 +21,7 @@ The following table lists the parameters and fixed sizes.
 ============================  =======  =====================================
 Name                          Value    Meaning
 ============================  =======  =====================================
-``ENTRIES``                   32       tracker entries per slice (24 to 48)
+``ENTRIES``                   24       tracker entries per slice (24 to 48)
 ``SLICES``                    8        slices, fixed
 ``NODES``                     32       caching agents, node numbers 0 to 31
 Tracker index field           6 bits   at every value of ``ENTRIES``
@@ -110,9 +110,9 @@ Port              Dir    Width  Function
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, and holds them until ``reg_ack`` is 1. It then lowers
 ``reg_req``, and the block lowers ``reg_ack`` in answer. A new access may start
-once ``reg_ack`` is 0. An access takes about four ``clk_reg`` cycles and a few
-``clk_core`` cycles, because the request and the acknowledge each cross a
-two-stage synchronizer.
+once ``reg_ack`` is 0. A requester sees ``reg_ack`` about five ``clk_reg``
+cycles after it raises ``reg_req``, because the request and the acknowledge
+each cross a two-stage synchronizer.
 
 3. Messages
 ===========
@@ -315,7 +315,8 @@ know that entry's line until its request arrives. Such a read waits, and the
 other services go on.
 
 The acknowledge-required bit is 1 when, at the service, the chain has another
-live member, any of the entry's conflict bits is 1, or some entry waits on it.
+live member, any of the entry's conflict bits is 1, some entry waits on it, or
+an ``RSP_CNFLT`` naming it reaches the slice in the cycle of its service.
 An entry served with the bit at 0 retires at once. An entry served with the
 bit at 1 stays at the head of its chain until its ``ACK_CNFLT``. When an entry
 retires its chain successor becomes the head.
@@ -336,6 +337,9 @@ These rules bind the caching agents. The testbench's agents follow them.
   response channel, in order.
 - A ``RD_SHARED`` requester installs the line shared, whatever forward brought
   it, unless the line came from a modified copy.
+- Only participants cache lines, so only a participant sends a writeback. A
+  writeback from another node is served, but reads of its line can pass it
+  for as long as they keep arriving.
 
 5.6 Acknowledgements
 --------------------
@@ -344,9 +348,12 @@ These rules bind the caching agents. The testbench's agents follow them.
 requester.
 
 For a read ``a`` the target is the first read behind ``a`` in its chain, or
-else the oldest read that waits on ``a``. A writeback is never a target. Age
-is the order in which entries became live, and the order between entries that
-became live in the same cycle is free. An entry keeps its request type after
+else the oldest read that waits on ``a``. A writeback is never a target. A
+waiter whose request is not in may be the target, and its type counts as not
+``RD_SHARED``. Age is the order in which entries became live at the slice's
+ports, and the order between entries that became live in the same cycle is
+free. "Later entries of its chain" are those behind the target before it
+moves to the front. An entry keeps its request type after
 it retires, until its next request, so the acknowledgement of a retired
 writeback is answered as a writeback's.
 
