@@ -83,8 +83,7 @@ module ha_entry_ctrl
   logic               merge_forward;
   logic [ENTRIES-1:0] merge_select;
   logic [ENTRIES-1:0] conflictor_select;
-  logic               conflictor_in;
-  logic               conflictor_in_next;
+  logic               conflictor_resolved;
   logic [ENTRIES-1:0] response_now;
   logic [ENTRIES-1:0] answer_now;
   logic [ENTRIES-1:0] complete_now;
@@ -103,8 +102,7 @@ module ha_entry_ctrl
     assign conflictor_select[e] = merge_conflictor == INDEX_W'(e);
   end
 
-  assign conflictor_in      = |(conflictor_select & request_in_q);
-  assign conflictor_in_next = |(conflictor_select & request_in_next);
+  assign conflictor_resolved = |(conflictor_select & request_in_q & done_q);
 
   assign response_now = merge_select & {ENTRIES{!merge_ack}};
   assign answer_now   = merge_select & {ENTRIES{merge_ack}};
@@ -113,13 +111,13 @@ module ha_entry_ctrl
   assign conflict_now = response_now & {ENTRIES{merge_conflict}};
   assign named_now    = conflictor_select & ~merge_select & {ENTRIES{merge_valid && merge_conflict}};
 
-  // A wait is recorded unless both requests are in once this cycle's link is
-  // taken. Service only looks at the registered requests, which can hold the
-  // entry one cycle longer but keeps the link out of the pick path.
-  assign wait_now  = conflict_now & ~conflictor_select
-                     & ~({ENTRIES{conflictor_in_next}} & request_in_next);
+  // The wait matrix drops a new bit at once when the row's request is in and
+  // the named entry is resolved. Service holds the entry on the registered
+  // view instead, which can cost it one cycle but keeps the link and the
+  // merge out of the pick path.
+  assign wait_now  = conflict_now & ~conflictor_select;
   assign wait_hold = conflict_now & ~conflictor_select
-                     & ~({ENTRIES{conflictor_in}} & request_in_q);
+                     & ~({ENTRIES{conflictor_resolved}} & request_in_q);
 
   // --------------------------------------------------------------- answer target
   // The target is taken one cycle before the acknowledgement commits, from the
@@ -257,6 +255,7 @@ module ha_entry_ctrl
   logic [ENTRIES-1:0] forwarded;
   logic [ENTRIES-1:0] waited_on;
   logic [ENTRIES-1:0] waiting;
+  logic               memory_hold;
   logic               link_expects_none;
   logic [NODES-1:0]   link_node_bit;
 
@@ -271,12 +270,17 @@ module ha_entry_ctrl
 
   assign forwarded = peer_forward_q | home_forward_q | forward_now;
 
+  // A forward to an entry whose request is missing may be for any line, so
+  // every read that needs memory waits until that request links.
+  assign memory_hold = |(front_pending & ~request_in_q);
+
   // An entry named by a conflict committing now keeps its place for an
   // acknowledgement, because the wait that conflict may record is not yet seen.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_ready
     assign writeback_class[e] = request_in_q[e] && type_q[e] == WB;
     assign ready_serve[e]     = head[e] && !served_q[e] && !waiting[e] && !wait_hold[e]
-                                && (writeback_class[e] || done_q[e] || complete_now[e]);
+                                && (writeback_class[e] || done_q[e] || complete_now[e])
+                                && (writeback_class[e] || forwarded[e] || !memory_hold);
     assign ready_answer[e]    = answering_q[e] || answer_now[e];
     assign service_type[e]    = writeback_class[e] || forwarded[e] ? CMP : CMP_MEM;
     assign service_memory[e]  = writeback_class[e] || !forwarded[e];
@@ -301,6 +305,16 @@ module ha_entry_ctrl
 
   assign link_expects_none = !(|(participants & ~link_node_bit));
 
+  // --------------------------------------------------------------- resolved entries
+  // An entry is resolved once its request is in and it has every expected
+  // response, counting this cycle's link and merge. A writeback expects none.
+  logic [ENTRIES-1:0] done_next;
+  logic [ENTRIES-1:0] resolved;
+
+  assign done_next = done_q | complete_now
+                     | (link_select & {ENTRIES{link_expects_none || link_type == WB}});
+  assign resolved  = request_in_next & done_next;
+
   // --------------------------------------------------------------- state update
   for (genvar e = 0; e < ENTRIES; e++) begin : g_state
     always_ff @(posedge clk) begin
@@ -320,9 +334,7 @@ module ha_entry_ctrl
         if (link_select[e]) begin
           request_in_q[e] <= 1'b1;
         end
-        if ((link_select[e] && link_expects_none) || complete_now[e]) begin
-          done_q[e] <= 1'b1;
-        end
+        done_q[e] <= done_next[e];
         if (conflict_now[e]) begin
           conflict_q[e] <= 1'b1;
         end
@@ -361,8 +373,9 @@ module ha_entry_ctrl
   end
 
   // --------------------------------------------------------------- wait matrix
-  // Row waits on column. A bit clears when the later of its two requests
-  // links, or when the column's entry retires. The column of an acknowledged
+  // Row waits on column. A bit clears once the row's request is in and the
+  // column's entry is resolved, judged on this cycle's link and merge, so a
+  // bit written in that cycle is dropped too. The column of an acknowledged
   // entry is kept until its answer is picked, so that the target is never
   // served ahead of the forward that feeds it.
   for (genvar b = 0; b < ENTRIES; b++) begin : g_wait_row
@@ -371,9 +384,7 @@ module ha_entry_ctrl
         assign wait_q[b][a] = 1'b0;
       end else begin : g_bit
         always_ff @(posedge clk) begin
-          if (!rst_n || retire[a] || retire[b]
-              || (link_select[a] && request_in_q[b])
-              || (link_select[b] && request_in_q[a])) begin
+          if (!rst_n || retire[a] || retire[b] || (request_in_next[b] && resolved[a])) begin
             wait_q[b][a] <= 1'b0;
           end else if ((wait_now[b] && conflictor_select[a])
                        || (moved_waiters[b] && target_now[a])) begin
