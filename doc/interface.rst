@@ -226,6 +226,13 @@ and the stop returns a credit pulse for each message taken from its buffer.
 5.1 Entries
 -----------
 
+The rules of this section are judged in the order in which messages reach a
+slice's ports. The top passes a request to its slice 2 cycles after the pins,
+and a response 2 cycles after the pins unless it meets a response of the other
+channel for the same slice, when its channel's queue can hold it up to 8
+cycles longer. Orders at the pins that the top may change in this way are
+free.
+
 Each slice has ``ENTRIES`` tracker entries. The requesters preallocate them:
 a requester sends a request with a tracker index of the home slice that it
 owns, and every response and acknowledgement about that transaction names the
