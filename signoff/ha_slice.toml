@@ -19,6 +19,16 @@ sdc  = ["constraints/ha_slice.sdc"]
 name = "shift"
 sdc  = ["constraints/ha_slice.sdc"]
 
+# ---------------------------------------------------------------- ports
+# The top's steering and skid registers sit in its north band, up to about
+# 450 um of wire from a slice's pins, so each side gets half the period.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 # ---------------------------------------------------------------- memories
 [[macro]]
 name  = "fakeregfile_64x64"

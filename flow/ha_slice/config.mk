@@ -1,0 +1,74 @@
+# ============================================================================
+# config.mk : flow settings of the slice
+# ============================================================================
+
+SLICE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR    := $(abspath $(SLICE_FLOW_DIR)/../..)
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+
+# ---------------------------------------------------------------- design
+export DESIGN_NAME     = ha_slice
+export DESIGN_NICKNAME = ha_slice
+export PLATFORM        = asap7
+
+ifneq ($(wildcard $(PROJECT_DIR)/designs/ha_slice.json),)
+SLICE_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                 $(PROJECT_DIR)/designs/ha_slice.json)
+else
+SLICE_TOP_ONLY := ha_top ha_steer ha_out_merge ha_regs ha_reg_cdc ha_sync ha_rst_sync ha_clk_mux
+SLICE_RTL := rtl/ha_pkg.sv \
+             $(filter-out rtl/ha_pkg.sv $(foreach name,$(SLICE_TOP_ONLY),rtl/$(name).sv), \
+                 $(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
+endif
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/models/%,$(SLICE_RTL)))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/ha_slice.sdc
+
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ---------------------------------------------------------------- corners
+# Synthesis maps at the slow corner. Every later stage loads both corners,
+# with the register file's single typical view in each.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------- synthesis
+# LVT comes first, so flops and clock buffers are LVT. SLVT is left to the
+# logic only, and the cell list withdraws its flops anyway.
+export ASAP7_USE_VT           = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+
+# ---------------------------------------------------------------- floorplan
+# Die of 2472 sites by 309 rows (133.488 x 83.43 um, 1.6:1). The core sits
+# 20 sites and 4 rows in from each edge, so both stay on the site grid and
+# the signal pins on the north edge clear the core's straps.
+export DIE_AREA   = 0 0 133.488 83.43
+export CORE_AREA  = 1.08 1.08 132.408 82.35
+
+export FOOTPRINT_TCL      = $(SLICE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ---------------------------------------------------------------- macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(SLICE_FLOW_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+
+# ---------------------------------------------------------------- detailed placement
+export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW_DIR)/supplies.tcl
