@@ -19,12 +19,31 @@ sdc  = ["constraints/ha_top.sdc"]
 name = "shift"
 sdc  = ["constraints/ha_top.sdc"]
 
+# ---------------------------------------------------------------- ports
+# Scan ports are unused in func and get a nominal budget there. In shift every
+# data port is timed against clk_scan, and the remaining static inputs are
+# held by case analysis.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.125]
+output_ns = [0.0, 0.125]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 # ---------------------------------------------------------------- hardened slice
 [[macro]]
 name = "ha_slice"
-lef  = "build/ha_slice/views/ha_slice.lef"
+lef  = "build/ha_top/views/ha_slice.lef"
 gds  = "build/ha_slice/final.gds"
-lib  = { slow = "build/ha_slice/views/ha_slice_slow.lib", fast = "build/ha_slice/views/ha_slice_fast.lib" }
+lib  = { slow = "build/ha_top/views/ha_slice_slow.lib", typical = "build/ha_top/views/ha_slice_typical.lib", fast = "build/ha_top/views/ha_slice_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"

@@ -1,0 +1,78 @@
+# ============================================================================
+# config.mk : OpenROAD flow settings of ha_top
+# ============================================================================
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = ha_top
+export DESIGN_NICKNAME = ha_top
+export PLATFORM        = asap7
+export WORK_HOME      ?= $(PROJECT_DIR)/build/ha_top
+export TOP_VIEWS      ?= $(WORK_HOME)/views
+
+# ---------------------------------------------------------------- design
+# The slice enters as a black box with the ports of its RTL.
+ifneq ($(wildcard $(PROJECT_DIR)/designs/ha_top.json),)
+TOP_RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+               $(PROJECT_DIR)/designs/ha_top.json)
+else
+TOP_RTL := $(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+endif
+export VERILOG_FILES    = $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/models/%,$(TOP_RTL)))
+export SDC_FILE         = $(PROJECT_DIR)/constraints/ha_top.sdc
+export SYNTH_BLACKBOXES = ha_slice
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_blackbox.tcl
+
+# ---------------------------------------------------------------- corners
+# Synthesis maps at the slow corner, and every later stage loads both corners
+# with the slice's view of each.
+export CORNER            = WC
+export CORNERS           = slow fast
+export ADDITIONAL_LEFS   = $(TOP_VIEWS)/ha_slice.lef
+export ADDITIONAL_LIBS   = $(TOP_VIEWS)/ha_slice_slow.lib
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/ha_slice_slow.lib
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/ha_slice_fast.lib
+
+# ---------------------------------------------------------------- synthesis
+# As in the slice: LVT flops and clock buffers, and no adder map
+export ASAP7_USE_VT           = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# ---------------------------------------------------------------- floorplan
+# The die follows the slice outline (outline.tcl), so it is known only once
+# the slice views exist.
+TOP_SLICE_LEF := $(TOP_VIEWS)/ha_slice.lef
+ifneq ($(wildcard $(TOP_SLICE_LEF)),)
+export DIE_AREA  := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(TOP_SLICE_LEF) die)
+export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(TOP_SLICE_LEF) core)
+endif
+
+export FOOTPRINT_TCL        = $(TOP_FLOW_DIR)/place_pins.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/place_slices.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/channels.tcl
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 1.08
+export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ---------------------------------------------------------------- placement
+# Global placement runs inside the band fences (bands.tcl) and by wire length
+# alone. Buffers that a timing-driven pass adds belong to no fence and would
+# be pushed out into the channels, so timing is repaired after the fences are
+# gone. The placer's congestion estimate sees the slices as open area with
+# only M7 above them and finds half the die overflowed whatever it does, so
+# its routability passes are off too. Congestion is judged at global routing.
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/bands.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/supplies.tcl
