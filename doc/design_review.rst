@@ -30,7 +30,9 @@ minor       a size, balance or count is wrong, without a failure
 The findings are listed below under their identifiers. The fix column cites
 the Baroghil-HA Interface and the Baroghil-HA Specification by section, and
 the last column names the model, bench run or flow run that covers the
-finding.
+finding. Rows DR-13 to DR-17 were found after the review, by the protocol
+models and the testbenches, and DR-13 changes the plan's chain structure.
+They have not yet had a review by readers outside the design work.
 
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | ID     | Severity | Failing case                         | Fix                                | Covered by                         |
@@ -133,4 +135,41 @@ finding.
 |        |          | queues), not 1,500. One core chain   | top has 4 chains of its own, 36 in |                                    |
 |        |          | would then be twice as long as a     | all (Specification 7).             |                                    |
 |        |          | slice chain.                         |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-13  | serious  | Chains held as head, tail and next   | Chains are held as a same-line     | Slice bench dr4 run. Pipeline      |
+|        |          | pointers take up to one link, one    | matrix and a chain-order matrix in | model, P1.                         |
+|        |          | leave and two moves to the front in  | ha_intake, its only writer, so     |                                    |
+|        |          | one cycle, and a same-cycle leave of | each event is a row and column     |                                    |
+|        |          | the tail and link behind it needs a  | write and the head and successor   |                                    |
+|        |          | bypass of its own.                   | are decodes (Specification, slice  |                                    |
+|        |          |                                      | units).                            |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-14  | serious  | RSP_CNFLT for b names a live, linked | A wait is recorded whenever b's    | Message model, C1. Top bench       |
+|        |          | a while b's own request is still     | request is missing, and held until | conflict and random runs. Slice    |
+|        |          | missing. Nothing was recorded, a is  | both requests are in and a has     | bench forwards run.                |
+|        |          | served without the acknowledge-      | every expected response (Interface |                                    |
+|        |          | required bit, and b is later read    | 5.3).                              |                                    |
+|        |          | from memory while a's requester      |                                    |                                    |
+|        |          | holds the line.                      |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-15  | serious  | A read is served from memory while   | No read is served from memory      | Message model, C2. Slice bench     |
+|        |          | another entry that received a peer   | while any live entry has a forward | early and forwards runs.           |
+|        |          | or home forward for the same line    | but no request (Interface 5.4).    |                                    |
+|        |          | has no request yet, so the slice     |                                    |                                    |
+|        |          | cannot know the line and the read    |                                    |                                    |
+|        |          | gets stale data.                     |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-16  | serious  | The acknowledgement of a retired     | An entry keeps its type after      | Message model, C3 and C4. Slice    |
+|        |          | writeback is answered as a read's    | retirement. A late target moves to | bench forwards run.                |
+|        |          | and forwards data the writer no      | the front when its request arrives |                                    |
+|        |          | longer has. A home-forward target    | (Interface 5.2 and 5.6).           |                                    |
+|        |          | whose request is late has no place   |                                    |                                    |
+|        |          | in a chain.                          |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-17  | serious  | A wait bit written in the cycle in   | One gate per wait bit clears it    | Pipeline model, P2. Directed check |
+|        |          | which its clearing condition becomes | every cycle on the state after     | of the slice RTL.                  |
+|        |          | true (the later link, or the named   | that cycle's links, merges and     |                                    |
+|        |          | entry's last response) is left set,  | leaves (Interface 5.3).            |                                    |
+|        |          | and the row entry waits on an entry  |                                    |                                    |
+|        |          | behind it in the chain.              |                                    |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
