@@ -539,6 +539,11 @@ Port                 Dir    Width  Function
 ``count_cmp``        out    1      one-cycle pulse per completion sent
 ===================  =====  =====  =========================================
 
+The slice retimes ``rst_n`` by one flop at the port, so it leaves reset on the
+second edge after ``rst_n`` rises, and a message in the first cycle after the
+rise is not taken. The top sends a slice nothing in that cycle, because no
+inbound credit is granted before ``ENABLE`` is written.
+
 The slice takes a request and a response in every cycle without stall.
 Without contention its completion is valid at ``cmp_valid`` 5 cycles after the
 last expected response was valid at ``rsp_valid``. ``count_req`` pulses for

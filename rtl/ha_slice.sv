@@ -41,6 +41,16 @@ module ha_slice
   // chains are stitched after synthesis
   assign scan_out = '0;
 
+  // --------------------------------------------------------------- reset
+  // The synchronized reset is retimed by one flop at the port. The top's net
+  // from its synchronizer to the far slices then gets most of a cycle, and the
+  // slice's own reset tree the whole of the next.
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_n;
+  end
+
   // --------------------------------------------------------------- configuration
   logic [NODES-1:0]   participants;
   logic [ERROR_W-1:0] request_error;
@@ -52,7 +62,7 @@ module ha_slice
     .ENTRIES (ENTRIES)
   ) u_cfg (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_q_n),
     .cfg_participants (cfg_participants),
     .participants     (participants),
     .request_error    (request_error),
@@ -89,7 +99,7 @@ module ha_slice
     .ENTRIES (ENTRIES)
   ) u_intake (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_q_n),
     .scan_en        (scan_en),
     .req_valid      (req_valid),
     .req_data       (req_data),
@@ -134,7 +144,7 @@ module ha_slice
     .ENTRIES (ENTRIES)
   ) u_rsp_merge (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (rst_q_n),
     .scan_en              (scan_en),
     .rsp_valid            (rsp_valid),
     .rsp_data             (rsp_data),
@@ -176,7 +186,7 @@ module ha_slice
     .ENTRIES (ENTRIES)
   ) u_entry_ctrl (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (rst_q_n),
     .participants         (participants),
     .link_select          (link_select),
     .link_type            (link_type),
@@ -234,7 +244,7 @@ module ha_slice
     .ENTRIES (ENTRIES)
   ) u_issue (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (rst_q_n),
     .became_live_request  (became_live_request),
     .became_live_response (became_live_response),
     .writeback_class      (writeback_class),
@@ -261,7 +271,7 @@ module ha_slice
     .ENTRIES (ENTRIES)
   ) u_out (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_q_n),
     .scan_en            (scan_en),
     .record_write       (link_valid),
     .record_write_index (link_index),

@@ -21,7 +21,21 @@ sdc  = ["constraints/ha_slice.sdc"]
 
 # ---------------------------------------------------------------- ports
 # The top's steering and skid registers sit in its north band, up to about
-# 450 um of wire from a slice's pins, so each side gets half the period.
+# 450 um of wire from a slice's pins, so each side gets half the period. The
+# reset and the participant mask are retimed by one flop at the pin and come
+# from the south band, so the top keeps 1 ns of their cycle.
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "cfg_participants*"
+input_ns  = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.625]

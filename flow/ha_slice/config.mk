@@ -46,11 +46,13 @@ export ADDER_MAP_FILE         =
 export ABC_AREA               = 0
 
 # ---------------------------------------------------------------- floorplan
-# Die of 2472 sites by 309 rows (133.488 x 83.43 um, 1.6:1). The core sits
-# 20 sites and 4 rows in from each edge, so both stay on the site grid and
-# the signal pins on the north edge clear the core's straps.
-export DIE_AREA   = 0 0 133.488 83.43
-export CORE_AREA  = 1.08 1.08 132.408 82.35
+# Die of 2350 sites by 294 rows (126.9 x 79.38 um, 1.6:1). Cells, taps and
+# macros fill 41% of the core after placement, and the tree, hold repair and
+# routing add about 16%, which lands near 48%. The core sits 20 sites and 4
+# rows in from each edge, so both stay on the site grid and the signal pins
+# on the north edge clear the core's straps.
+export DIE_AREA   = 0 0 126.9 79.38
+export CORE_AREA  = 1.08 1.08 125.82 78.3
 
 export FOOTPRINT_TCL      = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
