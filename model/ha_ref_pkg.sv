@@ -8,6 +8,10 @@ package ha_ref_pkg;
 
   localparam int MAX_ENTRIES = 64;
 
+  // Answer to an acknowledgement that the model has taken ahead of its completion.
+  localparam int NO_PROMISE  = -2;
+  localparam int NO_TARGET   = -1;
+
   // ---------------------------------------------------------------- owed outputs
   // A memory command owed by a service, or one seen ahead of its completion.
   typedef struct {
@@ -21,8 +25,10 @@ package ha_ref_pkg;
   } owed_t;
 
   typedef struct {
-    logic [1:0] cmp_type;
-    int         target;
+    logic [1:0]  cmp_type;
+    int          target;
+    logic [63:0] assumed;
+    longint      cutoff;
   } answer_t;
 
   class ha_slice_model;
@@ -53,12 +59,17 @@ package ha_ref_pkg;
     logic [31:0] conflict      [MAX_ENTRIES];
     bit          peer_forward  [MAX_ENTRIES];
     bit          home_forward  [MAX_ENTRIES];
+    longint      forward_cycle [MAX_ENTRIES];
     bit          served        [MAX_ENTRIES];
     bit          await_ack     [MAX_ENTRIES];
     bit          ack_in        [MAX_ENTRIES];
     logic [4:0]  ack_node      [MAX_ENTRIES];
+    int          promised      [MAX_ENTRIES];
+    logic [4:0]  promised_node [MAX_ENTRIES];
+    logic [3:0]  promised_types[MAX_ENTRIES];
     longint      ack_cycle     [MAX_ENTRIES];
     longint      live_cycle    [MAX_ENTRIES];
+    longint      live_late     [MAX_ENTRIES];
     longint      link_cycle    [MAX_ENTRIES];
     longint      order_key     [MAX_ENTRIES];
     longint      previous_key  [MAX_ENTRIES];
@@ -69,6 +80,7 @@ package ha_ref_pkg;
     longint      release_floor [MAX_ENTRIES];
     logic [63:0] wait_row      [MAX_ENTRIES];
     longint      wait_cycle    [MAX_ENTRIES][MAX_ENTRIES];
+    longint      wait_resolved [MAX_ENTRIES][MAX_ENTRIES];
     logic [63:0] maybe_row     [MAX_ENTRIES];
     longint      named_cycle   [MAX_ENTRIES][MAX_ENTRIES];
     longint      service_start [MAX_ENTRIES];
@@ -84,6 +96,7 @@ package ha_ref_pkg;
     longint      back_count;
     longint      service_count;
     longint      early_count;
+    longint      adopted_count;
 
     // ---------------------------------------------------------------- construction
     function new(int entries);
@@ -99,6 +112,7 @@ package ha_ref_pkg;
       back_count    = 0;
       service_count = 0;
       early_count   = 0;
+      adopted_count = 0;
       owed.delete();
       line_event.delete();
       for (int index = 0; index < MAX_ENTRIES; index++) begin
@@ -106,6 +120,7 @@ package ha_ref_pkg;
         last_valid[index]    = 0;
         last_kind[index]     = '0;
         ack_in[index]        = 0;
+        promised[index]      = NO_PROMISE;
         column_change[index] = -1000;
       end
     endfunction
@@ -125,9 +140,11 @@ package ha_ref_pkg;
       conflict[index]      = '0;
       peer_forward[index]  = 0;
       home_forward[index]  = 0;
+      forward_cycle[index] = -1000;
       served[index]        = 0;
       await_ack[index]     = 0;
       live_cycle[index]    = 0;
+      live_late[index]     = 0;
       link_cycle[index]    = 0;
       order_key[index]     = 0;
       previous_key[index]  = 0;
@@ -139,7 +156,10 @@ package ha_ref_pkg;
       wait_row[index]      = '0;
       maybe_row[index]     = '0;
       service_start[index] = 0;
-      for (int column = 0; column < MAX_ENTRIES; column++) named_cycle[index][column] = -1000;
+      for (int column = 0; column < MAX_ENTRIES; column++) begin
+        named_cycle[index][column]   = -1000;
+        wait_resolved[index][column] = -1000;
+      end
     endfunction
 
     // ---------------------------------------------------------------- entry queries
@@ -234,9 +254,29 @@ package ha_ref_pkg;
       return chain[0];
     endfunction
 
+    // A read from memory waits while a live entry has a forward but no request,
+    // since that entry may be on the same line. Forwards from the floor on may
+    // have come after the design decided, and so may one in the same cycle.
+    function int memory_blocked(int index, longint floor);
+      if (kind[index] == WB || peer_forward[index] || home_forward[index]) return -1;
+      for (int other = 0; other < entries; other++) begin
+        if (other == index || !live[other] || request_in[other]) continue;
+        if ((peer_forward[other] || home_forward[other]) && forward_cycle[other] < floor) return other;
+      end
+      return -1;
+    endfunction
+
+    // Earliest cycle in which the design may have decided the entry's service.
+    function longint block_floor(int index);
+      if (ready_first[index] >= 0) return ready_first[index];
+      if (release_floor[index] >= 0) return release_floor[index];
+      return now - lag;
+    endfunction
+
     function bit serviceable(int index, bit need_head);
       if (!(live[index] && request_in[index]) || served[index]) return 0;
       if (!responses_complete(index) || wait_row[index] != 0) return 0;
+      if (memory_blocked(index, now) >= 0) return 0;
       if (need_head && head_of(address[index]) != index) return 0;
       return 1;
     endfunction
@@ -296,20 +336,48 @@ package ha_ref_pkg;
       last_valid[index]   = request_in[index];
       last_kind[index]    = kind[index];
       last_address[index] = address[index];
-      for (int row = 0; row < entries; row++) begin
-        if (wait_row[row][index]) begin
-          wait_row[row][index] = 1'b0;
-          column_change[index] = now;
-        end
-      end
+      // Waits on the entry stay until its acknowledgement, even when it was served
+      // without asking for one because the wait came in the cycle of the decision.
+      for (int row = 0; row < entries; row++) wait_resolved[row][index] = -1000;
       clear_entry(index);
       touch_line(line);
     endfunction
 
+    function bit both_in(int row, int column);
+      return live[row] && request_in[row] && live[column] && request_in[column];
+    endfunction
+
+    // Chain order alone decides between the two entries.
+    function bit wait_settled(int row, int column);
+      return both_in(row, column) && responses_complete(column);
+    endfunction
+
     function void set_wait(int row, int column);
-      wait_row[row][column]   = 1'b1;
-      wait_cycle[row][column] = now;
-      column_change[column]   = now;
+      wait_row[row][column]      = 1'b1;
+      wait_cycle[row][column]    = now;
+      wait_resolved[row][column] = -1000;
+      column_change[column]      = now;
+    endfunction
+
+    // The cycle is kept because the design may answer an acknowledgement from the
+    // state just before the wait cleared.
+    function void resolve_wait(int row, int column);
+      if (wait_row[row][column]) begin
+        wait_row[row][column]      = 1'b0;
+        wait_resolved[row][column] = now;
+        column_change[column]      = now;
+      end
+      maybe_row[row][column] = 1'b0;
+    endfunction
+
+    // Wait as it stood at the cutoff. A wait recorded before the column's
+    // acknowledgement always counts, because the conflict that set it comes from
+    // the same requester, ahead of the acknowledgement on one channel.
+    function bit waited_at(int row, int column, longint cutoff);
+      bit before_ack;
+      before_ack = ack_in[column] && wait_cycle[row][column] <= ack_cycle[column];
+      if (wait_cycle[row][column] > cutoff && !before_ack) return 0;
+      return wait_row[row][column] || wait_resolved[row][column] > cutoff;
     endfunction
 
     // ---------------------------------------------------------------- inbound
@@ -352,6 +420,7 @@ package ha_ref_pkg;
       if (!live[index]) begin
         live[index]       = 1;
         live_cycle[index] = now;
+        live_late[index]  = now;
       end
       request_in[index] = 1;
       kind[index]       = req_type;
@@ -369,18 +438,22 @@ package ha_ref_pkg;
         touch_line(line);
       end
 
-      // waits on this entry resolve against the link
-      for (int row = 0; row < entries; row++) begin
-        maybe_row[row][index] = 1'b0;
-        if (wait_row[row][index]) begin
-          wait_row[row][index] = 1'b0;
-          column_change[index] = now;
-        end
-      end
+      resolve_waits();
       refresh_ready();
     endfunction
 
-    function void put_response(logic [27:0] rsp, longint cycle);
+    // Waits are judged again on the state after every input.
+    function void resolve_waits();
+      for (int row = 0; row < entries; row++) begin
+        if (wait_row[row] == 0 && maybe_row[row] == 0) continue;
+        for (int column = 0; column < entries; column++)
+          if ((wait_row[row][column] || maybe_row[row][column]) && wait_settled(row, column)) resolve_wait(row, column);
+      end
+    endfunction
+
+    // A response may reach the slice's port as late as the given cycle, where the
+    // top holds it behind others for the same slice.
+    function void put_response(logic [27:0] rsp, longint cycle, longint late = 0);
       logic [2:0]  rsp_type;
       logic [4:0]  responder;
       logic [4:0]  requester;
@@ -454,6 +527,7 @@ package ha_ref_pkg;
       if (!live[index]) begin
         live[index]       = 1;
         live_cycle[index] = now;
+        live_late[index]  = (late > now) ? late : now;
         node[index]       = requester;
         node_known[index] = 1;
       end
@@ -461,15 +535,19 @@ package ha_ref_pkg;
       case (rsp_type)
         RSP_CNFLT: begin
           conflict[index][responder] = 1'b1;
-          named_cycle[index][conflictor] = now;
-          if (!(live[conflictor] && request_in[conflictor])) set_wait(index, conflictor);
+          if (conflictor != index) begin
+            named_cycle[index][conflictor] = now;
+            if (!wait_settled(index, conflictor)) set_wait(index, conflictor);
+          end
         end
         RSP_FWD_I, RSP_FWD_S: begin
+          if (!peer_forward[index] && !home_forward[index]) forward_cycle[index] = (late > now) ? late : now;
           peer_forward[index] = 1;
           if (request_in[index]) move_to_front(index, now);
         end
         default: ;
       endcase
+      resolve_waits();
       refresh_ready();
     endfunction
 
@@ -478,6 +556,15 @@ package ha_ref_pkg;
       return $sformatf("entry %0d (live %0d request %0d type %0d node %0d served %0d ack %0d received %h wait %h)",
                        index, live[index], request_in[index], kind[index], node[index],
                        served[index], await_ack[index], received[index], wait_row[index]);
+    endfunction
+
+    function string describe_waiters(int index);
+      string text;
+      text = "";
+      for (int row = 0; row < entries; row++)
+        if (wait_row[row][index] || wait_resolved[row][index] > -1000)
+          text = {text, $sformatf(" waiter %0d live since %0d", row, live_cycle[row])};
+      return (text == "") ? "" : {";", text};
     endfunction
 
     // Entry may be served now, or was the head until entries moved ahead of it within
@@ -501,6 +588,15 @@ package ha_ref_pkg;
       if (wait_row[index] != 0) begin
         why = $sformatf("service of %s while it waits", describe_entry(index));
         return 0;
+      end
+      begin
+        int blocker;
+        blocker = memory_blocked(index, block_floor(index));
+        if (blocker >= 0) begin
+          why = $sformatf("service of %s from memory while entry %0d has a forward from cycle %0d and no request",
+                          describe_entry(index), blocker, forward_cycle[blocker]);
+          return 0;
+        end
       end
       chain_of(address[index], now, chain);
       foreach (chain[slot]) begin
@@ -536,7 +632,12 @@ package ha_ref_pkg;
     function bit ack_free_choice(int index);
       longint start;
       start = window_start(index);
-      return last_line_event(address[index]) >= start || column_change[index] >= start || is_maybe_waited_on(index);
+      if (last_line_event(address[index]) >= start || column_change[index] >= start || is_maybe_waited_on(index)) return 1;
+
+      // a conflict naming the entry in the cycle of its service asks for an acknowledgement
+      for (int row = 0; row < entries; row++)
+        if (named_cycle[row][index] >= start) return 1;
+      return 0;
     endfunction
 
     function bit earlier_owed_on_line(logic [45:0] line, int skip);
@@ -573,33 +674,34 @@ package ha_ref_pkg;
     // ---------------------------------------------------------------- acknowledgement answers
     function void answers_at(int index, longint cutoff, logic [63:0] assumed, ref answer_t answers[$]);
       int          chain[$];
+      int          behind[$];
       int          waiters[$];
       int          targets[$];
       int          successors[$];
       logic [45:0] line;
       bit          position_found;
       answer_t     answer;
-      line = live[index] ? address[index] : '0;
+      line           = live[index] ? address[index] : '0;
+      answer.assumed = assumed;
+      answer.cutoff  = cutoff;
 
-      // a writeback, or a free entry that last held one
-      if (live[index] && kind[index] == WB) begin
+      // a writeback, live or retired, is never told to forward
+      if ((live[index] && kind[index] == WB) || (!live[index] && last_valid[index] && last_kind[index] == WB)) begin
         answer.cmp_type = CMP;
         answer.target   = -1;
         answers.push_back(answer);
         return;
       end
-      if (!live[index] && last_valid[index] && last_kind[index] == WB) begin
-        answer.cmp_type = CMP;
-        answer.target   = -1;
-        answers.push_back(answer);
-      end
 
-      // chain successor, or any entry whose move to the front may have come first
+      // first read behind the entry, or any read whose move to the front may have come first
       if (live[index]) begin
         chain_of(line, cutoff, chain);
         position_found = 0;
         foreach (chain[slot]) begin
-          if (position_found && !served_from_memory(chain[slot])) successors.push_back(chain[slot]);
+          if (position_found && !served_from_memory(chain[slot])) begin
+            behind.push_back(chain[slot]);
+            if (kind[chain[slot]] != WB) successors.push_back(chain[slot]);
+          end
           if (chain[slot] == index) position_found = 1;
         end
         foreach (successors[slot]) begin
@@ -611,16 +713,19 @@ package ha_ref_pkg;
         end
       end
 
-      // waiters on the entry, oldest first, ties free
-      for (int row = 0; row < entries; row++)
-        if ((wait_row[row][index] && wait_cycle[row][index] <= cutoff) || assumed[row]) waiters.push_back(row);
+      // reads waiting on the entry, oldest first, ties free
+      for (int row = 0; row < entries; row++) begin
+        if (!(waited_at(row, index, cutoff) || assumed[row])) continue;
+        if (request_in[row] && link_cycle[row] <= cutoff && kind[row] == WB) continue;
+        waiters.push_back(row);
+      end
       if (targets.size() == 0 && waiters.size() != 0) begin
         longint oldest;
-        oldest = live_cycle[waiters[0]];
+        oldest = live_late[waiters[0]];
         foreach (waiters[slot])
-          if (live_cycle[waiters[slot]] < oldest) oldest = live_cycle[waiters[slot]];
+          if (live_late[waiters[slot]] < oldest) oldest = live_late[waiters[slot]];
         foreach (waiters[slot])
-          if (live_cycle[waiters[slot]] == oldest) targets.push_back(waiters[slot]);
+          if (live_cycle[waiters[slot]] <= oldest) targets.push_back(waiters[slot]);
       end
 
       if (targets.size() == 0) begin
@@ -637,9 +742,15 @@ package ha_ref_pkg;
         bit  after;
         target = targets[choice];
         shared = request_in[target] && link_cycle[target] <= cutoff && kind[target] == RD_SHARED;
+
+        // Every entry behind the target counts, and so does a read that may have been
+        // ahead of it. A writeback ahead of the target does not.
         if (successors.size() != 0) begin
-          foreach (successors[slot])
-            if (kind[successors[slot]] != RD_SHARED) shared = 0;
+          after = 0;
+          foreach (behind[slot]) begin
+            if (behind[slot] == target) after = 1;
+            if ((after || kind[behind[slot]] != WB) && kind[behind[slot]] != RD_SHARED) shared = 0;
+          end
         end else if (shared) begin
           chain_of(address[target], cutoff, target_chain);
           after = 0;
@@ -660,25 +771,110 @@ package ha_ref_pkg;
       end
     endfunction
 
-    function void apply_answer(int index, int target, logic [63:0] assumed);
+    // The other waiters move to the target unless both requests were in when the
+    // design decided. A moved wait that has settled since then is not kept.
+    function bit moves_to_target(int row, int target, longint cutoff);
+      bit together;
+      if (target < 0 || row == target) return 0;
+      together = both_in(row, target) && link_cycle[row] <= cutoff && link_cycle[target] <= cutoff;
+      return !together && !wait_settled(row, target);
+    endfunction
+
+    function void apply_answer(int index, int target, logic [63:0] assumed, longint cutoff);
       for (int row = 0; row < entries; row++) begin
-        if (wait_row[row][index] || assumed[row]) begin
+        if (wait_row[row][index] || assumed[row] || waited_at(row, index, cutoff)) begin
           wait_row[row][index] = 1'b0;
           release_floor[row]   = ack_cycle[index];
-          if (target >= 0 && row != target) set_wait(row, target);
-        end else if (maybe_row[row][index] && target >= 0 && row != target) begin
+          if (moves_to_target(row, target, cutoff)) set_wait(row, target);
+        end else if (maybe_row[row][index] && moves_to_target(row, target, cutoff)) begin
           maybe_row[row][target] = 1'b1;
         end
-        maybe_row[row][index] = 1'b0;
+        maybe_row[row][index]     = 1'b0;
+        wait_resolved[row][index] = -1000;
       end
       if (live[index]) retire(index);
       column_change[index] = now;
       if (target >= 0) begin
+        if (!peer_forward[target] && !home_forward[target]) forward_cycle[target] = ack_cycle[index] + lag;
         home_forward[target]  = 1;
         release_floor[target] = ack_cycle[index];
         if (request_in[target]) move_to_front(target, ack_cycle[index] - lag);
       end
       ack_in[index]   = 0;
+    endfunction
+
+    // Every answer the design may give to the acknowledgement of the entry, from the
+    // state at each cycle it may have decided on.
+    function void collect_answers(int index, ref answer_t answers[$]);
+      longint      cutoffs[$];
+      int          maybes[$];
+      logic [45:0] line;
+      answers.delete();
+      line = live[index] ? address[index] : last_address[index];
+      cutoffs.push_back(now);
+      for (int other = 0; other < entries; other++) begin
+        if ((live[index] || last_valid[index]) && live[other] && request_in[other] && address[other] == line) begin
+          if (link_cycle[other] >= ack_cycle[index] - lag) cutoffs.push_back(link_cycle[other] - 1);
+          if (moved_cycle[other] >= ack_cycle[index] - lag) cutoffs.push_back(moved_cycle[other] - 1);
+        end
+      end
+      for (int row = 0; row < entries && maybes.size() < 4; row++)
+        if (maybe_row[row][index]) maybes.push_back(row);
+      for (int subset = 0; subset < (1 << maybes.size()); subset++) begin
+        logic [63:0] assumed;
+        assumed = '0;
+        foreach (maybes[slot])
+          if (subset[slot]) assumed[maybes[slot]] = 1'b1;
+        foreach (cutoffs[slot]) answers_at(index, cutoffs[slot], assumed, answers);
+      end
+    endfunction
+
+    function bit service_fits(int index, logic [27:0] cmp, output string why);
+      if (!may_serve(index, why)) return 0;
+      if (cmp[CMP_TYPE_LSB +: 2] != service_type(index) || cmp[CMP_NODE_LSB +: NODE_W] != node[index]) begin
+        why = $sformatf("completion %h for %s, expected type %0d to node %0d",
+                        cmp, describe_entry(index), service_type(index), node[index]);
+        return 0;
+      end
+      return ack_allowed(index, cmp[CMP_ACK_BIT], why);
+    endfunction
+
+    // The design may send a service whose state comes from an answer it has decided
+    // but not yet sent, because the order between a service and an answer is free.
+    // Take that answer now: one that names the entry as its target when the service
+    // is a CMP for a read, else one without a target that ends a wait of the entry.
+    function bit adopt_answers(int index, logic [1:0] cmp_type);
+      bit adopted;
+      adopted = 0;
+      for (int pending = 0; pending < entries; pending++) begin
+        answer_t    answers[$];
+        int         choice;
+        logic [3:0] types;
+        if (!ack_in[pending] || promised[pending] != NO_PROMISE || pending == index) continue;
+        collect_answers(pending, answers);
+        choice = -1;
+        types  = '0;
+        foreach (answers[option]) begin
+          if (cmp_type == CMP && kind[index] != WB && answers[option].target == index) begin
+            types[answers[option].cmp_type] = 1'b1;
+            if (choice < 0) choice = option;
+          end
+        end
+        if (choice < 0 && wait_row[index][pending]) begin
+          foreach (answers[option])
+            if (choice < 0 && answers[option].target < 0) choice = option;
+        end
+        if (choice < 0) continue;
+        apply_answer(pending, answers[choice].target, answers[choice].assumed, answers[choice].cutoff);
+        ack_in[pending]         = 1;
+        promised[pending]       = answers[choice].target;
+        promised_types[pending] = types;
+        if (answers[choice].target >= 0) promised_node[pending] = node[answers[choice].target];
+        adopted = 1;
+        adopted_count++;
+      end
+      if (adopted) refresh_ready();
+      return adopted;
     endfunction
 
     // ---------------------------------------------------------------- outbound checks
@@ -713,13 +909,7 @@ package ha_ref_pkg;
       // answer to an acknowledgement
       if (ack_in[index]) begin
         answer_t answers[$];
-        longint  cutoffs[$];
-        int      maybes[$];
-        logic [63:0] assumptions[$];
-        logic [63:0] chosen;
-        bit      matched;
-        int      target;
-        logic [45:0] line;
+        int      choice;
         if (destination != ack_node[index]) begin
           why = $sformatf("answer %h to entry %0d goes to node %0d, not %0d", cmp, index, destination, ack_node[index]);
           return 0;
@@ -728,59 +918,48 @@ package ha_ref_pkg;
           why = $sformatf("answer %h to entry %0d asks for an acknowledgement", cmp, index);
           return 0;
         end
-        line = live[index] ? address[index] : last_address[index];
-        cutoffs.push_back(now);
-        for (int other = 0; other < entries; other++) begin
-          if ((live[index] || last_valid[index]) && live[other] && request_in[other] && address[other] == line) begin
-            if (link_cycle[other] >= ack_cycle[index] - lag) cutoffs.push_back(link_cycle[other] - 1);
-            if (moved_cycle[other] >= ack_cycle[index] - lag) cutoffs.push_back(moved_cycle[other] - 1);
+
+        // answer already taken when its target was served
+        if (promised[index] != NO_PROMISE) begin
+          bit fits;
+          if (promised[index] == NO_TARGET)
+            fits = cmp_type == CMP && forward_node == 0 && forward_index == 0;
+          else
+            fits = promised_types[index][cmp_type] && forward_index == promised[index] &&
+                   forward_node == promised_node[index];
+          if (!fits) begin
+            why = $sformatf("answer %h to the acknowledgement of entry %0d does not match the service seen before it (target %0d, types %b)",
+                            cmp, index, promised[index], promised_types[index]);
+            return 0;
           end
-          if (wait_row[other][index] && wait_cycle[other][index] >= ack_cycle[index] - lag)
-            cutoffs.push_back(wait_cycle[other][index] - 1);
+          promised[index] = NO_PROMISE;
+          ack_in[index]   = 0;
+          refresh_ready();
+          return 1;
         end
-        maybes.delete();
-        for (int row = 0; row < entries && maybes.size() < 4; row++)
-          if (maybe_row[row][index]) maybes.push_back(row);
-        for (int subset = 0; subset < (1 << maybes.size()); subset++) begin
-          logic [63:0] assumed;
-          assumed = '0;
-          foreach (maybes[slot_maybe])
-            if (subset[slot_maybe]) assumed[maybes[slot_maybe]] = 1'b1;
-          foreach (cutoffs[slot_cut]) begin
-            int first;
-            first = answers.size();
-            answers_at(index, cutoffs[slot_cut], assumed, answers);
-            for (int added = first; added < answers.size(); added++) assumptions.push_back(assumed);
+
+        collect_answers(index, answers);
+        choice = -1;
+        foreach (answers[option]) begin
+          if (answers[option].cmp_type != cmp_type) continue;
+          if (answers[option].target < 0) begin
+            if (forward_node == 0 && forward_index == 0) choice = option;
+          end else if (forward_index == answers[option].target && forward_node == node[answers[option].target]) begin
+            choice = option;
           end
+          if (choice >= 0) break;
         end
-        matched = 0;
-        target  = -1;
-        chosen  = '0;
-        foreach (answers[choice]) begin
-          chosen = assumptions[choice];
-          if (answers[choice].cmp_type != cmp_type) continue;
-          if (answers[choice].target < 0) begin
-            if (forward_node == 0 && forward_index == 0) matched = 1;
-          end else begin
-            int candidate;
-            candidate = answers[choice].target;
-            if (forward_index == candidate && forward_node == node[candidate]) begin
-              matched = 1;
-              target  = candidate;
-            end
-          end
-          if (matched) break;
-        end
-        if (!matched) begin
+        if (choice < 0) begin
           string allowed;
           allowed = "";
-          foreach (answers[choice])
-            allowed = {allowed, $sformatf(" type %0d target %0d", answers[choice].cmp_type, answers[choice].target)};
-          why = $sformatf("answer %h to the acknowledgement of entry %0d (type %0d target %0d node %0d) is not one of:%s",
-                          cmp, index, cmp_type, forward_index, forward_node, allowed);
+          foreach (answers[option])
+            allowed = {allowed, $sformatf(" type %0d target %0d", answers[option].cmp_type, answers[option].target)};
+          why = $sformatf("answer %h to the acknowledgement of entry %0d (type %0d target %0d node %0d, live since %0d) is not one of:%s%s",
+                          cmp, index, cmp_type, forward_index, forward_node,
+                          (forward_index < entries) ? live_cycle[forward_index] : -1, allowed, describe_waiters(index));
           return 0;
         end
-        apply_answer(index, target, chosen);
+        apply_answer(index, answers[choice].target, answers[choice].assumed, answers[choice].cutoff);
         refresh_ready();
         return 1;
       end
@@ -791,14 +970,15 @@ package ha_ref_pkg;
         return 0;
       end
 
-      // new service
-      if (!may_serve(index, why)) return 0;
-      if (cmp_type != service_type(index) || destination != node[index]) begin
-        why = $sformatf("completion %h for %s, expected type %0d to node %0d",
-                        cmp, describe_entry(index), service_type(index), node[index]);
-        return 0;
+      // new service, perhaps of the target of an answer not yet seen
+      if (!service_fits(index, cmp, why)) begin
+        string first_why;
+        first_why = why;
+        if (!adopt_answers(index, cmp_type) || !service_fits(index, cmp, why)) begin
+          why = first_why;
+          return 0;
+        end
       end
-      if (!ack_allowed(index, ack, why)) return 0;
       slot = find_owed(index);
       if (slot >= 0 && !owed[slot].early) slot = -1;
       if (slot >= 0) begin
@@ -840,11 +1020,25 @@ package ha_ref_pkg;
       return 0;
     endfunction
 
+    function bit waited_before(int index, longint start);
+      for (int row = 0; row < entries; row++)
+        if (wait_row[row][index] && wait_cycle[row][index] < start) return 1;
+      return 0;
+    endfunction
+
     function bit ack_allowed(int index, logic ack, output string why);
       bit required;
       why = "";
       required = ack_required(index);
-      if (ack == required || ack_free_choice(index)) return 1;
+      if (ack == required) return 1;
+
+      // A wait on the entry from before the decision window always asks for one.
+      if (!ack && waited_before(index, window_start(index))) begin
+        why = $sformatf("completion for %s has acknowledge-required 0 while an entry has waited on it since before cycle %0d",
+                        describe_entry(index), window_start(index));
+        return 0;
+      end
+      if (ack_free_choice(index)) return 1;
       why = $sformatf("completion for %s has acknowledge-required %0d, expected %0d", describe_entry(index), ack, required);
       return 0;
     endfunction
@@ -913,6 +1107,10 @@ package ha_ref_pkg;
       end
       if (mem_type != ((kind[index] == WB) ? MEM_WR : MEM_RD) || line != address[index] || mem_node != node[index]) begin
         why = $sformatf("memory command %h for %s has wrong fields", mem, describe_entry(index));
+        return 0;
+      end
+      if (memory_blocked(index, block_floor(index)) >= 0) begin
+        why = $sformatf("memory command %h for %s while a forwarded entry has no request", mem, describe_entry(index));
         return 0;
       end
       if (earlier_owed_on_line(line, -1)) begin
