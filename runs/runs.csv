@@ -1,1 +1,8 @@
 run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+R001,2026-12-19,dcba977,ha_slice,synthesis,,,,,,5063,32 entries: 35742 cells and 5236 flops
+R002,2026-12-19,8dd8e4f,ha_slice,synthesis,,,,,,3540,24 entries: 23916 cells
+R003,2026-12-20,5d861ce,ha_slice,detailed placement,0.0675,0,-0.0087,0,,3981,133.5 x 83.4 um; utilization 37.3%; hold at FF with ideal clocks; overflow from a global-route trial
+R004,2026-12-20,073d3f5,ha_slice,detailed placement,0.0936,0,,,,3950,126.9 x 79.38 um; utilization 41.0%
+R005,2026-12-20,543cec5,ha_top,detailed placement,-0.1263,,,,,84858,570.24 x 285.12 um; reg-to-reg before timing repair; flow-mode scan_en path -2.383
+M001,2026-12-20,b1d473a,models,rumur,,,,,,,message 21.9M states 205 s; pipeline 4.7M states 114 s; no error
+B001,2026-12-20,543cec5,both,bench,,,,,,,slice 11 of 11 and top 16 of 16 items; 1000/2000/1000 per kcycle; latency 10

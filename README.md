@@ -10,10 +10,11 @@ their output. The design is SystemVerilog, implemented on ASAP7 at 800 MHz
 with a restricted cell list, with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-![ha_slice placed](doc/images/ha_slice.png)
+![ha_top placed](doc/images/ha_top.png)
 
-*The placed slice (run R004): both register files against the west edge,
-with the logic east of them and every signal pin on the north edge.*
+*The placed top (run R005): eight slices in two rows of four, steering and
+merge in the north band beside the mesh-stop pins, the register block in the
+south band. The placed slice is in `doc/images/ha_slice.png`.*
 
 **Status: not signed off.** Both levels are placed at full size. Clock trees,
 routing, GDS and the full sign-off run are not done yet, and the open items
@@ -26,22 +27,22 @@ measurement, with the run (see `runs/`) and commit behind it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, slice func setup after placement | 1.25 ns, slack >= 0 | RESULT_SLICE_WNS | R004 | COMMIT_R004 |
-| Core clock, top func setup after placement | slack >= 0 | RESULT_TOP_WNS | R005 | COMMIT_R005 |
-| Shift clock, 100 MHz, setup after placement | slack >= 0 | slice +8.8 ns, top RESULT_TOP_SHIFT | R003, R005 | 5d861ce, COMMIT_R005 |
-| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 | B001 | COMMIT_B001 |
-| Latency, last response to completion | at most 11 cycles | 10 | B001 | COMMIT_B001 |
-| Cells per slice | planned 22,000 (ceiling 44,000) | RESULT_SLICE_CELLS | R004 | COMMIT_R004 |
+| Core clock, SS 0.63 V 100 C, slice func setup after placement | 1.25 ns, slack >= 0 | +93.6 ps worst, TNS 0 (ideal clocks) | R004 | 073d3f5 |
+| Core clock, top func setup after placement | slack >= 0 | -126.3 ps reg to reg, before timing repair | R005 | 543cec5 |
+| Shift clock, 100 MHz, setup after placement | slack >= 0 | slice +8.8 ns, top met | R003, R005 | 5d861ce, 543cec5 |
+| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 | B001 | 543cec5 |
+| Latency, last response to completion | at most 11 cycles | 10 | B001 | 543cec5 |
+| Cells per slice | planned 22,000 (ceiling 44,000) | 25,660 synthesized, 24,664 placed without taps | R004 | 073d3f5 |
 | Cells of the top's own | planned 12,000 (ceiling 24,000) | 24,678 synthesized, 26,755 placed | R005 | abf363c |
 | Tracker entries per slice | 24 to 48 | 24 | R001, R002 | 8dd8e4f |
-| Slice utilization | 48% | RESULT_SLICE_UTIL | R004 | COMMIT_R004 |
-| Slice outline | 1.6:1 | 126.9 x 79.38 um (1.599) | R004 | COMMIT_R004 |
-| Top outline | 2:1, long edge north | RESULT_TOP_DIE | R005 | COMMIT_R005 |
-| Channels between slices | at most 12 um | RESULT_TOP_CHANNELS | R005 | COMMIT_R005 |
-| SLVT share per level | at most 32% | slice RESULT_SLICE_SLVT, top 14.7% placed | R004, R005 | COMMIT_R004 |
-| Cell list at every stage | no instance outside it | pass at every stage to placement | R004, R005 | COMMIT_R004 |
+| Slice utilization | 48% | 41.0% placed (judged again after routing) | R004 | 073d3f5 |
+| Slice outline | 1.6:1 | 126.9 x 79.38 um (1.599) | R004 | 073d3f5 |
+| Top outline | 2:1, long edge north | 570.24 x 285.12 um | R005 | 543cec5 |
+| Channels between slices | at most 12 um | 11.916 um widest | R005 | 543cec5 |
+| SLVT share per level | at most 32% | slice 16.5% placed, top 14.7% placed | R004, R005 | 073d3f5 |
+| Cell list at every stage | no instance outside it | pass at every stage to placement | R004, R005 | 073d3f5 |
 | North-edge pin order | the stop's order | pass (own check) | R005 | abf363c |
-| Layers | slice M1 to M6, top M1 to M7 | set in the flows, checked on placed databases | R004, R005 | COMMIT_R004 |
+| Layers | slice M1 to M6, top M1 to M7 | set in the flows, checked on placed databases | R004, R005 | 073d3f5 |
 | Hold at SS and FF | slack >= 0 | not measured (no clock tree yet) | | |
 | Static IR drop | 0.5% slice, 2.5% top | not measured | | |
 
