@@ -36,8 +36,11 @@ top        ``ha_top``    once                            ``signoff/ha_top.toml``
 
 Slice ``u_sliceK`` homes the lines whose address fold is ``K`` (Baroghil-HA
 Interface, section 3.1). The sizing parameter ``ENTRIES`` sets the tracker
-entries per slice. It is 32 and may be set from 24 to 48. Every table indexed
-by entry scales with it, the tracker index field stays 6 bits wide, and both
+entries per slice. It was planned at 32 and may be set from 24 to 48. The
+first synthesis mapped 35,742 cells at 32 entries, because the entry tables
+grow with the square of ``ENTRIES``, and 23,916 at 24, so it is set to 24,
+the nearest to the planned 22,000 cells (runs R001 and R002). Every table
+indexed by entry scales with it, the tracker index field stays 6 bits wide, and both
 SRAMs (64 words) hold one word per entry at every value.
 
 The sizes are estimated as follows. The limits' cell ceilings are twice the
@@ -46,12 +49,13 @@ cell estimates.
 =========  ==========  ===============  ==========  ===================
 Level      Cells       Flops            SRAMs       Measured cells
 =========  ==========  ===============  ==========  ===================
-slice      22,000      4,900            2           to be measured
-top        12,000 own  4,600 own        none        to be measured
-total      188,000     43,800           16          to be measured
+slice      22,000      4,900            2           25,660 (3,568 flops)
+top        12,000 own  4,600 own        none        24,678 (4,853 flops)
+total      188,000     43,800           16          229,958 (33,397 flops)
 =========  ==========  ===============  ==========  ===================
 
-The flop counts are derived in sections 3.6 and 4.2.
+The flop counts are derived in sections 3.6 and 4.2. The measured cells are
+those of the synthesized netlists at 24 entries (runs R004 and R005).
 
 2. Clocks, Resets and Modes
 ===========================
@@ -158,8 +162,8 @@ The slice is made of the following units.
 ========================  =======================  ============================================  =====================
 Unit                      Module                   Function                                      Storage
 ========================  =======================  ============================================  =====================
-intake                    ``ha_intake``            address CAM over live entries, chain head,    flops, clock gated
-                                                   tail and next pointers, front insertion       per entry
+intake                    ``ha_intake``            address CAM over live entries, same-line      flops, clock gated
+                                                   and chain-order matrices, front insertion     per entry
 response merge            ``ha_rsp_merge``         read, merge and masked write of received      response SRAM
                                                    and conflict bits, completion check, bypass
 entry control             ``ha_entry_ctrl``        entry states, wait matrix, acknowledgement    flops
@@ -224,10 +228,16 @@ therefore linked and recorded before that response reaches the pick.
 ---------------------
 
 The CAM compares a request's line address with every live entry that holds a
-request, including the request linked in the previous cycle, and updates the
-chain's tail in the same cycle. ``ha_intake`` is the only writer of the head,
-tail and next pointers. Entry control sends it leave and move requests and
-never writes a pointer itself.
+request, including the request linked in the previous cycle, and links the
+request into its chain in the same cycle. A chain is held as two triangular
+matrices rather than the planned head, tail and next pointers: a same-line
+matrix, set from the CAM match at the link, and a chain-order matrix whose
+bit (i, j) says that entry i stands ahead of entry j. A link, a leave and two
+moves to the front can meet in one cycle, and each is then a row and column
+write. The head of a chain is the member with nothing ahead of it, and an
+acknowledged entry's successor is the first read behind it. ``ha_intake`` is
+the only writer of both matrices. Entry control sends it leave and move
+requests and never writes them itself (design review DR-13).
 
 Two same-cycle cases are resolved directly, without a cycle of delay:
 
@@ -288,6 +298,7 @@ the ready entries the pick takes writebacks first and then the oldest.
 -----------
 
 The slice's flop count is derived from its tables at 32 entries as follows.
+At the chosen 24 entries the synthesized slice has 3,568 flops (run R004).
 
 ============================================  ===============================  =======
 Storage                                       Size                             Flops
@@ -296,6 +307,8 @@ CAM line addresses                            32 x 46                          1
 wait matrix                                   32 x 32                          1,024
 age matrix                                    32 x 31 / 2                      496
 chain next pointers, head and tail flags      32 x (6 + 2)                     256
+(built as same-line and chain-order           2 x 32 x 31 / 2                  992
+matrices instead)
 entry state (live, request in, type, node,    32 x about 12                    384
 forwarded, served, awaiting acknowledge,
 stale)
@@ -456,9 +469,9 @@ The chains are assigned as follows.
 Chains      Owner                    Domain     Flops per chain       Measured
                                                 (planned)             length
 ==========  =======================  =========  ====================  ==============
-4k to 4k+3  slice ``u_sliceK``       core       4,900 / 4 = 1,225     to be measured
-32 to 34    top                      core       4,552 / 3 = 1,517     to be measured
-35          top                      register   about 50              to be measured
+4k to 4k+3  slice ``u_sliceK``       core       4,900 / 4 = 1,225     892 to 893
+32 to 34    top                      core       4,552 / 3 = 1,517     1,588
+35          top                      register   about 50              83
 ==========  =======================  =========  ====================  ==============
 
 The top's ports carry all 36 chains. The longest chain (about 1,520 flops)
@@ -480,18 +493,19 @@ planning figures below are used.
 ==================================================  ======================  ==============
 Step                                                Planning                Measured
 ==================================================  ======================  ==============
-scan flops, 4,900 x 0.3645 um2                      1,790 um2               to be measured
-other cells, 17,100 at about 0.12 um2               2,040 um2               to be measured
+scan flops, 4,900 x 0.3645 um2                      1,790 um2               1,040 um2
+other cells, 17,100 at about 0.12 um2               2,040 um2               2,668 um2
 SRAMs, 2 x 8.36 x 28 um                             470 um2                 470 um2
-synthesized slice                                   4,300 um2               to be measured
-growth through tree and repair (middle of range)    16%                     to be measured
-placed slice, 4,300 x 1.16                          4,990 um2               to be measured
+synthesized slice                                   4,300 um2               3,708 um2
+growth through tree and repair (middle of range)    16%                     not run yet
+placed slice, 4,300 x 1.16                          4,990 um2               3,950 um2 with
+                                                                            taps and SRAMs
 area at 48%, 4,990 / 0.48                           10,400 um2
 1.6:1, width sqrt(10,400 x 1.6), height / 1.6       129 x 81 um
 die on the site grid, 2,400 sites by 300 rows       129.6 x 81.0 um
 core, 1.08 um inside each edge                      127.44 x 78.84 um
                                                     (10,047 um2)
-placed slice over the core, 4,990 / 10,047          49.7%                   to be measured
+placed slice over the core, 4,990 / 10,047          49.7%                   41.0% of 9,632
 ==================================================  ======================  ==============
 
 The planning outline is sized as an area of 10,400 um2, but utilization is
@@ -502,7 +516,11 @@ at RTL freeze from the measured synthesis and growth so that the core, not the
 die, holds the placed slice at 48%. With the planning figures that is a die of
 131.76 x 82.35 um (2,440 sites by 305 rows) and a core of 10,393 um2. The
 sizes in the rest of this section follow the slice outline and are given for
-the 129.6 x 81.0 um die.
+the 129.6 x 81.0 um die. The measured slice at 24 entries placed at 37.3% of
+the core of a 133.5 x 83.4 um die (run R003), which would end near 43% after
+routing. The die is therefore 126.9 x 79.38 um (2,350 sites by 294 rows,
+1.599:1), whose 9,632 um2 core holds the placed slice at 41.0% (run R004) and
+about 48% after 16% of growth.
 
 8.2 Inside the slice
 --------------------
@@ -846,12 +864,18 @@ Their scope and results are listed below.
 ====================  ==============================================  ==============
 Model                 Scope and checks                                Result
 ====================  ==============================================  ==============
-message model         3 agents, 1 line, ``RD_SHARED``, ``RD_OWN``     to be measured
+message model         3 agents, 1 line, ``RD_SHARED``, ``RD_OWN``     no error in
+                                                                      21.9 million
+                                                                      states, 205 s
+                                                                      (run M001)
                       and ``WB``, requests after their responses,
                       snoops in the acknowledgement window. Checks
                       single writer, data value, no shared copy
                       beside an owner, order and deadlock.
-pipeline model        slice pipeline cycle by cycle with its CAM,     to be measured
+pipeline model        slice pipeline cycle by cycle with its CAM,     no error in
+                                                                      4.7 million
+                                                                      states, 114 s
+                                                                      (run M001)
                       chain, wait, age and response tables and only
                       the bypasses of sections 3.3 and 3.4. Checks
                       the same properties as the message model.
