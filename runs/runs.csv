@@ -6,3 +6,4 @@ R004,2026-12-20,073d3f5,ha_slice,detailed placement,0.0936,0,,,,3950,126.9 x 79.
 R005,2026-12-20,543cec5,ha_top,detailed placement,-0.1263,,,,,84858,570.24 x 285.12 um; reg-to-reg before timing repair; flow-mode scan_en path -2.383
 M001,2026-12-20,b1d473a,models,rumur,,,,,,,message 21.9M states 205 s; pipeline 4.7M states 114 s; no error
 B001,2026-12-20,543cec5,both,bench,,,,,,,slice 11 of 11 and top 16 of 16 items; 1000/2000/1000 per kcycle; latency 10
+R006,2026-12-20,543cec5,ha_top,setup repair at placement,-0.0014,-0.0021,,,,,repair_timing in func on the placed top; 226 violating endpoints down to 2

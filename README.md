@@ -28,7 +28,7 @@ measurement, with the run (see `runs/`) and commit behind it.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, slice func setup after placement | 1.25 ns, slack >= 0 | +93.6 ps worst, TNS 0 (ideal clocks) | R004 | 073d3f5 |
-| Core clock, top func setup after placement | slack >= 0 | -126.3 ps reg to reg, before timing repair | R005 | 543cec5 |
+| Core clock, top func setup after placement | slack >= 0 | -1.4 ps (TNS -2.1 ps) after setup repair; -126.3 ps before | R006, R005 | 543cec5 |
 | Shift clock, 100 MHz, setup after placement | slack >= 0 | slice +8.8 ns, top met | R003, R005 | 5d861ce, 543cec5 |
 | Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 | B001 | 543cec5 |
 | Latency, last response to completion | at most 11 cycles | 10 | B001 | 543cec5 |
@@ -59,9 +59,9 @@ cell list, the constraints of both modes at both levels, and both flows
 through placement with their own checks.
 
 Open: clock trees, hold repair, routing, GDS, the hand-off views and the full
-sign-off run at both levels. Top setup after placement is not met yet (run
-R005), on the response-steering path across the north band and before any
-timing repair. The listed misses and their figures are in `signoff/pending`
+sign-off run at both levels. Top setup after placement and repair misses by
+1.4 ps on two bits of the response steering register (run R006), the path
+across the north band between the two response channels. The listed misses and their figures are in `signoff/pending`
 and `tb/pending`.
 
 ## Building and testing
