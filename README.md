@@ -27,13 +27,13 @@ measurement, with the run (see `runs/`) and commit behind it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, slice func setup after placement | 1.25 ns, slack >= 0 | +93.6 ps worst, TNS 0 (ideal clocks) | R004 | 073d3f5 |
+| Core clock, SS 0.63 V 100 C, slice func setup after placement | 1.25 ns, slack >= 0 | +93.6 ps worst, TNS 0 (ideal clocks, estimated wires) | R004 | 073d3f5 |
 | Core clock, top func setup after placement | slack >= 0 | -1.4 ps (TNS -2.1 ps) after setup repair; -126.3 ps before | R006, R005 | 543cec5 |
-| Shift clock, 100 MHz, setup after placement | slack >= 0 | slice +8.8 ns, top met | R003, R005 | 5d861ce, 543cec5 |
+| Shift clock, 100 MHz, setup after placement | slack >= 0 | slice +8,845 ps, top +1,172 ps, TNS 0 (endpoints behind clock gates held open by the scan enable are left untimed by OpenSTA) | R004, R006 | 073d3f5, ec7b06e |
 | Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 | B001 | 543cec5 |
 | Latency, last response to completion | at most 11 cycles | 10 | B001 | 543cec5 |
 | Cells per slice | planned 22,000 (ceiling 44,000) | 25,660 synthesized, 24,664 placed without taps | R004 | 073d3f5 |
-| Cells of the top's own | planned 12,000 (ceiling 24,000) | 24,678 synthesized, 26,755 placed | R005 | abf363c |
+| Cells of the top's own | planned 12,000 (ceiling 24,000) | 24,678 synthesized, 26,579 placed without taps | R005 | 543cec5 |
 | Tracker entries per slice | 24 to 48 | 24 | R001, R002 | 8dd8e4f |
 | Slice utilization | 48% | 41.0% placed (judged again after routing) | R004 | 073d3f5 |
 | Slice outline | 1.6:1 | 126.9 x 79.38 um (1.599) | R004 | 073d3f5 |
