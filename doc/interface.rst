@@ -398,10 +398,11 @@ round-robin, one per channel and cycle. The following orders are kept:
 - completions of one line leave in the order of service,
 - memory commands of one line leave in the order of service, so a
   ``MEM_WR`` of a writeback leaves before the ``MEM_RD`` of a read chained
-  behind it,
+  behind it.
 The order between different lines is free, and so is the order between a
 service's completion and its memory command, which leave on separate channels
-through separate arbiters.
+through separate arbiters. The order between the answer to an
+acknowledgement and the service completion of its target is free as well.
 
 5.8 Errors
 ----------
@@ -539,9 +540,10 @@ Port                 Dir    Width  Function
 ``count_cmp``        out    1      one-cycle pulse per completion sent
 ===================  =====  =====  =========================================
 
-The slice retimes ``rst_n`` by one flop at the port, so it leaves reset on the
-second edge after ``rst_n`` rises, and a message in the first cycle after the
-rise is not taken. The top sends a slice nothing in that cycle, because no
+The slice retimes ``rst_n`` by one flop at the port, so it enters reset one
+cycle after ``rst_n`` falls and leaves it one cycle after ``rst_n`` rises. Its
+outputs may still be valid in the first cycle in which ``rst_n`` is low, and a
+message in the first cycle after the rise is not taken. The top sends a slice nothing in that cycle, because no
 inbound credit is granted before ``ENABLE`` is written.
 
 The slice takes a request and a response in every cycle without stall.
