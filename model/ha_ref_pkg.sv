@@ -1020,9 +1020,16 @@ package ha_ref_pkg;
       return 0;
     endfunction
 
+    // A wait from before the window either still stands, or its row has linked
+    // behind the entry since, so the bit is 1 at any decision in the window.
     function bit waited_before(int index, longint start);
-      for (int row = 0; row < entries; row++)
-        if (wait_row[row][index] && wait_cycle[row][index] < start) return 1;
+      for (int row = 0; row < entries; row++) begin
+        bit behind;
+        if (row == index || wait_cycle[row][index] >= start) continue;
+        behind = wait_resolved[row][index] > -1000 && live[row] && request_in[row] && !served[row] &&
+                 address[row] == address[index];
+        if (wait_row[row][index] || behind) return 1;
+      end
       return 0;
     endfunction
 
