@@ -6,14 +6,14 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci
 
-# Functional groups on both levels, the slice through placement with its
+# Functional groups with mutants on both levels, the slice through placement with its
 # flow guard, constraints held to the limits at each level, and the own
 # checks with their self-test.
 ci:
 	CI_LOG_DIR=$(CI_OUT)/logs bash scripts/ci/steps.sh \
 	    "lock=signoff lock" \
-	    "slice-function=signoff run signoff/ha_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function" \
-	    "top-function=signoff run signoff/ha_top.toml --only lock,design,bench --out $(CI_OUT)/top_function" \
+	    "slice-function=signoff run signoff/ha_slice.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/slice_function" \
+	    "top-function=signoff run signoff/ha_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/top_function" \
 	    "slice-place=$(MAKE) --no-print-directory slice-place" \
 	    "slice-early=signoff run signoff/ha_slice.toml --early $(BUILD)/ha_slice/placed.odb --out $(CI_OUT)/slice_early" \
 	    "top-views=$(MAKE) --no-print-directory top-views" \
