@@ -18,7 +18,7 @@ south band. The placed slice is in `doc/images/ha_slice.png`.*
 
 **Status: not signed off.** Both levels are placed at full size. Clock trees,
 routing, GDS and the full sign-off run are not done yet, and the open items
-stand in `signoff/pending` and `tb/pending`.
+stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,7 +47,9 @@ measurement, with the run (see `runs/`) and commit behind it.
 | Static IR drop | 0.5% slice, 2.5% top | not measured | | |
 
 The protocol models pass (`make model`, run M001): the message model explores
-21.9 million states in 205 s and the pipeline model 4.7 million in 114 s.
+21.9 million states in 205 s and the pipeline model 4.7 million in 114 s. The
+benches catch 29 of 30 drawn mutants and 20 of 20 in control logic at the
+slice (commit cc26085), and 21 of 30 at the top, which is listed as open.
 
 ## What is closed and what is open
 
@@ -61,13 +63,12 @@ through placement with their own checks.
 Open: clock trees, hold repair, routing, GDS, the hand-off views and the full
 sign-off run at both levels. Top setup after placement and repair misses by
 1.4 ps on two bits of the response steering register (run R006), the path
-across the north band between the two response channels. The listed misses and their figures are in `signoff/pending`
-and `tb/pending`.
+across the north band between the two response channels. The listed misses and their figures are in `signoff/pending`.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
-functional sign-off groups (lock, design, bench) of both levels, the slice
+functional sign-off groups (lock, design, bench, mutants) of both levels, the slice
 flow through placement with its flow guard, `signoff run --early` on the
 placed slice and the synthesized top, and the project's own checks with
 their self-test. Other targets:
