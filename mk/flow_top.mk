@@ -45,6 +45,7 @@ TOP_SLICE_SETTINGS := $(TOP_DIR)/slice_settings.tcl
 TOP_SLICE_NAMES    := PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS
 
 top-views:
+	mkdir -p $(TOP_VIEWS)
 	$(TOP_STAGE) $(TOP_STAMPS)/views.key \
 	    -inputs "$(TOP_SLICE_DB) constraints/ha_slice.sdc flow/ha_slice/config.mk \
 	             flow/ha_top/write_views.tcl" \
