@@ -7,3 +7,4 @@ R005,2026-12-20,543cec5,ha_top,detailed placement,-0.1263,,,,,84858,570.24 x 285
 M001,2026-12-20,b1d473a,models,rumur,,,,,,,message 21.9M states 205 s; pipeline 4.7M states 114 s; no error
 B001,2026-12-20,543cec5,both,bench,,,,,,,slice 11 of 11 and top 16 of 16 items; 1000/2000/1000 per kcycle; latency 10
 R006,2026-12-20,543cec5,ha_top,setup repair at placement,-0.0014,-0.0021,,,,,repair_timing in func on the placed top; 226 violating endpoints down to 2
+B002,2026-12-20,cc26085,both,mutants,,,,,,,slice 29 of 30 and 20 of 20 caught; top 21 of 30 (open) and control passed
