@@ -96,13 +96,23 @@ if {$mode ne "shift"} {
     # Nothing outside drives or samples them in this mode. They are timed
     # against clk_core with a nominal tenth of the period outside.
     set scan_inputs [get_ports scan_in*]
-    if {$mode eq "flow"} {
-        set scan_inputs [concat $scan_inputs [get_ports scan_en]]
-    }
     set_input_delay  {*}$core_reference -max 125 $scan_inputs
     set_input_delay  {*}$core_reference -min 0   $scan_inputs
     set_output_delay {*}$core_reference -max 125 [get_ports scan_out*]
     set_output_delay {*}$core_reference -min 0   [get_ports scan_out*]
+
+    # The flow leaves scan_en free, so that its net is buffered and the
+    # shift paths get hold repair. The tester changes it only while the
+    # chains are stopped, between shift at clk_scan (10 ns, eight core
+    # periods) and capture, so the flow gives it eight core periods and keeps
+    # hold at the launch edge. Sign-off holds it at 0 in func and times it
+    # against clk_scan in shift, where this relaxation does not exist.
+    if {$mode eq "flow"} {
+        set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
+        set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+        set_multicycle_path 8 -setup -from [get_ports scan_en]
+        set_multicycle_path 7 -hold  -from [get_ports scan_en]
+    }
 
     # ------------------------------------------------------------ register port
     set reg_reference [at_mean_arrival clk_reg]

@@ -16,7 +16,7 @@ ci:
 	    "top-function=signoff run signoff/ha_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(CI_OUT)/top_function" \
 	    "slice-place=$(MAKE) --no-print-directory slice-place" \
 	    "slice-early=signoff run signoff/ha_slice.toml --early $(BUILD)/ha_slice/placed.odb --out $(CI_OUT)/slice_early" \
-	    "top-views=$(MAKE) --no-print-directory top-views" \
+	    "top-views=$(MAKE) --no-print-directory top-views TOP_SLICE_DB=$(BUILD)/ha_slice/placed.odb" \
 	    "top-synth=$(MAKE) --no-print-directory top-synth" \
 	    "top-early=signoff run signoff/ha_top.toml --early $(BUILD)/ha_top/synth.v --out $(CI_OUT)/top_early" \
 	    "check-slice=$(MAKE) --no-print-directory check-slice" \

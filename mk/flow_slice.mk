@@ -25,7 +25,7 @@ SLICE_COMMON    = flow/common/helpers.tcl
 SLICE_SCAN      = flow/common/scan.tcl $(SLICE_COMMON)
 
 .PHONY: slice-cells slice-synth slice-floorplan slice-macros slice-taps slice-grid \
-        slice-global slice-resize slice-place slice-settings slice-guard slice-early \
+        slice-global slice-resize slice-place slice-cts slice-grt slice-route slice-final slice-settings slice-guard slice-early \
         check-slice check-selftest
 
 # ---------------------------------------------------------------- cell list
@@ -106,6 +106,43 @@ slice-place: slice-resize
 	    -- bash -c '$(SLICE_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && \
 	                cp $(SLICE_RESULTS)/3_place.odb $(SLICE_DIR)/placed.odb'
 	$(MAKE) --no-print-directory slice-guard
+
+# ---------------------------------------------------------------- clock tree
+slice-cts: slice-place
+	@$(SLICE_STAGE) $(SLICE_STAMPS)/cts.key \
+	    -inputs "$(SLICE_DIR)/placed.odb $(SLICE_RESULTS)/3_place.sdc constraints/ha_slice.sdc \
+	             flow/ha_slice/clock_tree.tcl flow/ha_slice/clock_repair.tcl" \
+	    $(SLICE_DESIGN) "design corners {clock tree}" \
+	    -outputs "$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc" \
+	    -- $(SLICE_ORFS) do-4_1_cts do-4_cts
+
+# ---------------------------------------------------------------- routing
+slice-grt: slice-cts
+	@$(SLICE_STAGE) $(SLICE_STAMPS)/grt.key \
+	    -inputs "$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc" \
+	    $(SLICE_DESIGN) "design corners {clock tree} {global route}" \
+	    -outputs "$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc" \
+	    -- $(SLICE_ORFS) do-5_1_grt
+
+slice-route: slice-grt
+	@$(SLICE_STAGE) $(SLICE_STAMPS)/route.key \
+	    -inputs "$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc" \
+	    $(SLICE_DESIGN) "design corners {detailed route}" \
+	    -outputs "$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc" \
+	    -- $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ---------------------------------------------------------------- finish
+# Fill, the final database and netlist, and the GDS with the register files'
+# empty cells.
+slice-final: slice-route
+	@$(SLICE_STAGE) $(SLICE_STAMPS)/final.key \
+	    -inputs "$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc" \
+	    $(SLICE_DESIGN) "design corners" \
+	    -outputs "$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v" \
+	    -- bash -c '$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	                cp $(SLICE_RESULTS)/6_final.odb $(SLICE_DIR)/final.odb && \
+	                cp $(SLICE_RESULTS)/6_final.gds $(SLICE_DIR)/final.gds && \
+	                cp $(SLICE_RESULTS)/6_final.v $(SLICE_DIR)/final.v'
 
 # ---------------------------------------------------------------- settings for the checks
 SLICE_SETTINGS := $(SLICE_DIR)/settings.tcl

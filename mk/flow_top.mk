@@ -8,7 +8,7 @@ TOP_RESULTS   := $(TOP_DIR)/results/asap7/ha_top/base
 TOP_STAMPS    := $(TOP_DIR)/stamps
 TOP_CELLS     := $(TOP_DIR)/cells
 TOP_VIEWS     := $(TOP_DIR)/views
-TOP_SLICE_DB  ?= $(BUILD)/ha_slice/placed.odb
+TOP_SLICE_DB  ?= $(BUILD)/ha_slice/final.odb
 TOP_PLATFORM   = $(FLOW_HOME)/platforms/asap7
 
 TOP_STAGE      = tclsh flow/common/stage.tcl
@@ -28,7 +28,7 @@ TOP_VIEW_FILES = $(TOP_VIEWS)/ha_slice.lef $(TOP_VIEWS)/ha_slice_slow.lib \
                  $(TOP_VIEWS)/ha_slice_typical.lib $(TOP_VIEWS)/ha_slice_fast.lib
 
 .PHONY: top-repair top-cells top-views top-synth top-floorplan top-macros top-taps top-grid \
-        top-global top-resize top-place top-settings top-guard top-early check-top
+        top-global top-resize top-place top-cts top-grt top-route top-final top-settings top-guard top-early check-top
 
 # ---------------------------------------------------------------- cell list
 top-cells:
@@ -42,7 +42,7 @@ top-cells:
 # One session per corner. The Liberty lists are the slice's own, printed from
 # its configuration.
 TOP_SLICE_SETTINGS := $(TOP_DIR)/slice_settings.tcl
-TOP_SLICE_NAMES    := PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS
+TOP_SLICE_NAMES    := PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS RCX_RULES
 
 top-views:
 	mkdir -p $(TOP_VIEWS)
@@ -143,7 +143,43 @@ top-place: top-resize
 	    -outputs "$(TOP_DIR)/placed.odb" \
 	    -- bash -c '$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && \
 	                cp $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/placed.odb'
-	$(MAKE) --no-print-directory top-guard
+
+# ---------------------------------------------------------------- clock tree
+top-cts: top-place
+	$(TOP_STAGE) $(TOP_STAMPS)/cts.key \
+	    -inputs "$(TOP_DIR)/placed.odb $(TOP_RESULTS)/3_place.sdc constraints/ha_top.sdc \
+	             flow/ha_top/clock_tree.tcl flow/ha_top/clock_repair.tcl" \
+	    $(TOP_DESIGN) "design corners {clock tree}" \
+	    -outputs "$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc" \
+	    -- $(TOP_ORFS) do-4_1_cts do-4_cts
+
+# ---------------------------------------------------------------- routing
+top-grt: top-cts
+	$(TOP_STAGE) $(TOP_STAMPS)/grt.key \
+	    -inputs "$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc" \
+	    $(TOP_DESIGN) "design corners {clock tree} {global route}" \
+	    -outputs "$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc" \
+	    -- $(TOP_ORFS) do-5_1_grt
+
+top-route: top-grt
+	$(TOP_STAGE) $(TOP_STAMPS)/route.key \
+	    -inputs "$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc" \
+	    $(TOP_DESIGN) "design corners {detailed route}" \
+	    -outputs "$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc" \
+	    -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ---------------------------------------------------------------- finish
+# Fill, the final database and netlist, and the GDS with the slices' layout
+# merged in.
+top-final: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/final.key \
+	    -inputs "$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(BUILD)/ha_slice/final.gds" \
+	    $(TOP_DESIGN) "design corners finish" \
+	    -outputs "$(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v" \
+	    -- bash -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	                cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb && \
+	                cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds && \
+	                cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v'
 
 # ---------------------------------------------------------------- setup repair
 top-repair: top-place top-settings

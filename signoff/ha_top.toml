@@ -2,7 +2,9 @@
 # ha_top.toml : sign-off configuration of the top
 # ============================================================================
 
-include = "signoff/ha_top.limits.toml"
+# The IR-drop feed points lie on the M9 straps under each supply bump, 50 um
+# apart per rail (make top-bumps writes them from the grid).
+include = ["signoff/ha_top.limits.toml", "signoff/ha_top.bumps.toml"]
 design  = "designs/ha_top.json"
 
 [files]

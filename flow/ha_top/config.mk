@@ -76,3 +76,34 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/bands.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/supplies.tcl
+
+# ---------------------------------------------------------------- clock tree
+# An LVT buffer tree on M5's wire model. The slices' clock pins form a macro
+# tree, and their views carry each slice's own insertion, so the register
+# tree is delayed to meet the slices' registers. Clusters of at most 20
+# registers within 30 um keep the leaves of the dense north band short: the
+# default clusters left one leaf at 268 ps and 354 ps of skew on the
+# response steering path. Repair waits for the constraints to be read again
+# against the built tree (clock_repair.tcl).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+                                -root_buf BUFx12f_ASAP7_75t_L \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(PROJECT_DIR)/constraints/ha_top.sdc
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# ---------------------------------------------------------------- global route
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export SKIP_REPORT_METRICS          = 1
+
+# ---------------------------------------------------------------- detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ---------------------------------------------------------------- finish
+# The slices' layout comes from their own run.
+export ADDITIONAL_GDS  = $(WORK_HOME)/../ha_slice/final.gds
+export GDS_ALLOW_EMPTY = fake.*

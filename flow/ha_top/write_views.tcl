@@ -37,21 +37,27 @@ read_sdc $::env(SLICE_SDC)
 rename ::sta::set_driving_cell {}
 rename ::sta::views_set_driving_cell ::sta::set_driving_cell
 
-# ---------------------------------------------------------------- clock tree
-# Before its own tree is built, the slice clock port drives every register
-# directly, and that one net puts 2.7 to 4.8 ns of insertion into every arc.
-# A tree is then built in this session only, so that the views carry an
-# insertion like the one the slice's own tree will have.
+# ---------------------------------------------------------------- clock tree and parasitics
+# A routed slice is extracted with the kit's rules. A placed one has no tree
+# yet, and its clock port would drive every register directly, putting 2.7
+# to 4.8 ns of insertion into every arc. A tree is then built in this session
+# only, so that such early views carry an insertion like the routed slice's.
 source $setting(PLATFORM_DIR)/setRC.tcl
 set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
-if {[llength [$clock_net getITerms]] > 64} {
-    clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+if {[$clock_net getWire] ne "NULL"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $setting(RCX_RULES)
+    puts "views: $corner view from the routed slice"
+} else {
+    if {[llength [$clock_net getITerms]] > 64} {
+        clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+    }
+    estimate_parasitics -placement
+    puts "views: $corner view from the placed slice, with an estimated tree"
 }
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- views
-estimate_parasitics -placement
-
 # The model carries no source latency, which the top adds itself
 set_clock_latency -source 0 [all_clocks]
 
