@@ -8,7 +8,8 @@ CI_OUT := $(BUILD)/ci
 
 # Functional groups with mutants on both levels, the slice through placement with its
 # flow guard, constraints held to the limits at each level, and the own
-# checks with their self-test.
+# checks with their self-test: floorplan and cell list, the placed slice's
+# chains flushed, and the four-state reset run on both synthesized netlists.
 ci:
 	CI_LOG_DIR=$(CI_OUT)/logs bash scripts/ci/steps.sh \
 	    "lock=signoff lock" \
@@ -20,4 +21,7 @@ ci:
 	    "top-synth=$(MAKE) --no-print-directory top-synth" \
 	    "top-early=signoff run signoff/ha_top.toml --early $(BUILD)/ha_top/synth.v --out $(CI_OUT)/top_early" \
 	    "check-slice=$(MAKE) --no-print-directory check-slice" \
-	    "check-selftest=$(MAKE) --no-print-directory check-selftest"
+	    "check-selftest=$(MAKE) --no-print-directory check-selftest" \
+	    "scan-shift=$(MAKE) --no-print-directory check-scan-shift SCAN_LEVELS=slice" \
+	    "four-state=$(MAKE) --no-print-directory check-four-state" \
+	    "sim-selftest=$(MAKE) --no-print-directory check-sim-selftest"

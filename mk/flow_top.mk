@@ -27,7 +27,7 @@ TOP_SCAN       = flow/common/scan.tcl flow/common/helpers.tcl
 TOP_VIEW_FILES = $(TOP_VIEWS)/ha_slice.lef $(TOP_VIEWS)/ha_slice_slow.lib \
                  $(TOP_VIEWS)/ha_slice_typical.lib $(TOP_VIEWS)/ha_slice_fast.lib
 
-.PHONY: top-repair top-cells top-views top-synth top-floorplan top-macros top-taps top-grid \
+.PHONY: top-cells top-views top-synth top-floorplan top-macros top-taps top-grid \
         top-global top-resize top-place top-cts top-grt top-route top-final top-settings top-guard top-early check-top
 
 # ---------------------------------------------------------------- cell list
@@ -180,14 +180,6 @@ top-final: top-route
 	                cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb && \
 	                cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds && \
 	                cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v'
-
-# ---------------------------------------------------------------- setup repair
-top-repair: top-place top-settings
-	$(TOP_STAGE) $(TOP_STAMPS)/repair.key \
-	    -inputs "$(TOP_DIR)/placed.odb constraints/ha_top.sdc flow/ha_top/repair_placed.tcl" \
-	    -outputs "$(TOP_DIR)/repaired.odb" \
-	    -- bash -c 'REPAIR_SETTINGS=$(TOP_SETTINGS) REPAIR_DB=$(TOP_DIR)/placed.odb REPAIR_OUT=$(TOP_DIR)/repaired.odb \
-	                $(TOP_OPENROAD) flow/ha_top/repair_placed.tcl > $(TOP_DIR)/repair.log 2>&1'
 
 # ---------------------------------------------------------------- settings for the checks
 TOP_SETTINGS      := $(TOP_DIR)/settings.tcl

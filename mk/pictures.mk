@@ -1,11 +1,11 @@
 # ============================================================================
-# pictures.mk : floorplan pictures of the placed databases
+# pictures.mk : layout pictures of the final databases
 # ============================================================================
 
 PICTURE_DIR       := $(BUILD)/pictures
 PICTURE_SCRIPT    := scripts/layout_png.py
-PICTURE_SLICE_DB  ?= $(BUILD)/ha_slice/placed.odb
-PICTURE_TOP_DB    ?= $(BUILD)/ha_top/placed.odb
+PICTURE_SLICE_DB  ?= $(BUILD)/ha_slice/final.odb
+PICTURE_TOP_DB    ?= $(BUILD)/ha_top/final.odb
 PICTURE_OPENROAD   = openroad -python -no_init -no_splash -threads 1 -exit
 
 .PHONY: picture-slice picture-top pictures

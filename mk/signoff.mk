@@ -45,7 +45,22 @@ check-flat: slice-settings
 	test $$(grep -h "^FLAT PASS" $(SIGNOFF_OUT)/flat_*.log | wc -l) -eq 4 && test $$status -eq 0
 
 # ---------------------------------------------------------------- own checks on the final layouts
-check-final: slice-settings
+# The cell list and the SLVT share at every saved stage of both levels, the
+# slice's floorplan and scan checks and the top's channel, pin and layer
+# checks on the final databases.
+FINAL_SLICE_DBS := $(addprefix $(SLICE_RESULTS)/,$(addsuffix .odb,$(SLICE_STAGE_DBS) 4_cts 5_1_grt 5_route 6_final))
+FINAL_TOP_DBS   := $(addprefix $(TOP_RESULTS)/,$(addsuffix .odb,1_synth 2_1_floorplan 2_floorplan \
+                     3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 5_route 6_final))
+TOP_CELL_CHECK   = CHECK_SETTINGS=$(TOP_SETTINGS) CHECK_APPROVED=$(TOP_CELLS)/approved.txt \
+                   CHECK_ONLY="cells slvt" $(TOP_OPENROAD) scripts/check/slice_checks.tcl
+
+check-final: slice-settings top-settings
+	for db in $(FINAL_SLICE_DBS); do \
+	    echo "== $$db"; CHECK_DB=$$db CHECK_ONLY="cells slvt" $(SLICE_CHECK) || exit 1; \
+	done
+	for db in $(FINAL_TOP_DBS); do \
+	    echo "== $$db"; CHECK_DB=$$db $(TOP_CELL_CHECK) || exit 1; \
+	done
 	CHECK_DB=$(SLICE_DIR)/final.odb $(SLICE_CHECK)
 	$(MAKE) --no-print-directory check-top TOP_CHECK_DB=$(TOP_DIR)/final.odb
 
@@ -61,5 +76,6 @@ signoff:
 	    "check-selftest=$(MAKE) --no-print-directory check-selftest" \
 	    "scan-shift=$(MAKE) --no-print-directory check-scan-shift \
 	        SCAN_SLICE_DB=$(SLICE_DIR)/final.odb SCAN_TOP_DB=$(TOP_DIR)/final.odb" \
-	    "four-state=$(MAKE) --no-print-directory check-four-state" \
+	    "four-state=$(MAKE) --no-print-directory check-four-state \
+	        FOUR_STATE_SLICE_NETLIST=$(SLICE_DIR)/final.v FOUR_STATE_TOP_NETLIST=$(TOP_DIR)/final.v" \
 	    "sim-selftest=$(MAKE) --no-print-directory check-sim-selftest"

@@ -48,6 +48,22 @@ load_ff   = 5.0
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# ---------------------------------------------------------------- constant and unread bits
+[[allow]]
+what   = "constant_output"
+names  = ["cmp_data[12]", "cmp_data[27]", "mem_data[57]"]
+reason = "bit 5 of a tracker index, which never reaches 32 with 24 entries"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cmp_data[13]", "cmp_data[14]", "cmp_data[15]"]
+reason = "the home slice field, which the top inserts when it merges the slices' output"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rsp_data[13]", "rsp_data[14]", "rsp_data[15]"]
+reason = "the home slice field, which the top has already used to steer the response"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
