@@ -162,24 +162,35 @@ proc scan::input_net {bterm} {
 }
 
 # ---------------------------------------------------------------- stitch
+# Whether a flop may end a chain: it matches none of never_last (such as a
+# synchronizer's first stage) and, where last_from is given, one of those.
+proc scan::fits_last {inst never_last last_from} {
+    set name [$inst getName]
+    foreach pattern $never_last {
+        if {[string match $pattern $name]} { return 0 }
+    }
+    if {![llength $last_from]} { return 1 }
+    foreach pattern $last_from {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
 # Stitches one chain per scan input, in order, to the scan output of the same
-# index. A chain never ends on an instance whose name matches never_last
-# (such as a synchronizer's first stage).
-proc scan::stitch {block scan_ins scan_outs flops {never_last {}}} {
+# index. Each chain ends on the flop nearest its end that fits_last allows.
+proc scan::stitch {block scan_ins scan_outs flops {never_last {}} {last_from {}}} {
     if {[llength $scan_ins] != [llength $scan_outs] || ![llength $scan_ins]} {
         error "scan::stitch: [llength $scan_ins] inputs against [llength $scan_outs] outputs"
     }
     set stitched {}
     foreach chain [order $block $flops [llength $scan_ins]] scan_in $scan_ins scan_out $scan_outs {
-        for {set moves 0} {$moves < [llength $chain] - 1} {incr moves} {
-            set last [lindex $chain end]
-            set bad 0
-            foreach pattern $never_last {
-                if {[string match $pattern [$last getName]]} { set bad 1 }
-            }
-            if {!$bad} break
-            set chain [linsert [lrange $chain 0 end-1] end-1 $last]
+        for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+            if {[fits_last [lindex $chain $index] $never_last $last_from]} break
         }
+        if {$index < 0} {
+            error "scan::stitch: no flop of the chain at [$scan_in getName] may end it"
+        }
+        set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
 
         set previous [input_net $scan_in]
         foreach inst $chain {

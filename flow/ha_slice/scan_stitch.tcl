@@ -16,4 +16,7 @@ foreach bterm [helpers::ordered_signal_ports $block] {
 }
 
 # The slice has no synchronizer, so any flop may end a chain.
-scan::stitch $block $scan_ins $scan_outs [scan::flops $block]
+# Each chain ends on a flop with an active-low synchronous reset (Yosys
+# names them $_SDFF_PN and $_SDFFE_PN), so that scan_out is known once reset
+# has acted. The name is only a hint, and the four-state run judges it.
+scan::stitch $block $scan_ins $scan_outs [scan::flops $block] {} {{*$_SDFF_PN?_*} {*$_SDFFE_PN?P_*}}

@@ -30,10 +30,14 @@ proc scan_ports {block bus bits} {
 }
 
 # Slice chains use ports 0 to 31. No chain ends on a synchronizer's first
-# stage, whose output may still be metastable when it reaches the port.
+# stage, whose output may still be metastable when it reaches the port. Each
+# ends on a flop with an active-low synchronous reset (Yosys names them
+# $_SDFF_PN and $_SDFFE_PN), so that scan_out is known once reset has acted.
+# The name is only a hint, and the four-state run judges it.
+set reset_flops {{*$_SDFF_PN?_*} {*$_SDFFE_PN?P_*}}
 scan::stitch $block [scan_ports $block scan_in {32 33 34}] [scan_ports $block scan_out {32 33 34}] \
-    [dict get $domains core] {*first_stage*}
+    [dict get $domains core] {*first_stage*} $reset_flops
 scan::stitch $block [scan_ports $block scan_in 35] [scan_ports $block scan_out 35] \
-    [dict get $domains reg] {*first_stage*}
+    [dict get $domains reg] {*first_stage*} $reset_flops
 
 estimate_parasitics -placement
