@@ -73,8 +73,9 @@
       "+test=regs +seed=7",
       "+test=core_reset +seed=8",
       "+test=reg_reset +seed=9",
-      "+test=chain_sweep +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=wait_pairs +seed=12",
+      "+test=forward_pairs +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
