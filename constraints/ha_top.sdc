@@ -104,15 +104,15 @@ if {$mode ne "shift"} {
     # The flow leaves scan_en free, so that its net is buffered and the
     # shift paths get hold repair. The tester changes it only while the
     # chains are stopped, between shift at clk_scan (10 ns, eight core
-    # periods) and capture, so the flow gives it eight core periods into the
-    # core domain and keeps hold at the launch edge. The register domain's
-    # period is already 10 ns. Sign-off holds it at 0 in func and times it
-    # against clk_scan in shift, where this relaxation does not exist.
+    # periods) and capture, so the flow lets it arrive seven core periods
+    # early, which gives its net eight periods and keeps hold at the launch
+    # edge. A multicycle path would say the same, but the flow's write_sdc
+    # drops its -to clock, and on the register domain it then moved hold by
+    # 59 ns. Sign-off holds scan_en at 0 in func and times it against
+    # clk_scan in shift, where this early arrival does not exist.
     if {$mode eq "flow"} {
-        set_input_delay {*}$core_reference -max 0 [get_ports scan_en]
-        set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
-        set_multicycle_path 8 -setup -from [get_ports scan_en] -to [get_clocks clk_core]
-        set_multicycle_path 7 -hold  -from [get_ports scan_en] -to [get_clocks clk_core]
+        set_input_delay {*}$core_reference -max -8750 [get_ports scan_en]
+        set_input_delay {*}$core_reference -min 0     [get_ports scan_en]
     }
 
     # ------------------------------------------------------------ register port

@@ -77,7 +77,7 @@ slice-taps: slice-macros
 
 slice-grid: slice-taps
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/grid.key \
-	    -inputs "$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb flow/ha_slice/pdn.tcl" \
+	    -inputs "$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb $(SLICE_RESULTS)/2_1_floorplan.sdc flow/ha_slice/pdn.tcl" \
 	    $(SLICE_DESIGN) "design corners floorplan {macros, taps and grid}" \
 	    -outputs "$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc" \
 	    -- $(SLICE_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -93,14 +93,14 @@ slice-global: slice-grid
 
 slice-resize: slice-global
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/resize.key \
-	    -inputs "$(SLICE_RESULTS)/3_3_place_gp.odb" \
+	    -inputs "$(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.sdc" \
 	    $(SLICE_DESIGN) "design corners placement" \
 	    -outputs "$(SLICE_RESULTS)/3_4_place_resized.odb" \
 	    -- $(SLICE_ORFS) do-3_4_place_resized
 
 slice-place: slice-resize
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/detail.key \
-	    -inputs "$(SLICE_RESULTS)/3_4_place_resized.odb flow/ha_slice/supplies.tcl" \
+	    -inputs "$(SLICE_RESULTS)/3_4_place_resized.odb $(SLICE_RESULTS)/2_floorplan.sdc flow/ha_slice/supplies.tcl" \
 	    $(SLICE_DESIGN) "design corners placement {detailed placement}" \
 	    -outputs "$(SLICE_DIR)/placed.odb" \
 	    -- bash -c '$(SLICE_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && \
@@ -146,7 +146,7 @@ slice-final: slice-route
 
 # ---------------------------------------------------------------- settings for the checks
 SLICE_SETTINGS := $(SLICE_DIR)/settings.tcl
-SLICE_SETTING_NAMES := PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS \
+SLICE_SETTING_NAMES := PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS RCX_RULES FILL_CELLS \
                        MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 
 slice-settings: slice-cells

@@ -111,7 +111,7 @@ top-taps: top-macros
 
 top-grid: top-taps
 	$(TOP_STAGE) $(TOP_STAMPS)/grid.key \
-	    -inputs "$(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/ha_top/pdn.tcl" \
+	    -inputs "$(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_RESULTS)/2_1_floorplan.sdc flow/ha_top/pdn.tcl" \
 	    $(TOP_DESIGN) "design corners floorplan" \
 	    -outputs "$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc" \
 	    -- $(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -131,14 +131,14 @@ top-global: top-grid
 # trace every supply pin to the grid.
 top-resize: top-global
 	$(TOP_STAGE) $(TOP_STAMPS)/resize.key \
-	    -inputs "$(TOP_RESULTS)/3_3_place_gp.odb" \
+	    -inputs "$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc" \
 	    $(TOP_DESIGN) "design corners placement" \
 	    -outputs "$(TOP_RESULTS)/3_4_place_resized.odb" \
 	    -- $(TOP_ORFS) do-3_4_place_resized
 
 top-place: top-resize
 	$(TOP_STAGE) $(TOP_STAMPS)/detail.key \
-	    -inputs "$(TOP_RESULTS)/3_4_place_resized.odb flow/ha_top/supplies.tcl" \
+	    -inputs "$(TOP_RESULTS)/3_4_place_resized.odb $(TOP_RESULTS)/2_floorplan.sdc flow/ha_top/supplies.tcl" \
 	    $(TOP_DESIGN) "design corners placement" \
 	    -outputs "$(TOP_DIR)/placed.odb" \
 	    -- bash -c '$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && \
