@@ -25,7 +25,7 @@ SLICE_COMMON    = flow/common/helpers.tcl
 SLICE_SCAN      = flow/common/scan.tcl $(SLICE_COMMON)
 
 .PHONY: slice-cells slice-synth slice-floorplan slice-macros slice-taps slice-grid \
-        slice-global slice-resize slice-place slice-cts slice-grt slice-route slice-final slice-settings slice-guard slice-early \
+        slice-global slice-resize slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-settings slice-guard slice-early \
         check-slice check-selftest
 
 # ---------------------------------------------------------------- cell list
@@ -143,6 +143,18 @@ slice-final: slice-route
 	                cp $(SLICE_RESULTS)/6_final.odb $(SLICE_DIR)/final.odb && \
 	                cp $(SLICE_RESULTS)/6_final.gds $(SLICE_DIR)/final.gds && \
 	                cp $(SLICE_RESULTS)/6_final.v $(SLICE_DIR)/final.v'
+
+# ---------------------------------------------------------------- ECO trial
+# Repair on the routed slice with extracted wires (flow/common/eco.tcl). It
+# is kept out of the finish until its router step routes clean (run R010).
+SLICE_ECO_DIR := $(SLICE_DIR)/eco
+
+slice-eco: slice-route slice-settings
+	@mkdir -p $(SLICE_ECO_DIR)
+	ECO_SETTINGS=$(SLICE_SETTINGS) ECO_DONT_USE=$(SLICE_CELLS)/dont_use.txt \
+	ECO_DB=$(SLICE_RESULTS)/5_route.odb ECO_SDC=constraints/ha_slice.sdc \
+	ECO_OUT=$(SLICE_ECO_DIR)/eco.odb ECO_SPEF=$(SLICE_ECO_DIR)/wires.spef \
+	    $(SLICE_OPENROAD) flow/common/eco.tcl > $(SLICE_ECO_DIR)/eco.log 2>&1
 
 # ---------------------------------------------------------------- settings for the checks
 SLICE_SETTINGS := $(SLICE_DIR)/settings.tcl

@@ -8,7 +8,7 @@ TOP_SIGNOFF   := $(SIGNOFF_OUT)/ha_top
 FLAT_CORNERS  := slow fast
 FLAT_MODES    := func shift
 
-.PHONY: signoff signoff-slice signoff-top top-bumps check-flat check-final
+.PHONY: signoff signoff-slice signoff-top top-bumps check-flat check-flat-selftest check-final
 
 # ---------------------------------------------------------------- sign-off runs
 # The slice's run must say PASS before the top's levels check can, so the
@@ -44,6 +44,21 @@ check-flat: slice-settings
 	grep -h "^FLAT" $(SIGNOFF_OUT)/flat_*.log; \
 	test $$(grep -h "^FLAT PASS" $(SIGNOFF_OUT)/flat_*.log | wc -l) -eq 4 && test $$status -eq 0
 
+# Flat timing must fail on a core clock that nothing meets and on a missing
+# extraction.
+check-flat-selftest: slice-settings
+	FLAT_SETTINGS=$(SLICE_SETTINGS) FLAT_CORNER=slow FLAT_MODE=func \
+	FLAT_TOP=$(TOP_SIGNOFF) FLAT_SLICE=$(SLICE_SIGNOFF) FLAT_SDC=tests/cases/flat_tight_clock.sdc \
+	    sta -no_init -no_splash -exit scripts/check/flat_timing.tcl > $(SIGNOFF_OUT)/selftest_flat_clock.log 2>&1 \
+	    && { echo "SELFTEST FAIL: flat timing passed a 500 ps clock"; exit 1; } || true
+	tail -n 1 $(SIGNOFF_OUT)/selftest_flat_clock.log | grep -q "^FLAT FAIL func slow setup"
+	FLAT_SETTINGS=$(SLICE_SETTINGS) FLAT_CORNER=slow FLAT_MODE=func \
+	FLAT_TOP=$(TOP_SIGNOFF) FLAT_SLICE=$(SIGNOFF_OUT)/missing \
+	    sta -no_init -no_splash -exit scripts/check/flat_timing.tcl > $(SIGNOFF_OUT)/selftest_flat_missing.log 2>&1 \
+	    && { echo "SELFTEST FAIL: flat timing passed without the slice"; exit 1; } || true
+	tail -n 1 $(SIGNOFF_OUT)/selftest_flat_missing.log | grep -q "^FLAT FAIL setup"
+	echo "SELFTEST PASS: flat timing"
+
 # ---------------------------------------------------------------- own checks on the final layouts
 # The cell list and the SLVT share at every saved stage of both levels, the
 # slice's floorplan and scan checks and the top's channel, pin and layer
@@ -72,6 +87,7 @@ signoff:
 	    "top-views=$(MAKE) --no-print-directory top-views" \
 	    "top-signoff=$(MAKE) --no-print-directory signoff-top" \
 	    "flat-timing=$(MAKE) --no-print-directory check-flat" \
+	    "flat-selftest=$(MAKE) --no-print-directory check-flat-selftest" \
 	    "final-checks=$(MAKE) --no-print-directory check-final" \
 	    "check-selftest=$(MAKE) --no-print-directory check-selftest" \
 	    "scan-shift=$(MAKE) --no-print-directory check-scan-shift \

@@ -23,16 +23,17 @@ set mode   $::env(FLAT_MODE)
 set sdc    [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/ha_top.sdc"}]
 source $::env(FLAT_SETTINGS)
 
+# Sign-off names its extracted corners SS and FF
 switch -- $corner {
-    slow    { set libraries $setting(SLOW_LIB_FILES) }
-    fast    { set libraries $setting(FAST_LIB_FILES) }
+    slow    { set libraries $setting(SLOW_LIB_FILES); set extracted SS }
+    fast    { set libraries $setting(FAST_LIB_FILES); set extracted FF }
     default { fail "setup: unknown corner $corner" }
 }
 
 set top_netlist   [file join $::env(FLAT_TOP) layout final.v]
 set slice_netlist [file join $::env(FLAT_SLICE) layout final.v]
-set top_spef      [file join $::env(FLAT_TOP) parasitics $corner.spef]
-set slice_spef    [file join $::env(FLAT_SLICE) parasitics $corner.spef]
+set top_spef      [file join $::env(FLAT_TOP) parasitics $extracted.spef]
+set slice_spef    [file join $::env(FLAT_SLICE) parasitics $extracted.spef]
 foreach path [list $sdc $top_netlist $slice_netlist $top_spef $slice_spef {*}$libraries] {
     if {![file readable $path]} {
         fail "setup: $path is missing"
