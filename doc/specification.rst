@@ -634,6 +634,32 @@ top        M1 to M7              M1 and M2 rails in the bands, M7, M8 and M9 mes
 M8 and M9 carry only power. M7 carries the top's vertical signal routes over
 the slices and the mesh straps that drop onto the slices' M6 grid.
 
+8.7 Outlines for freeze
+-----------------------
+
+The routed slice of run R007 holds 4,232 um2 of cells, taps and register
+files in its 9,632 um2 core, which is 43.9% against the target of 48%. The
+outlines proposed for RTL freeze hold that area at 48% and keep every other
+rule of this section. They are derived with the top's own outline script
+(``flow/ha_top/outline.tcl``) and are not yet built.
+
+==================================  ==========================  ==========================
+Figure                              Built (runs R007, R011)     Proposed for freeze
+==================================  ==========================  ==========================
+slice die                           126.9 x 79.38 um            121.608 x 76.14 um
+slice sites by rows                 2,350 by 294                2,252 by 282
+slice aspect                        1.599:1                     1.597:1
+slice core                          9,632 um2                   8,837 um2
+routed cells over the core          43.9%                       47.9%
+top die                             570.24 x 285.12 um          552.96 x 276.48 um
+channels between columns            11.916 um                   11.448 um
+channel between rows                11.34 um                    10.26 um
+==================================  ==========================  ==========================
+
+The proposed slice has no margin left for the electrical repairs that run
+R009 still needs, which add cells, so the outline is fixed only after they
+are made.
+
 9. Clock Distribution
 =====================
 
@@ -662,8 +688,8 @@ the limit is shared between them as follows, at the typical corner's 0.7 V.
 =========  ===========  ==========  =================  =====================
 Level      Share        Drop        Fed at             Measured drop
 =========  ===========  ==========  =================  =====================
-slice      0.5%         3.5 mV      its M6 grid pins   to be measured
-top        2.5%         17.5 mV     bump points on M9  to be measured
+slice      0.5%         3.5 mV      its M6 grid pins   0.28%, 1.95 mV (R009)
+top        2.5%         17.5 mV     bump points on M9  not measured yet
 total      3.0%         21.0 mV
 =========  ===========  ==========  =================  =====================
 
@@ -673,8 +699,8 @@ of all eight slices sideways from the bumps and takes the larger share. The
 SRAMs' supply pins are M4 stripes across the macro. The slice's M5 straps pass
 over each SRAM and connect to them.
 
-The top is fed from bumps on a 50 um pitch per rail, 11 columns by 5 rows or 55
-per rail, with the other rail's bumps offset by half a pitch. Each bump is
+The top is fed from bumps on a 50 um pitch per rail, 11 columns by 6 rows or 66
+per rail, with the other rail's bumps offset by half a pitch in x. Each bump is
 modelled as the points where the M9 straps run under its pad, because a single
 point per bump concentrates the current and gives 2.5 to 3.2% at the top
 (DR-10).
@@ -685,13 +711,13 @@ to the figures that the sign-off judges.
 =====================================================  ==============  ==============
 Item                                                   Estimate        Measured
 =====================================================  ==============  ==============
-SRAM clock power, ungated, 4 x 1.345 pJ x 800 MHz      4.3 mW each     to be measured
-response SRAM clock power, gated (0.25 access/cycle)   1.1 mW          to be measured
-record SRAM clock power, gated (0.125 access/cycle)    0.5 mW          to be measured
-slice, 1.5 to 1.9 W/mm2 x 0.0104 mm2 (DR-10)           16 to 20 mW     to be measured
-slice current at 0.7 V                                 23 to 29 mA     to be measured
-top, 8 slices and about 10 mW of its own               140 to 170 mW   to be measured
-current per bump at 0.7 V, 55 per rail                 about 4.4 mA    to be measured
+SRAM clock power, ungated, 4 x 1.345 pJ x 800 MHz      4.3 mW each     not yet
+response SRAM clock power, gated (0.25 access/cycle)   1.1 mW          not yet
+record SRAM clock power, gated (0.125 access/cycle)    0.5 mW          not yet
+slice, 1.5 to 1.9 W/mm2 x 0.0104 mm2 (DR-10)           16 to 20 mW     15.8 mW (R009)
+slice current at 0.7 V                                 23 to 29 mA     22.5 mA (R009)
+top, 8 slices and about 10 mW of its own               140 to 170 mW   not yet
+current per bump at 0.7 V, 66 per rail                 about 3.7 mA    not yet
 =====================================================  ==============  ==============
 
 The access rates are those of the sustained workload, in which each slice
@@ -773,16 +799,16 @@ output, the logic, the wire, the setup and a 5% derate.
 =======  ==================================================  ========  ==============
 Cycle    Path                                                Estimate  Measured slack
 =======  ==================================================  ========  ==============
-1 to 2   input register, 410 um to the farthest column,      820 ps    to be measured
+1 to 2   input register, 410 um to the farthest column,      820 ps    not yet
          slice select, response queue
-3        CAM: address fan-out, XNOR2, three AND4 levels,     750 ps    to be measured
+3        CAM: address fan-out, XNOR2, three AND4 levels,     750 ps    not yet
          previous link, tail select, pointer write
-4        SRAM read 240, bypass select, merge, completion     620 ps    to be measured
+4        SRAM read 240, bypass select, merge, completion     620 ps    not yet
          check over 32 bits
-5        ready update, age-ordered pick over 31 older        760 ps    to be measured
+5        ready update, age-ordered pick over 31 older        760 ps    not yet
          entries, index encode, SRAM address setup 55
-6        SRAM read 240, format, wire to output register      570 ps    to be measured
-8 to 9   skid head select, 410 um, 8-way select, grant       930 ps    to be measured
+6        SRAM read 240, format, wire to output register      570 ps    not yet
+8 to 9   skid head select, 410 um, 8-way select, grant       930 ps    not yet
 =======  ==================================================  ========  ==============
 
 The CAM is the slice's main timing risk. It has about 460 ps of margin

@@ -52,13 +52,13 @@ registers. With its default clusters one leaf buffer in the north band took
 of at most 20 registers within 30 um gave the following figures, before
 repair, in the scratch session.
 
-==============================  ===============  ===============
-Figure                          default          20 within 30 um
-==============================  ===============  ===============
-Worst func setup, before repair -310.7 ps        -145.9 ps
-Setup TNS, before repair        -71,849 ps       -22,886 ps
-Latency of the top's registers  420 to 963 ps    825 to 965 ps
-==============================  ===============  ===============
+================================  ===============  ===============
+Figure                            default          20 within 30 um
+================================  ===============  ===============
+Worst func setup, before repair   -310.7 ps        -145.9 ps
+Setup TNS, before repair          -71,849 ps       -22,886 ps
+Latency of the top's registers    420 to 963 ps    825 to 965 ps
+================================  ===============  ===============
 
 4. Not checked
 ==============

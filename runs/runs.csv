@@ -8,3 +8,8 @@ M001,2026-12-20,b1d473a,models,rumur,,,,,,,message 21.9M states 205 s; pipeline 
 B001,2026-12-20,543cec5,both,bench,,,,,,,slice 11 of 11 and top 16 of 16 items; 1000/2000/1000 per kcycle; latency 10
 R006,2026-12-20,543cec5,ha_top,setup repair at placement,-0.0014,-0.0021,,,,,repair_timing in func on the placed top; 226 violating endpoints down to 2
 B002,2026-12-20,cc26085,both,mutants,,,,,,,slice 29 of 30 and 20 of 20 caught; top 21 of 30 (open) and control passed
+R007,2026-12-20,b3e9668,ha_slice,GDS,0.0109,0,0.0017,0,0,4232,tree and route; flow figures at global route; 11734 router violations down to 0 in 7 iterations; 43.9% routed
+R008,2026-12-20,68afe2c,ha_top,clock tree,-0.2817,,-59.4,,,,four tree attempts; scan_en multicycle lost its -to clock in write_sdc and moved register-domain hold by 70 ns; now an early arrival
+R009,2026-12-20,68afe2c,ha_slice,sign-off,-0.0302,-0.0594,0.0025,0,0,4232,layout of R007; SIGNOFF FAIL on slack and electrical (61 slew pins); IR 0.28%; power 15.8 mW; DRC 0
+R010,2026-12-20,67d8cd7,ha_slice,ECO trial,-0.0302,-0.0594,0.0050,,652368,,six trials; repair cleared setup by estimate; router read 652368 violations; no database
+B003,2026-12-20,68afe2c,ha_top,mutants and coverage,,,,,,,top 27 of 30 and 19 of 20 caught; coverage 100% lines and branches at the top; slice 100% and 99.1%
