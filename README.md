@@ -58,7 +58,9 @@ corner; "flow" figures are the flow's own estimates.
 | Router violations and overflow | none | slice 0 and 0; top 0 overflow, detailed route not finished | R007, R011 | b3e9668, 176a310 |
 | DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck) | R009 | b3e9668 |
 | Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%, top 100% and 100% | R009, B003 | 68afe2c |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20, top 27 and 19 | R009, B003 | 68afe2c |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20, top 27 and 19 | R009, R012 | 68afe2c, 67d8cd7 |
+| Scan chains | 4 per slice and 4 in the top, 36 ports | 36 chains flush (892 or 893 flops per slice chain, 1,588 per top core chain, 83 in the register domain), own check on the routed slice and the globally routed top | R011 | 176a310 |
+| Control outputs after reset | never unknown | pass on both synthesized netlists; the routed slice's `scan_out` is unknown (own four-state run) | R009 | b3e9668 |
 
 ## What is closed and what is open
 
