@@ -10,18 +10,7 @@ proc fail {message} {
     exit 1
 }
 
-# Runs one step under a time limit, with its output in a log of its own
-proc run {label log seconds args} {
-    if {[catch {exec timeout $seconds {*}$args >& $log} message]} {
-        if {[file exists $log]} {
-            puts [exec tail -n 15 $log]
-        }
-        if {[lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] == 124} {
-            fail "$label ran past $seconds s ($log)"
-        }
-        fail "$label failed ($log)"
-    }
-}
+source [file join $here sim_steps.tcl]
 
 # ---------------------------------------------------------------- inputs
 foreach name {FOUR_STATE_LEVELS FOUR_STATE_SLICE_NETLIST FOUR_STATE_DIR FLOW_HOME} {
