@@ -15,10 +15,11 @@ written in a session of its own from the slice's SDC without port drivers
 and with extracted wires. The views give the slice a clock insertion of 221
 to 232 ps at the slow corner and 112 to 119 ps at the fast one. Placement
 took 10 minutes, the tree and its repair 4, global routing with its repair
-34. Detailed routing started at 10:57 and read 838 violations at 10% of its
-first pass after 8 minutes; at that rate its first pass alone takes more
-than an hour, so it did not end in this session, and neither the GDS nor a
-sign-off run of the top exists yet.
+34. Detailed routing started at 10:57. Its first pass took 36 minutes and
+ended with 13,529 violations, most of them M3 spacing (674), M2 end-of-line
+(650) and M2 spacing (304); the second pass was still running when this
+record was written, so neither the GDS nor a sign-off run of the top exists
+yet.
 
 2. Clock tree
 =============

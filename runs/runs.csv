@@ -13,5 +13,5 @@ R008,2026-12-20,68afe2c,ha_top,clock tree,-0.2817,,-59.4,,,,four tree attempts; 
 R009,2026-12-20,68afe2c,ha_slice,sign-off,-0.0302,-0.0594,0.0025,0,0,4232,layout of R007; SIGNOFF FAIL on slack and electrical (61 slew pins); IR 0.28%; power 15.8 mW; DRC 0
 R010,2026-12-20,67d8cd7,ha_slice,ECO trial,-0.0302,-0.0594,0.0050,,652368,,six trials; repair cleared setup by estimate; router read 652368 violations; no database
 B003,2026-12-20,68afe2c,ha_top,mutants and coverage,,,,,,,top 27 of 30 and 19 of 20 caught; coverage 100% lines and branches at the top; slice 100% and 99.1%
-R011,2026-12-20,176a310,ha_top,global route,0.0112,0,0.0095,0,,,flow figures at SS and FF; 2195 hold buffers at the tree and 234 at global route; detailed route unfinished
+R011,2026-12-20,176a310,ha_top,global route,0.0112,0,0.0095,0,,,flow figures at SS and FF; 2195 hold buffers at the tree and 234 at global route; detailed route 13529 violations after its first pass and unfinished
 R012,2026-12-20,67d8cd7,ha_top,early and function sign-off,,,,,,,early on the global route: lock placement exceptions constrained sdc pass; bench coverage 100%; mutants 27 of 30 and 19 of 20
