@@ -28,9 +28,11 @@ The tree's repair, after the SDC was read again on the built tree, reached
 +10.3 ps of setup and +9.95 ps of hold at both corners, with 7 setup buffers,
 27 resized cells and 2,195 hold buffers. The slices' clock pins are on a
 macro tree about 350 ps ahead of the registers' tree, which is delayed to
-meet the slices' registers. The top's own registers still spread from 334 ps
-(the request pin registers) to 802 ps of latency, which sign-off's clock
-checks at the port registers will judge.
+meet the slices' registers. At the slow corner the top's own registers
+still spread from 677 ps (request pin registers) to 902 ps (register block),
+and the mesh-stop port registers alone over about 150 ps, which sign-off's
+rule for port registers (within 5% of the period or 30 ps of their mean)
+will judge.
 
 3. Global routing
 =================
