@@ -55,7 +55,10 @@ Try    Change                                          End
 
 The markers that the router printed in the last two tries sit on M2, for
 example on ``net4437``, a branch of the scan enable. Their cause was not
-found in this session.
+found in this session. A control run that read the same database and
+routed it again without any edit reached 20% of its first pass with no
+violation, on 2 threads, and had not reached the 30% mark when this
+landed.
 
 4. Not checked
 ==============
