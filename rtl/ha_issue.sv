@@ -23,6 +23,7 @@ module ha_issue
   output logic [ENTRIES-1:0][ENTRIES-1:0] older,
   output logic [ENTRIES-1:0]              pick,
 
+  output logic                            record_read_clock_enable,
   output logic                            record_read_enable,
   output logic [INDEX_W-1:0]              record_read_index,
 
@@ -95,8 +96,11 @@ module ha_issue
   assign pick_acknowledge = |(pick & acknowledge);
   assign pick_memory      = |(pick & ready_serve & service_memory);
 
-  assign record_read_enable = pick_memory;
-  assign record_read_index  = pick_index;
+  // The read clock gate takes every entry that could be served from memory,
+  // without the age compare, because its clock comes early.
+  assign record_read_clock_enable = room && |(ready_serve & service_memory);
+  assign record_read_enable       = pick_memory;
+  assign record_read_index        = pick_index;
 
   // --------------------------------------------------------------- pick register
   always_ff @(posedge clk) begin

@@ -17,6 +17,7 @@ module ha_out
   input  logic [NODE_W-1:0]               record_node,
   input  logic [ADDR_W-1:0]               record_address,
 
+  input  logic                            record_read_clock_enable,
   input  logic                            record_read_enable,
   input  logic [INDEX_W-1:0]              record_read_index,
 
@@ -54,15 +55,16 @@ module ha_out
   assign record_word = {{(64 - RECORD_W){1'b0}}, record_type, record_node, record_address};
 
   ha_sram_1r1w_64x64 u_record_sram (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .read_enable   (record_read_enable),
-    .read_address  (record_read_index),
-    .read_data     (record_data),
-    .write_enable  (record_write),
-    .write_address (record_write_index),
-    .write_data    (record_word),
-    .write_mask    ('1)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (record_read_clock_enable),
+    .read_enable       (record_read_enable),
+    .read_address      (record_read_index),
+    .read_data         (record_data),
+    .write_enable      (record_write),
+    .write_address     (record_write_index),
+    .write_data        (record_word),
+    .write_mask        ('1)
   );
 
   // --------------------------------------------------------------- credits

@@ -118,15 +118,16 @@ module ha_rsp_merge
   assign sram_read_enable = input_ok && !input_ack && !input_fresh;
 
   ha_sram_1r1w_64x64 u_response_sram (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .read_enable   (sram_read_enable),
-    .read_address  (response_index_q),
-    .read_data     (sram_read_data),
-    .write_enable  (merge_write_q),
-    .write_address (merge_index_q),
-    .write_data    (merge_word_q),
-    .write_mask    (merge_mask_q)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (sram_read_enable),
+    .read_enable       (sram_read_enable),
+    .read_address      (response_index_q),
+    .read_data         (sram_read_data),
+    .write_enable      (merge_write_q),
+    .write_address     (merge_index_q),
+    .write_data        (merge_word_q),
+    .write_mask        (merge_mask_q)
   );
 
   // --------------------------------------------------------------- read stage

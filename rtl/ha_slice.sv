@@ -231,6 +231,7 @@ module ha_slice
 
   // --------------------------------------------------------------- issue
   logic               room;
+  logic               record_read_clock_enable;
   logic               record_read_enable;
   logic [INDEX_W-1:0] record_read_index;
   logic               pick_valid_q;
@@ -243,59 +244,61 @@ module ha_slice
   ha_issue #(
     .ENTRIES (ENTRIES)
   ) u_issue (
-    .clk                  (clk),
-    .rst_n                (rst_q_n),
-    .became_live_request  (became_live_request),
-    .became_live_response (became_live_response),
-    .writeback_class      (writeback_class),
-    .ready_serve          (ready_serve),
-    .ready_answer         (ready_answer),
-    .service_type         (service_type),
-    .service_memory       (service_memory),
-    .acknowledge          (acknowledge),
-    .room                 (room),
-    .older                (older),
-    .pick                 (pick),
-    .record_read_enable   (record_read_enable),
-    .record_read_index    (record_read_index),
-    .pick_valid_q         (pick_valid_q),
-    .pick_index_q         (pick_index_q),
-    .pick_answer_q        (pick_answer_q),
-    .pick_type_q          (pick_type_q),
-    .pick_acknowledge_q   (pick_acknowledge_q),
-    .pick_memory_q        (pick_memory_q)
+    .clk                      (clk),
+    .rst_n                    (rst_q_n),
+    .became_live_request      (became_live_request),
+    .became_live_response     (became_live_response),
+    .writeback_class          (writeback_class),
+    .ready_serve              (ready_serve),
+    .ready_answer             (ready_answer),
+    .service_type             (service_type),
+    .service_memory           (service_memory),
+    .acknowledge              (acknowledge),
+    .room                     (room),
+    .older                    (older),
+    .pick                     (pick),
+    .record_read_clock_enable (record_read_clock_enable),
+    .record_read_enable       (record_read_enable),
+    .record_read_index        (record_read_index),
+    .pick_valid_q             (pick_valid_q),
+    .pick_index_q             (pick_index_q),
+    .pick_answer_q            (pick_answer_q),
+    .pick_type_q              (pick_type_q),
+    .pick_acknowledge_q       (pick_acknowledge_q),
+    .pick_memory_q            (pick_memory_q)
   );
 
   // --------------------------------------------------------------- output
   ha_out #(
     .ENTRIES (ENTRIES)
   ) u_out (
-    .clk                (clk),
-    .rst_n              (rst_q_n),
-    .scan_en            (scan_en),
-    .record_write       (link_valid),
-    .record_write_index (link_index),
-    .record_type        (link_type),
-    .record_node        (link_node),
-    .record_address     (link_address),
-    .record_read_enable (record_read_enable),
-    .record_read_index  (record_read_index),
-    .pick_valid_q       (pick_valid_q),
-    .pick_index_q       (pick_index_q),
-    .pick_answer_q      (pick_answer_q),
-    .pick_type_q        (pick_type_q),
-    .pick_acknowledge_q (pick_acknowledge_q),
-    .pick_memory_q      (pick_memory_q),
-    .node               (node),
-    .answer_type        (answer_type),
-    .answer_target      (answer_target),
-    .cmp_credit         (cmp_credit),
-    .mem_credit         (mem_credit),
-    .room               (room),
-    .cmp_valid          (cmp_valid),
-    .cmp_data           (cmp_data),
-    .mem_valid          (mem_valid),
-    .mem_data           (mem_data)
+    .clk                      (clk),
+    .rst_n                    (rst_q_n),
+    .scan_en                  (scan_en),
+    .record_write             (link_valid),
+    .record_write_index       (link_index),
+    .record_type              (link_type),
+    .record_node              (link_node),
+    .record_address           (link_address),
+    .record_read_clock_enable (record_read_clock_enable),
+    .record_read_enable       (record_read_enable),
+    .record_read_index        (record_read_index),
+    .pick_valid_q             (pick_valid_q),
+    .pick_index_q             (pick_index_q),
+    .pick_answer_q            (pick_answer_q),
+    .pick_type_q              (pick_type_q),
+    .pick_acknowledge_q       (pick_acknowledge_q),
+    .pick_memory_q            (pick_memory_q),
+    .node                     (node),
+    .answer_type              (answer_type),
+    .answer_target            (answer_target),
+    .cmp_credit               (cmp_credit),
+    .mem_credit               (mem_credit),
+    .room                     (room),
+    .cmp_valid                (cmp_valid),
+    .cmp_data                 (cmp_data),
+    .mem_valid                (mem_valid),
+    .mem_data                 (mem_data)
   );
 
   assign count_cmp = cmp_valid;

@@ -161,6 +161,27 @@ proc scan::input_net {bterm} {
     return $net
 }
 
+# The port buffers were placed before the chains were joined, so a scan
+# output gets its own buffer beside its pin. Detailed placement legalizes it.
+proc scan::buffer_output {block bterm} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set name   [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set net    [$bterm getNet]
+    set port   [odb::dbNet_create $block ${name}_port]
+    $bterm disconnect
+    $bterm connect $port
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port
+
+    set pin  [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # ---------------------------------------------------------------- stitch
 # Whether a flop may end a chain: it matches none of never_last (such as a
 # synchronizer's first stage) and, where last_from is given, one of those.
@@ -211,6 +232,7 @@ proc scan::stitch {block scan_ins scan_outs flops {never_last {}} {last_from {}}
             $scan_out disconnect
             drop_dead_driver $old
             $scan_out connect $previous
+            buffer_output $block $scan_out
         }
         puts "scan: [$scan_in getName] -> [llength $chain] flops -> [$scan_out getName]"
         lappend stitched $chain

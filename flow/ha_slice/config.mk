@@ -46,13 +46,13 @@ export ADDER_MAP_FILE         =
 export ABC_AREA               = 0
 
 # ---------------------------------------------------------------- floorplan
-# Die of 2350 sites by 294 rows (126.9 x 79.38 um, 1.6:1). Cells, taps and
-# macros fill 41% of the core after placement, and the tree, hold repair and
-# routing add about 16%, which lands near 48%. The core sits 20 sites and 4
-# rows in from each edge, so both stay on the site grid and the signal pins
-# on the north edge clear the core's straps.
-export DIE_AREA   = 0 0 126.9 79.38
-export CORE_AREA  = 1.08 1.08 125.82 78.3
+# Die of 2252 sites by 282 rows (121.608 x 76.14 um, 1.6:1), the outline
+# proposed for freeze: it holds the routed cells, taps and register files of
+# run R007 at 48% of the core. The core sits 20 sites and 4 rows in from each
+# edge, so both stay on the site grid and the signal pins on the north edge
+# clear the core's straps.
+export DIE_AREA   = 0 0 121.608 76.14
+export CORE_AREA  = 1.08 1.08 120.528 75.06
 
 export FOOTPRINT_TCL      = $(SLICE_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
@@ -72,14 +72,21 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(SLICE_FLOW_DIR)/scan_stitch.tcl
 
+# Extracted wires read slew up to 14% worse than the resizer's estimates did
+# on run R009 (the retimed reset's net), so the resizer keeps 20% in hand.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ---------------------------------------------------------------- detailed placement
 export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW_DIR)/supplies.tcl
 
 # ---------------------------------------------------------------- clock tree
 # An LVT buffer tree on M5's wire model. The flow's own repair after the tree
 # is skipped, because the port budgets must first be read again against the
-# built tree (clock_repair.tcl). The hold margin covers the 4 to 6 ps by which
-# flat timing reads hold inside a slice worse than the slice alone.
+# built tree (clock_repair.tcl). The setup margin covers the 25 ps by which
+# the sign-off extraction of run R009 read setup worse than the flow, and the
+# hold margin the 4 to 6 ps by which flat timing reads hold inside a slice
+# worse than the slice alone.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx12f_ASAP7_75t_L \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -87,7 +94,7 @@ export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE         = $(PROJECT_DIR)/constraints/ha_slice.sdc
-export SETUP_SLACK_MARGIN     = 10
+export SETUP_SLACK_MARGIN     = 25
 export HOLD_SLACK_MARGIN      = 15
 
 # ---------------------------------------------------------------- global route
