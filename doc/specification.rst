@@ -415,9 +415,16 @@ record SRAM      request type, node and line address    each request, in cycle 4
                  (53 of 64 bits)                                                    cycle 5, data in cycle 6
 ===============  =====================================  ==========================  ===========================
 
-Both clocks of each SRAM are gated by their enables through the clock-gate
-wrapper, so a macro draws clock energy only in cycles in which it is read or
-written (section 10). The macro leaves undefined a read of the address written on
+Both clocks of each SRAM are gated through the clock-gate wrapper, so a macro
+draws clock energy only in cycles in which it may be read or written (section
+10). The write clocks and the response SRAM's read clock are gated by their
+enables. The record SRAM's read clock is gated by a superset of its read
+enable: some entry is ready to be served from memory and the output queues
+have room. The gate's clock comes about 225 ps ahead of the registers',
+because the register tree is delayed to match the macro's own clock
+insertion, and the exact enable, which passes the age compare of the pick,
+missed setup there by 30 ps in run R009. The macro holds its read data on a
+clock edge with its read enable at 0. The macro leaves undefined a read of the address written on
 the same edge. The design never uses that word (section 3.4), and the
 wrapper's model returns the old word in that case, which a missing bypass would
 then merge into a wrong result that the benches see.
@@ -459,7 +466,9 @@ a NAND4 and NOR4 tree, and hold is fixed with buffers.
 Full scan uses ``SDFHx1``, whose only output is ``QN``. Every flop inverts, and
 a chain inverts the shifted data when its length is odd. Clock gates are
 ``ICGx1`` with the test enable on ``scan_en``, which runs every gated clock in
-shift. Chains never cross a level boundary or a domain. A lockup latch
+shift. The four gates that drive register-file clock pins are ``ICGx2``,
+because an ``ICGx1`` drove those pins at 387 ps against the kit's 320 ps slew
+limit in run R009. Chains never cross a level boundary or a domain. A lockup latch
 (``DLLx1``) is placed only where a chain changes clock tree, which no chain is
 planned to do. The reset synchronizer flops and the SRAMs are not scanned.
 
@@ -518,9 +527,11 @@ die, holds the placed slice at 48%. With the planning figures that is a die of
 sizes in the rest of this section follow the slice outline and are given for
 the 129.6 x 81.0 um die. The measured slice at 24 entries placed at 37.3% of
 the core of a 133.5 x 83.4 um die (run R003), which would end near 43% after
-routing. The die is therefore 126.9 x 79.38 um (2,350 sites by 294 rows,
-1.599:1), whose 9,632 um2 core holds the placed slice at 41.0% (run R004) and
-about 48% after 16% of growth.
+routing. The die of runs R004 to R011 was therefore 126.9 x 79.38 um (2,350
+sites by 294 rows, 1.599:1), whose 9,632 um2 core held the placed slice at
+41.0% (run R004) and the routed slice at 43.9% (run R007). From run R014 the
+die is the outline for freeze of section 8.7, 121.608 x 76.14 um (2,252 sites
+by 282 rows, 1.597:1).
 
 8.2 Inside the slice
 --------------------
@@ -536,7 +547,7 @@ the west half and the outputs in the east half. Each half is shared evenly
 among its pins in the port order of the Baroghil-HA Interface, section 8, and
 ``clk`` ends the input half at the middle of the edge, where the slice's tree
 is rooted. The west half carries 130 pins and the east half 101 pins over
-64.8 um each, which is one pin per 0.5 um.
+about 60 um each, which is one pin per 0.46 um.
 
 8.3 Array and top outline
 -------------------------
@@ -641,7 +652,8 @@ The routed slice of run R007 holds 4,232 um2 of cells, taps and register
 files in its 9,632 um2 core, which is 43.9% against the target of 48%. The
 outlines proposed for RTL freeze hold that area at 48% and keep every other
 rule of this section. They are derived with the top's own outline script
-(``flow/ha_top/outline.tcl``) and are not yet built.
+(``flow/ha_top/outline.tcl``). The slice is built at the proposed outline
+from run R014 on.
 
 ==================================  ==========================  ==========================
 Figure                              Built (runs R007, R011)     Proposed for freeze
@@ -657,8 +669,8 @@ channel between rows                11.34 um                    10.26 um
 ==================================  ==========================  ==========================
 
 The proposed slice has no margin left for the electrical repairs that run
-R009 still needs, which add cells, so the outline is fixed only after they
-are made.
+R009 still needs, which add cells. Run R014 builds it with those repairs, and
+its routed utilization decides the outline that is frozen.
 
 9. Clock Distribution
 =====================
@@ -672,9 +684,10 @@ register and a slice register is charged to the slice port budgets
 (section 11.2).
 
 Inside a slice the tree is rooted at ``clk``. The CAM entries and both SRAM
-clocks are gated by ``ICGx1`` cells. The registers on port paths (cycles 1 and
-10 in the top, cycles 3 and 7 in a slice) must meet the sign-off skew rule for
-port registers and are placed on balanced leaves.
+clocks are gated by ``ICGx1`` and ``ICGx2`` cells (section 7). The registers
+on port paths (cycles 1 and 10 in the top, cycles 3 and 7 in a slice) must
+meet the sign-off skew rule for port registers and are placed on balanced
+leaves.
 
 The ``clk_reg`` tree is local to the south band and drives about 50 flops.
 ``clk_scan`` reaches both multiplexers and is not otherwise distributed.
