@@ -32,7 +32,11 @@ the Baroghil-HA Interface and the Baroghil-HA Specification by section, and
 the last column names the model, bench run or flow run that covers the
 finding. Rows DR-13 to DR-17 were found after the review, by the protocol
 models and the testbenches, and DR-13 changes the plan's chain structure.
-They have not yet had a review by readers outside the design work.
+They have not yet had a review by readers outside the design work. Rows DR-18
+to DR-22 are faults of the plan that were found later by reading it against
+the requirements. Each was driven at the top's pins in the order given. The
+design as built held in all of them, and DR-21 adds a rule for the caching
+agents.
 
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | ID     | Severity | Failing case                         | Fix                                | Covered by                         |
@@ -172,4 +176,52 @@ They have not yet had a review by readers outside the design work.
 |        |          | entry's last response) is left set,  | leaves (Interface 5.3).            |                                    |
 |        |          | and the row entry waits on an entry  |                                    |                                    |
 |        |          | behind it in the chain.              |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-18  | serious  | A's read-own a is alone in its       | As DR-14. The wait is set while    | Top bench conflict run, conflict   |
+|        |          | chain. B answers a's snoop with      | b's request is missing, and        | before request, with the           |
+|        |          | ``RSP_I`` and then issues read-own   | cleared by a's ``ACK_CNFLT`` or    | acknowledgement before and after   |
+|        |          | b. A's ``RSP_CNFLT`` for b reaches   | once both requests are in and a    | b's request. b gets ``CMP``        |
+|        |          | the home before b's request. The     | has every response (Interface      | through a ``CMP_FWD_I`` naming it, |
+|        |          | plan records nothing because a is    | 5.3).                              | and no ``MEM_RD``.                 |
+|        |          | live, a is served without the        |                                    |                                    |
+|        |          | acknowledge-required bit, and b is   |                                    |                                    |
+|        |          | later read from memory while A owns  |                                    |                                    |
+|        |          | the line.                            |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-19  | serious  | P holds the line modified. x is at   | A read whose peer or home forward  | Top bench conflict run, forward    |
+|        |          | the home and y is late. P forwards   | came before its request moves to   | before request and target before   |
+|        |          | to Y (``RSP_FWD_I`` for y), answers  | the front when the request         | request. x is not served before    |
+|        |          | x with ``RSP_I``, and Y answers x    | arrives, and no read is served     | y's request and gets ``CMP``       |
+|        |          | with ``RSP_CNFLT`` naming y. When y  | from memory while such an entry    | through Y's ``CMP_FWD_I``, without |
+|        |          | arrives it is linked behind x, and x | has no request (Interface 5.2 and  | ``MEM_RD``.                        |
+|        |          | is served from memory while Y holds  | 5.4).                              |                                    |
+|        |          | the line. A late home-forward target |                                    |                                    |
+|        |          | fails the same way.                  |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-20  | serious  | Readers t and d both wait on the     | A wait moves to the target only    | Top bench conflict run, four       |
+|        |          | retired a. A's acknowledgement makes | while the waiter's or the target's | readers, in this order with four   |
+|        |          | t the target and moves d's wait onto | request is missing. Otherwise it   | nodes. d is served ahead of t, and |
+|        |          | t. A peer forward then moves d ahead | clears and chain order decides     | both complete within 100 cycles of |
+|        |          | of the unserved t, and t's last      | (Interface 5.6).                   | t's last response.                 |
+|        |          | response completes it. The head d    |                                    |                                    |
+|        |          | waits for t's acknowledgement, which |                                    |                                    |
+|        |          | cannot come, and the line hangs.     |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-21  | serious  | A modifies the line, and its         | A modified line is always          | Message model, agent rule C6. Top  |
+|        |          | ``CMP_FWD_S`` sends B a shared copy. | forwarded modified and the sender  | bench conflict run, modified       |
+|        |          | The home writes memory only for a    | invalidates. The receiver owns it, | after home forward and after peer  |
+|        |          | writeback, and the plan names no     | answers snoops with ``RSP_FWD_I``  | forward. The home cannot observe   |
+|        |          | owner. Agents that treat shared      | and writes it back before dropping | the rule.                          |
+|        |          | copies as clean drop them silently,  | it (Interface 5.5). A sender that  |                                    |
+|        |          | and C's later read gets old data     | stays the owner beside its copy    |                                    |
+|        |          | from memory.                         | was rejected, because a reader can |                                    |
+|        |          |                                      | then be sent the line twice.       |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| DR-22  | serious  | Software clears the enable bit to    | ``ENABLE`` is set once per core    | Top bench regs run. ``ENABLE`` is  |
+|        |          | change the mask and sets it again.   | reset, and a write of 0 is refused | written 0 and 1 around a mask      |
+|        |          | The inbound depth is granted a       | and recorded. ``PARTICIPANTS`` is  | write, both writes are refused and |
+|        |          | second time, the stop holds 16       | writable only while ``ENABLE`` is  | no credit pulse appears. Both      |
+|        |          | credits per channel, and responses   | 0, and the credits are granted     | response channels then send to one |
+|        |          | to one slice from both channels      | once (Interface 4.1 and 6).        | slice in every cycle.              |
+|        |          | overrun its queue.                   |                                    |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+

@@ -163,19 +163,19 @@ that node.
 3.3 Completion or forward (72 bits)
 -----------------------------------
 
-==========  ===================  ============================================
-Bits        Field                Values
-==========  ===================  ============================================
-1:0         type                 0 ``CMP``, 1 ``CMP_MEM``, 2 ``CMP_FWD_S``,
-                                 3 ``CMP_FWD_I``
-6:2         destination node     the entry's requester
-12:7        tracker index        the entry
-15:13       home slice           the slice that sent it
-16          acknowledge required 1 if the requester must send ``ACK_CNFLT``
-21:17       forward target node  ``CMP_FWD_*`` only, else 0
-27:22       forward target index ``CMP_FWD_*`` only, else 0
+==========  ======================  ============================================
+Bits        Field                   Values
+==========  ======================  ============================================
+1:0         type                    0 ``CMP``, 1 ``CMP_MEM``, 2 ``CMP_FWD_S``,
+                                    3 ``CMP_FWD_I``
+6:2         destination node        the entry's requester
+12:7        tracker index           the entry
+15:13       home slice              the slice that sent it
+16          acknowledge required    1 if the requester must send ``ACK_CNFLT``
+21:17       forward target node     ``CMP_FWD_*`` only, else 0
+27:22       forward target index    ``CMP_FWD_*`` only, else 0
 71:28       reserved
-==========  ===================  ============================================
+==========  ======================  ============================================
 
 3.4 Memory command (64 bits)
 ----------------------------
@@ -331,7 +331,9 @@ retires its chain successor becomes the head.
 5.5 Requester obligations
 -------------------------
 
-These rules bind the caching agents. The testbench's agents follow them.
+These rules bind the caching agents. The home cannot observe whether an agent
+keeps them, so they are checked by the testbench's agents and the message
+model, which follow them.
 
 - A requester sends ``ACK_CNFLT`` after its completion when it answered a
   snoop with ``RSP_CNFLT`` while its own request was outstanding, or when the
@@ -344,6 +346,16 @@ These rules bind the caching agents. The testbench's agents follow them.
   response channel, in order.
 - A ``RD_SHARED`` requester installs the line shared, whatever forward brought
   it, unless the line came from a modified copy.
+- An agent that holds a line modified and forwards it, in answer to a snoop
+  or to ``CMP_FWD_S`` or ``CMP_FWD_I``, sends it modified and invalidates its
+  own copy. It keeps no shared copy beside the one it sends, because the home
+  expects one holder of the line's data at a time and does not order a second
+  forward from the same agent.
+- The receiver of a modified line owns it, whatever its request type. Once
+  its request has completed, it answers snoops to the line with
+  ``RSP_FWD_I`` and passes the line on modified, and it must send a ``WB``
+  before it drops the line. Only a clean copy may be dropped without a
+  message.
 - Only participants cache lines, so only a participant sends a writeback. A
   writeback from another node is served, but reads of its line can pass it
   for as long as they keep arriving.
@@ -399,6 +411,7 @@ round-robin, one per channel and cycle. The following orders are kept:
 - memory commands of one line leave in the order of service, so a
   ``MEM_WR`` of a writeback leaves before the ``MEM_RD`` of a read chained
   behind it.
+
 The order between different lines is free, and so is the order between a
 service's completion and its memory command, which leave on separate channels
 through separate arbiters. The order between the answer to an
@@ -515,30 +528,30 @@ A slice has one clock and one reset. Its inputs are the top's steered
 messages, already in slice form, and its outputs go to the top's per-slice
 skid buffers.
 
-===================  =====  =====  =========================================
-Port                 Dir    Width  Function
-===================  =====  =====  =========================================
-``clk``              in     1      ``clk_core``, or ``clk_scan`` in shift
-``rst_n``            in     1      synchronized core reset, active low
-``scan_en``          in     1      scan shift enable
-``scan_in``          in     4      chain inputs
-``scan_out``         out    4      chain outputs
-``cfg_participants`` in     32     participant mask
-``req_valid``        in     1      request valid
-``req_data``         in     59     request message bits 58:0
-``rsp_valid``        in     1      response valid
-``rsp_data``         in     28     response message bits 27:0
-``cmp_valid``        out    1      completion valid
-``cmp_data``         out    28     completion bits 27:0, home slice 0
-``cmp_credit``       in     1      one completion credit from the skid buffer
-``mem_valid``        out    1      memory command valid
-``mem_data``         out    58     memory command bits 57:0
-``mem_credit``       in     1      one memory credit from the skid buffer
-``busy``             out    1      some entry is live
-``error_set``        out    6      one-cycle pulses, bits as in section 5.8
-``count_req``        out    1      one-cycle pulse per request taken
-``count_cmp``        out    1      one-cycle pulse per completion sent
-===================  =====  =====  =========================================
+====================  =====  =====  =========================================
+Port                  Dir    Width  Function
+====================  =====  =====  =========================================
+``clk``               in     1      ``clk_core``, or ``clk_scan`` in shift
+``rst_n``             in     1      synchronized core reset, active low
+``scan_en``           in     1      scan shift enable
+``scan_in``           in     4      chain inputs
+``scan_out``          out    4      chain outputs
+``cfg_participants``  in     32     participant mask
+``req_valid``         in     1      request valid
+``req_data``          in     59     request message bits 58:0
+``rsp_valid``         in     1      response valid
+``rsp_data``          in     28     response message bits 27:0
+``cmp_valid``         out    1      completion valid
+``cmp_data``          out    28     completion bits 27:0, home slice 0
+``cmp_credit``        in     1      one completion credit from the skid buffer
+``mem_valid``         out    1      memory command valid
+``mem_data``          out    58     memory command bits 57:0
+``mem_credit``        in     1      one memory credit from the skid buffer
+``busy``              out    1      some entry is live
+``error_set``         out    6      one-cycle pulses, bits as in section 5.8
+``count_req``         out    1      one-cycle pulse per request taken
+``count_cmp``         out    1      one-cycle pulse per completion sent
+====================  =====  =====  =========================================
 
 The slice retimes ``rst_n`` by one flop at the port, so it enters reset one
 cycle after ``rst_n`` falls and leaves it one cycle after ``rst_n`` rises. Its

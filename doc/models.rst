@@ -30,7 +30,8 @@ the following parts.
 Part                       Model
 =========================  ==================================================
 Agent cache                I, S, E or M, with a flag that the copy holds the
-                           latest data
+                           latest data, and O for the rejected variant of
+                           section 4.7
 Agent transaction          one request at a time (``RD_SHARED``, ``RD_OWN``
                            or ``WB``), pending or waiting for the answer to
                            its ``ACK_CNFLT``
@@ -191,6 +192,10 @@ message, change C3                      1,548,147      forward from an agent
                                                        without the line
 message, change C4                      1,767,678      read returned stale data
 message, agent rule C5                  63,972         single writer
+message, agent rule C6                  137,457        clean copies match
+                                                       memory
+message, C6 with the sender as owner    1,018,555      second data for one
+                                                       request
 pipeline, change P1                     277            chain pointers
 pipeline, change P2                     3,775          wait matrix
 pipeline, forward from merge register   1,309          merged word
@@ -202,6 +207,12 @@ pipeline, P2 and the wait-link bypass   8,443          wait matrix
 
 With P1 in place the tail-leave bypass adds nothing, and with P2 in place
 the wait-link bypass adds nothing. Both models then pass without them.
+
+After agent rule C6 was written into the model, the message model was run
+again on 2 threads. It reached the same 21,923,578 states with 86,093,318
+rules fired, without error, in 446 s. That is past the 300 s limit of
+``make model``, which runs on 4 threads, and the 4-thread time of the table
+above was not measured again.
 
 4. Rule Changes from the Message Model
 ======================================
@@ -389,6 +400,34 @@ Change to section 5.5, as a new item: "A ``RD_SHARED`` requester installs the
 line shared, whatever forward brought it, unless the line came from a
 modified copy."
 
+4.7 C6: a modified line forwarded as shared
+-------------------------------------------
+
+The home writes memory only for a writeback, so a modified line that is
+forwarded as a shared copy leaves memory stale. If the sender then treats its
+copy as clean, both copies can be dropped and the store is lost.
+
+1. ``REQ RD_OWN 1 1``
+2. ``RSP RSP_I from 0 for 1 1``
+3. ``RSP RSP_I from 2 for 1 1``, then ``out CMP_MEM to 1 1 ack 0`` and
+   ``out MEM_RD 1``, after which node 1 stores to the line
+4. ``RSP RSP_FWD_S from 1 for 0 0``, node 1 keeping S
+
+After step 4 two shared copies stand beside stale memory. The home's
+messages are correct, so the change binds the agents. Keeping the sender as
+the line's owner (O) beside the copy it sent was checked as well and fails in
+another way. An agent in M is answered ``CMP_FWD_S`` for a shared read, keeps
+the line as owner, and then meets the reader's own snoop, which reaches it
+after the answer. It sends the line a second time for one request. The home
+orders forwards on the assumption that one agent holds the line's data, so
+that variant would need new home rules.
+
+Change to section 5.5, as two new items: "An agent that holds a line modified
+and forwards it, in answer to a snoop or to ``CMP_FWD_S`` or ``CMP_FWD_I``,
+sends it modified and invalidates its own copy", and "The receiver of a
+modified line owns it, whatever its request type, and must send a ``WB``
+before it drops the line."
+
 5. Bypass Changes from the Pipeline Model
 =========================================
 
@@ -478,26 +517,25 @@ DR-4   pipeline   confirmed, and generalized by change P1
 DR-5   message    confirmed: snoops held from ``ACK_CNFLT`` to the answer
 DR-6   pipeline   confirmed: forwarding at distances 1 and 2, stale flag
                   cleared by the first merge and overridden by forwarding
+DR-21  message    confirmed with agent rule C6: a modified line moves whole
+                  and its receiver owns it
 =====  =========  ==========================================================
 
 7. Decisions
 ============
 
 The interface specification leaves the following points open. The models
-take them as listed, and the testbench's agents must do the same.
+take them as listed, and the testbench's agents must do the same. A snoop
+or a ``CMP_FWD_*`` at an agent in M is no longer open, since change C6 fixes
+it.
 
 =====================================  =====================================
 Point                                  Decision
 =====================================  =====================================
-Snoop to an agent in M                 forwards the line modified and
-                                       invalidates (``RSP_FWD_I``), for
-                                       either request type
 Snoop ``RD_SHARED`` to an agent in E   forwards shared and keeps S
                                        (``RSP_FWD_S``)
 Snoop to a pending agent               ``RSP_CNFLT``, and a ``RD_OWN`` snoop
                                        also drops the agent's own S copy
-``CMP_FWD_*`` at an agent in M         passes the line modified and
-                                       invalidates
 ``CMP_FWD_S`` at an agent in S or E    passes it shared and keeps S
 ``CMP_FWD_I`` at an agent in S or E    passes it clean and invalidates
 Read completion                        needs both the data and the

@@ -15,6 +15,11 @@ const
   FIX_FREE_ACK       : true;
   FIX_TARGET         : true;
   FIX_SHARED_INSTALL : true;
+  FIX_MODIFIED_WHOLE : true;
+
+  -- With FIX_MODIFIED_WHOLE false, an agent in M that sends a shared copy
+  -- keeps S, or with this set keeps the line as its owner (O).
+  OWNER_KEEPS_SHARED : false;
 
 -- ---------------------------------------------------------------- types
 type
@@ -26,7 +31,7 @@ type
   RspKind  : enum { RSP_I, RSP_S, RSP_FWD_I, RSP_FWD_S, RSP_CNFLT, ACK_CNFLT };
   CmpKind  : enum { CMP, CMP_MEM, CMP_FWD_S, CMP_FWD_I };
   MemKind  : enum { MEM_RD, MEM_WR };
-  Cache    : enum { I, S, E, M };
+  Cache    : enum { I, S, E, O, M };
   Grant    : enum { GRANT_S, GRANT_E, GRANT_M, GRANT_MEMORY };
   Phase    : enum { IDLE, PENDING, ACKING };
 
@@ -508,11 +513,25 @@ begin
       agent[p].cache := S;
       SendResponse(p, RSP_FWD_S, r);
     endif;
+  case O:
+    if kind = RD_OWN then
+      SendData(r, agent[p].fresh, GRANT_M);
+      Invalidate(p);
+      SendResponse(p, RSP_FWD_I, r);
+    else
+      SendData(r, agent[p].fresh, GRANT_S);
+      SendResponse(p, RSP_FWD_S, r);
+    endif;
   case M:
-    -- dirty data moves with ownership and is never shared
-    SendData(r, agent[p].fresh, GRANT_M);
-    Invalidate(p);
-    SendResponse(p, RSP_FWD_I, r);
+    if kind = RD_SHARED & !FIX_MODIFIED_WHOLE then
+      SendData(r, agent[p].fresh, GRANT_S);
+      agent[p].cache := OWNER_KEEPS_SHARED ? O : S;
+      SendResponse(p, RSP_FWD_S, r);
+    else
+      SendData(r, agent[p].fresh, GRANT_M);
+      Invalidate(p);
+      SendResponse(p, RSP_FWD_I, r);
+    endif;
   endswitch;
 end;
 
@@ -610,7 +629,8 @@ ruleset a: Agent do
   end;
 
   rule "issue WB"
-    agent[a].phase = IDLE & agent[a].budget > 0 & agent[a].cache = M & !wb_buffer[a].valid
+    agent[a].phase = IDLE & agent[a].budget > 0 & (agent[a].cache = M | agent[a].cache = O)
+    & !wb_buffer[a].valid
   ==>
   begin
     wb_buffer[a].valid := true;
@@ -681,7 +701,11 @@ ruleset a: Agent do
     case CMP_FWD_S, CMP_FWD_I:
       target := completion[a].target;
       assert agent[a].cache != I "forward from an agent without the line";
-      if agent[a].cache = M then
+      if (agent[a].cache = M | agent[a].cache = O)
+         & completion[a].kind = CMP_FWD_S & !FIX_MODIFIED_WHOLE then
+        SendData(target, agent[a].fresh, GRANT_S);
+        agent[a].cache := OWNER_KEEPS_SHARED ? O : S;
+      elsif agent[a].cache = M | agent[a].cache = O then
         SendData(target, agent[a].fresh, GRANT_M);
         Invalidate(a);
       elsif completion[a].kind = CMP_FWD_S then
@@ -787,11 +811,26 @@ invariant "single writer"
     -> forall b: Agent do a = b | agent[b].cache = I endforall
   endforall;
 
+invariant "one owner"
+  forall a: Agent do
+    agent[a].cache = O
+    -> forall b: Agent do a = b | agent[b].cache = I | agent[b].cache = S endforall
+  endforall;
+
 invariant "every copy is current"
   forall a: Agent do agent[a].cache = I | agent[a].fresh endforall;
 
+-- With an owner beside shared copies, memory may lag while the owner holds
+-- the line, or while ownership or its writeback is on its way.
 invariant "clean copies match memory"
-  (exists a: Agent do agent[a].cache = S | agent[a].cache = E endexists) -> mem_fresh;
+  (exists a: Agent do agent[a].cache = S | agent[a].cache = E endexists)
+  -> mem_fresh
+     | (OWNER_KEEPS_SHARED
+        & exists a: Agent do
+            agent[a].cache = O
+            | (data[a].valid & data[a].fresh & data[a].grant = GRANT_M)
+            | (wb_buffer[a].valid & wb_buffer[a].fresh)
+          endexists);
 
 invariant "chain holds requests in order"
   forall p: Position do
