@@ -208,11 +208,11 @@ pipeline, P2 and the wait-link bypass   8,443          wait matrix
 With P1 in place the tail-leave bypass adds nothing, and with P2 in place
 the wait-link bypass adds nothing. Both models then pass without them.
 
-After agent rule C6 was written into the model, the message model was run
-again on 2 threads. It reached the same 21,923,578 states with 86,093,318
-rules fired, without error, in 446 s. That is past the 300 s limit of
-``make model``, which runs on 4 threads, and the 4-thread time of the table
-above was not measured again.
+After agent rule C6 was written into the model, ``make model`` was run
+again on 4 threads, beside two routing runs on the same machine (run M002).
+The message model reached the same 21,923,578 states with 86,093,318 rules
+fired, without error, in 219 s, and the pipeline model 4,666,120 states in
+134 s.
 
 4. Rule Changes from the Message Model
 ======================================

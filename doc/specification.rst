@@ -905,16 +905,16 @@ Model                 Scope and checks                                Result
 ====================  ==============================================  ==============
 message model         3 agents, 1 line, ``RD_SHARED``, ``RD_OWN``     no error in
                                                                       21.9 million
-                                                                      states, 205 s
-                                                                      (run M001)
+                                                                      states, 219 s
+                                                                      (run M002)
                       and ``WB``, requests after their responses,
                       snoops in the acknowledgement window. Checks
                       single writer, data value, no shared copy
                       beside an owner, order and deadlock.
 pipeline model        slice pipeline cycle by cycle with its CAM,     no error in
                                                                       4.7 million
-                                                                      states, 114 s
-                                                                      (run M001)
+                                                                      states, 134 s
+                                                                      (run M002)
                       chain, wait, age and response tables and only
                       the bypasses of sections 3.3 and 3.4. Checks
                       the same properties as the message model.

@@ -15,3 +15,4 @@ R010,2026-12-20,67d8cd7,ha_slice,ECO trial,-0.0302,-0.0594,0.0050,,652368,,six t
 B003,2026-12-20,68afe2c,ha_top,mutants and coverage,,,,,,,top 27 of 30 and 19 of 20 caught; coverage 100% lines and branches at the top; slice 100% and 99.1%
 R011,2026-12-20,176a310,ha_top,global route,0.0112,0,0.0095,0,,,flow figures at SS and FF; 2195 hold buffers at the tree and 234 at global route; detailed route 13529 violations after its first pass and unfinished
 R012,2026-12-20,67d8cd7,ha_top,early and function sign-off,,,,,,,early on the global route: lock placement exceptions constrained sdc pass; bench coverage 100%; mutants 27 of 30 and 19 of 20
+M002,2026-12-20,ed7828c,models,rumur,,,,,,,message 21.9M states 219 s with agent rule C6; pipeline 4.7M states 134 s; no error; beside two routing runs

@@ -7,6 +7,10 @@
 include = ["signoff/ha_top.limits.toml", "signoff/ha_top.bumps.toml"]
 design  = "designs/ha_top.json"
 
+# The top with its eight slices is about ten times a slice, and its
+# gate-level runs and extraction take the longest.
+patience = 4
+
 [files]
 synth = "build/ha_top/synth.v"
 odb   = "build/ha_top/final.odb"

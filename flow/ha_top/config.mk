@@ -107,3 +107,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The slices' layout comes from their own run.
 export ADDITIONAL_GDS  = $(WORK_HOME)/../ha_slice/final.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# The flow's own IR-drop report stops on the top (PSM-0021), because it
+# knows no feed points. The bump points live in the sign-off configuration.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
