@@ -83,10 +83,10 @@ export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW_DIR)/supplies.tcl
 # ---------------------------------------------------------------- clock tree
 # An LVT buffer tree on M5's wire model. The flow's own repair after the tree
 # is skipped, because the port budgets must first be read again against the
-# built tree (clock_repair.tcl). The setup margin covers the 25 ps by which
-# the sign-off extraction of run R009 read setup worse than the flow, and the
-# hold margin the 4 to 6 ps by which flat timing reads hold inside a slice
-# worse than the slice alone.
+# built tree (clock_repair.tcl). The setup margin covers the 53 ps by which
+# the sign-off extraction of run R015 read setup worse than the flow's
+# global-route estimate at 48% utilization, and the hold margin the 4 to 6 ps
+# by which flat timing reads hold inside a slice worse than the slice alone.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx12f_ASAP7_75t_L \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -94,7 +94,7 @@ export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE         = $(PROJECT_DIR)/constraints/ha_slice.sdc
-export SETUP_SLACK_MARGIN     = 25
+export SETUP_SLACK_MARGIN     = 70
 export HOLD_SLACK_MARGIN      = 15
 
 # ---------------------------------------------------------------- global route
