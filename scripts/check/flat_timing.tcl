@@ -70,6 +70,8 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------- checks
 report_checks -path_delay max -format end -group_count 5
 report_checks -path_delay min -format end -group_count 5
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
