@@ -668,9 +668,11 @@ channels between columns            11.916 um                   11.448 um
 channel between rows                11.34 um                    10.26 um
 ==================================  ==========================  ==========================
 
-The proposed slice has no margin left for the electrical repairs that run
-R009 still needs, which add cells. Run R014 builds it with those repairs, and
-its routed utilization decides the outline that is frozen.
+The proposed slice had no margin left for the electrical repairs that run
+R009 still needed, which add cells. Run R014 built it with those repairs:
+4,173 um2 of cells, taps and register files in the 8,837 um2 core, 47.2%
+routed, with no router violation. The top at this slice size is not yet
+built.
 
 9. Clock Distribution
 =====================

@@ -16,3 +16,6 @@ B003,2026-12-20,68afe2c,ha_top,mutants and coverage,,,,,,,top 27 of 30 and 19 of
 R011,2026-12-20,176a310,ha_top,global route,0.0112,0,0.0095,0,,,flow figures at SS and FF; 2195 hold buffers at the tree and 234 at global route; detailed route 13529 violations after its first pass and unfinished
 R012,2026-12-20,67d8cd7,ha_top,early and function sign-off,,,,,,,early on the global route: lock placement exceptions constrained sdc pass; bench coverage 100%; mutants 27 of 30 and 19 of 20
 M002,2026-12-20,ed7828c,models,rumur,,,,,,,message 21.9M states 219 s with agent rule C6; pipeline 4.7M states 134 s; no error; beside two routing runs
+R013,2026-12-20,176a310,ha_top,sign-off,,,-0.4009,0,0,,detailed route 13529 violations to 0 in 8 passes (1 h 42 min); SIGNOFF FAIL: setup met; hold func FF -26.7 ps and shift SS -400.9 ps; 401 slew pins; port skew 83.8 ps; IR VSS 6.64%; flat func slow setup -218.5 ps
+R014,2026-12-20,8ce3f14,ha_slice,GDS,0.0354,0,,0,0,4173,121.608 x 76.14 um; 47.2% routed; 12620 router violations to 0 in 7 passes; flow figures at global route
+R015,2026-12-20,8ce3f14,ha_slice,sign-off,-0.0179,-0.1546,0.0067,0,0,4173,layout of R014; SIGNOFF FAIL on slack (listed) and a stale electrical row; electrical pass; IR 0.28%; power 15.7 mW

@@ -1,14 +1,32 @@
 name,figure,value
 ha_slice,bench_cycles,7284
-ha_slice,cell_area_um2,3730.19
-ha_slice,core_area_um2,9632.42
-ha_slice,die_area_um2,10073.3
+ha_slice,cell_area_um2,3672.57
+ha_slice,core_area_um2,8836.76
+ha_slice,die_area_um2,9259.23
 ha_slice,excepted_endpoints,0
 ha_slice,exceptions,2
-ha_slice,hold_slack_ns,0.002457
+ha_slice,hold_slack_ns,0.006653
 ha_slice,period_ns,1.25
-ha_slice,power_mw,15.7739
-ha_slice,setup_slack_ns,-0.030159
-ha_slice,synth_cells,25386
+ha_slice,power_mw,15.6939
+ha_slice,setup_slack_ns,-0.017895
+ha_slice,synth_cells,25255
 ha_slice,timed_endpoints,14938
-ha_slice,wire_length_um,274261
+ha_slice,wire_length_um,253066
+ha_top,bench_cycles,1513
+ha_top,bench_latency_cycles,10
+ha_top,bench_out_per_kcycle,1000
+ha_top,bench_req_per_kcycle,1000
+ha_top,bench_rsp_per_kcycle,2000
+ha_top,cell_area_um2,4391.53
+ha_top,core_area_um2,158910
+ha_top,die_area_um2,162587
+ha_top,excepted_endpoints,326
+ha_top,exceptions,16
+ha_top,hold_slack_ns,-0.400923
+ha_top,max_delays_ns,1.25
+ha_top,period_ns,1.25
+ha_top,power_mw,137.613
+ha_top,setup_slack_ns,0.016232
+ha_top,synth_cells,24678
+ha_top,timed_endpoints,21724
+ha_top,wire_length_um,542666

@@ -12,77 +12,95 @@ Tcl hooks.
 
 ![ha_top routed](doc/images/ha_top.png)
 
-*The top after global routing (run R011): eight slices in two rows of
-four, steering and merge in the north band beside the mesh-stop pins, the
-register block in the south band, and clock, hold and repair buffers along
-the bands and channels. The routed slice (run R007) is in
-`doc/images/ha_slice.png`.*
+*The routed top (run R013): eight slices in two rows of four, steering and
+merge in the north band beside the mesh-stop pins, the register block in the
+south band, and clock, hold and repair buffers along the bands and channels.
+The routed slice of run R014 is in `doc/images/ha_slice.png`.*
 
-**Status: not signed off.** The slice is routed to GDS with no router
-violation and has had its first full sign-off run (run R009), which fails on
-setup at one clock-gate enable (-30.2 ps) and on slew at 61 pins, both listed
-in `signoff/pending`. The top is through global routing with the flow's own
-setup and hold met (run R011); its detailed routing, GDS and sign-off run are
-not done yet.
+**Status: not signed off.** Both levels are routed to GDS and have had a
+full sign-off run in both modes. The slice at its freeze outline (run R014)
+fails sign-off only on setup at the slow corner (-17.9 ps, run R015); run
+R016 repeats its tree and routing with a larger setup margin. The top was
+routed against the previous slice (run R013) and fails on hold in both
+modes, slew, port-register skew, IR drop on VSS and flat timing; each miss,
+its cause and the planned fix are in `signoff/pending` and the run records.
+The top has not yet been rebuilt against the slice at its freeze outline.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measurement, with the run (see `runs/`) and the commit of the layout behind
 it. Sign-off figures are the `signoff` command's, on extracted wires at every
-corner; "flow" figures are the flow's own estimates.
+corner. Slice layouts: R007 at b3e9668 (126.9 x 79.38 um), R014 at 8ce3f14
+(121.608 x 76.14 um). The top of run R013 is the layout of commit 176a310
+with the slices of run R007.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slice, func, SS with 5% OCV | 1.25 ns, slack >= 0 | -30.2 ps, TNS -59.4 ps, 7 endpoints (sign-off); TT +89.4 ps, FF +120.5 ps | R009 | b3e9668 |
-| Core clock setup, top, func | slack >= 0 | +11.2 ps at SS and FF after global-route repair (flow, margin 10 ps); sign-off not run | R011 | 176a310 |
-| Shift clock setup, 100 MHz | slack >= 0 | slice +8,719.8 ps at SS (sign-off); top not run | R009 | b3e9668 |
-| Hold at SS and FF, both modes | slack >= 0 | slice SS +24.7 ps, FF +2.5 ps (sign-off); top +9.5 ps after global-route repair (flow) | R009, R011 | b3e9668, 176a310 |
-| Flat timing across the hierarchy | slack >= 0 | not run: needs the top's sign-off extraction | | |
-| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 | B001 | 543cec5 |
-| Latency, last response to completion | at most 11 cycles | 10 | B001 | 543cec5 |
-| Cells per slice | planned 22,000 (limit file 44,000) | 25,386 synthesized, 27,451 placed without fill and taps | R009 | b3e9668 |
-| Cells of the top's own | planned 12,000 (limit file 24,000) | 24,676 synthesized, 31,107 after global route | R011 | 176a310 |
+| Core clock setup, slice, func | slack >= 0 at SS with 5% OCV | SS -17.9 ps (21 endpoints, TNS -154.6 ps), TT +97.2 ps, FF +127.2 ps | R015 | 8ce3f14 |
+| Core clock setup, top, func | slack >= 0 | SS +16.2 ps, TT +250.0 ps, FF +320.1 ps | R013 | 176a310 |
+| Shift clock setup, 100 MHz | slack >= 0 | slice +8,732 ps at SS; top met | R015, R013 | 8ce3f14, 176a310 |
+| Hold, slice, both modes | slack >= 0 at SS and FF | SS +35.3 ps, FF +6.7 ps | R015 | 8ce3f14 |
+| Hold, top, func | slack >= 0 | FF -26.7 ps (157 endpoints, steering to the slices' inputs), TT -7.0 ps, SS met | R013 | 176a310 |
+| Hold, top, shift | slack >= 0 | SS -401 ps, FF -274 ps between the two domains' trees; output hold -294 ps at `reg_rdata` | R013 | 176a310 |
+| Flat timing across the hierarchy | slack >= 0 | func slow: setup -218.5 ps, hold -27.1 ps; func fast: setup +84.8 ps, hold -100.2 ps (own script) | R013 | 176a310 |
+| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 | R013 | 9117985 |
+| Latency, last response to completion | at most 11 cycles | 10 | R013 | 9117985 |
+| Cells per slice | planned 22,000 (limit file 44,000) | 25,255 synthesized, 26,985 routed without fill and taps | R014 | 8ce3f14 |
+| Cells of the top's own | planned 12,000 (limit file 24,000) | 24,676 synthesized, 31,163 routed | R013 | 176a310 |
 | Tracker entries per slice | 24 to 48 | 24 | R001, R002 | 8dd8e4f |
-| Slice utilization | 48% | 43.9% routed; 121.608 x 76.14 um proposed for freeze | R009 | b3e9668 |
-| Slice outline | 1.6:1 | 126.9 x 79.38 um (1.599) | R007 | b3e9668 |
-| Top outline | 2:1, long edge north | 570.24 x 285.12 um | R011 | 176a310 |
+| Slice utilization | 48% | 47.2% routed (own check) | R014 | 8ce3f14 |
+| Slice outline | 1.6:1 | 121.608 x 76.14 um (1.597) | R014 | 8ce3f14 |
+| Top outline | 2:1, long edge north | 570.24 x 285.12 um with the slices of R007; 552.96 x 276.48 um by the outline script for R014's slice, not built | R013 | 176a310 |
 | Channels between slices | at most 12 um | 11.916 um widest | R011 | 176a310 |
-| SLVT share per level | at most 32% | slice 15.4% routed (24.6% at synthesis), top 12.8% at global route | R009, R011 | b3e9668, 176a310 |
-| Cell list at every stage | no instance outside it | pass at every saved stage, slice to GDS, top to global route | R009, R011 | b3e9668, 176a310 |
+| SLVT share per level | at most 32% | slice 15.9% routed, top 12.8% at global route | R014, R011 | 8ce3f14, 176a310 |
+| Cell list at every stage | no instance outside it | pass at every saved stage of both levels | R014, R011 | 8ce3f14, 176a310 |
 | North-edge pin order | the stop's order | pass, 306 pins (own check) | R011 | 176a310 |
-| Layers | slice M1 to M6, top M1 to M7 | slice pass (sign-off routing check); top pass on the global route (own check) | R009, R011 | b3e9668, 176a310 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.28% (sign-off, workload activity); top not run | R009 | b3e9668 |
-| Power | | slice 15.8 mW in the workload run, 8.5 mW of it the register files (estimate) | R009 | b3e9668 |
-| Clock latency and skew | port registers within 5% or 30 ps | slice 325 ps at SS, skew 13.7 ps, 5.3 ps at port registers (sign-off) | R009 | b3e9668 |
-| Router violations and overflow | none | slice 0 and 0; top 0 overflow, detailed route not finished | R007, R011 | b3e9668, 176a310 |
-| DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck) | R009 | b3e9668 |
-| Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%, top 100% and 100% | R009, B003 | 68afe2c |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20, top 27 and 19 | R009, R012 | 68afe2c, 67d8cd7 |
-| Scan chains | 4 per slice and 4 in the top, 36 ports | 36 chains flush (892 or 893 flops per slice chain, 1,588 per top core chain, 83 in the register domain), own check on the routed slice and the globally routed top | R011 | 176a310 |
-| Control outputs after reset | never unknown | pass on both synthesized netlists; the routed slice's `scan_out` is unknown (own four-state run) | R009 | b3e9668 |
+| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (sign-off routing check) | R015, R013 | 8ce3f14, 176a310 |
+| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD pass, VSS 6.64% | R015, R013 | 8ce3f14, 176a310 |
+| Power | | slice 15.7 mW in the workload run (register files from their Liberty, an estimate); the top counts each slice at its own run's figure | R015, R013 | 8ce3f14, 176a310 |
+| Clock latency and skew at port registers | within 5% of the period or 30 ps | slice 256 ps at SS, 5.0 ps; top 83.8 ps at one of 216 port registers | R015, R013 | 8ce3f14, 176a310 |
+| Slew, capacitance | kit limits | slice pass; top 401 pins over 320 ps at SS, one output at 95.1 fF | R015, R013 | 8ce3f14, 176a310 |
+| Router violations and overflow | none | slice 0 and 0; top 0 and 0 | R014, R013 | 8ce3f14, 176a310 |
+| DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck); top LVS pass (traced) | R015, R013 | 8ce3f14, 176a310 |
+| Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%, top 100% and 100% | R015, R013 | 8ce3f14, 9117985 |
+| Mutants | 26 of 30, 14 of 20 in control | pass at both levels | R015, R013 | 8ce3f14, 9117985 |
+| Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top; 892 or 893 flops per slice chain, 1,588 per top core chain, 83 in the register domain (own check) | R013, R014 | 176a310, 8ce3f14 |
+| Control outputs after reset | never unknown | routed slice pass; routed top fails with R007's slices (their `scan_out`), passes with R014's slice netlist (own four-state run) | R014, R013 | 8ce3f14, 176a310 |
+
+Worst slack by mode and corner, in ps, from the sign-off runs (slice R015,
+top R013) and from the own flat timing of the top with its eight slices
+(R013, slow and fast corners only):
+
+| Level | Mode | SS setup | SS hold | TT setup | TT hold | FF setup | FF hold |
+|---|---|---|---|---|---|---|---|
+| slice | func | -17.9 | +35.3 | +97.2 | +17.6 | +127.2 | +6.7 |
+| slice | shift | +8,732.1 | +35.3 | +8,847.2 | +17.6 | +8,877.2 | +6.7 |
+| top | func | +16.2 | +3.7 | +250.0 | -7.0 | +320.1 | -26.7 |
+| top | shift | +4,994.3 | -400.9 | +5,124.4 | -319.2 | +5,195.8 | -273.7 |
+| flat | func | -218.5 | -27.1 | | | +84.8 | -100.2 |
+| flat | shift | +1,194.9 | -400.9 | | | +1,222.2 | -273.7 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review, the protocol
+Closed: the specification, interface and design review (with the five
+protocol cases DR-18 to DR-22, each driven at the top's pins), the protocol
 models, the full-size RTL of both levels, both testbenches with coverage and
-mutants above their bars at both levels, the cell list, the constraints of
-both modes, the slice from synthesis to GDS with its views for the top, the
-top through global routing, and the project's own checks (floorplan, pins,
-layers, cell list, SLVT share, scan flush of all 36 chains, four-state reset
-run, flat timing) with self-tests that fail on bad inputs.
+mutants above their bars, the cell list, the constraints of both modes, both
+levels from synthesis to GDS with no router violation, a full sign-off run
+at both levels, and the project's own checks (floorplan, pins, layers, cell
+list, SLVT share, scan flush of all 36 chains, four-state reset run, flat
+timing) with self-tests that fail on bad inputs.
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice setup at SS (-30.2 ps) at the record register file's read clock-gate
-  enable, and slew at 61 pins with the scan outputs unbuffered (run R009).
-  The ECO stage that should repair them on the routed slice does not route
-  clean yet (run R010).
-- The routed slice's `scan_out` is unknown after reset; the stitcher now
-  ends each chain on a reset flop, but the routed slice predates that.
-- The top's detailed routing, GDS, sign-off run, IR drop and the flat timing
-  that needs its extraction.
-- The slice outline for freeze (48%) is derived but not built.
+- Slice setup at SS, -17.9 ps over 21 endpoints (run R015), under repair in
+  run R016.
+- The top against the slice at its freeze outline: not yet built, so the
+  top's figures are those of the previous slice.
+- Top hold in both modes, slew, port-register skew, IR drop on VSS, the
+  gate-level errors run (a bench fault, fixed) and flat timing (run R013).
+- The slice's ECO stage does not route clean yet (run R010).
 
 ## Building and testing
 
