@@ -12,6 +12,31 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
 repair_timing_helper
+
+# ---------------------------------------------------------------- port-retimed flops
+# The reset and the participant mask leave the flop beside the pin about 60
+# ps of setup by their budget, under the setup margin, so the repair above
+# cannot add hold delay there (run R017). Each such D input that is short of
+# the hold margin gets a buffer of its own, up to three in a row, which the
+# later repairs must keep.
+set retimed_loads [get_pins {rst_q_n$*/D u_cfg.participants*/D}]
+for {set pass 0} {$pass < 3} {incr pass} {
+    set short {}
+    foreach pin $retimed_loads {
+        if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+            lappend short $pin
+        }
+    }
+    if {![llength $short]} break
+    foreach pin $short {
+        set name port_hold_${pass}_[llength [get_cells -quiet port_hold_*]]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name $name
+        set_dont_touch [get_cells $name]
+    }
+    estimate_parasitics -placement
+    puts "port hold: pass $pass buffered [llength $short] retimed inputs"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
