@@ -113,7 +113,8 @@ Gate-level errors run
   Gate-level runs start every variable at a random value, the bench's
   variables too. The bench's record of the error bits it had injected was
   cleared only at a core reset, so it read 27 (hex) where the top read 1.
-  The bench now clears it where it is declared.
+  The bench now clears it where it is declared, and the gate-level group
+  alone then passes on the routed top (24 of 24).
 
 Shift-mode hold
   In shift both domain roots take ``clk_scan``, and the SDC times the paths

@@ -19,3 +19,5 @@ M002,2026-12-20,ed7828c,models,rumur,,,,,,,message 21.9M states 219 s with agent
 R013,2026-12-20,176a310,ha_top,sign-off,,,-0.4009,0,0,,detailed route 13529 violations to 0 in 8 passes (1 h 42 min); SIGNOFF FAIL: setup met; hold func FF -26.7 ps and shift SS -400.9 ps; 401 slew pins; port skew 83.8 ps; IR VSS 6.64%; flat func slow setup -218.5 ps
 R014,2026-12-20,8ce3f14,ha_slice,GDS,0.0354,0,,0,0,4173,121.608 x 76.14 um; 47.2% routed; 12620 router violations to 0 in 7 passes; flow figures at global route
 R015,2026-12-20,8ce3f14,ha_slice,sign-off,-0.0179,-0.1546,0.0067,0,0,4173,layout of R014; SIGNOFF FAIL on slack (listed) and a stale electrical row; electrical pass; IR 0.28%; power 15.7 mW
+R016,2026-12-20,aadbf59,ha_slice,GDS,0.0705,0,-0.0190,0,0,4171,setup margin 70 ps from the tree on; 12201 router violations to 0 in 7 passes (56 min); flow figures at global route
+R017,2026-12-20,aadbf59,ha_slice,sign-off (stopped),0.0087,0,-0.0196,0,0,4171,layout of R016; setup met in every mode and corner; hold -19.6 ps SS and -15.3 ps FF at the 33 port-retimed flops; mutants gatesim power ir drc not finished
