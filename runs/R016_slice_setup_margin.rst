@@ -45,8 +45,9 @@ Shift mode gives the same hold figures, and setup of +8,758.7 ps at SS.
 3. Diagnosis
 ============
 
-The larger margin closed setup, so the row for the setup miss was removed.
-The repair that fixes hold, however, keeps every path's setup above the
+The larger margin closed setup in this run, and sign-off asked for the
+setup row of the pending list to be removed. The repair that fixes hold,
+however, keeps every path's setup above the
 same margin, and the reset and the participant mask leave the flop beside
 the pin only about 60 ps of setup by their budget (1,000 ps outside the
 slice). The repair therefore left all 33 of those flops short of hold::

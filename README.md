@@ -15,12 +15,14 @@ Tcl hooks.
 *The routed top (run R013): eight slices in two rows of four, steering and
 merge in the north band beside the mesh-stop pins, the register block in the
 south band, and clock, hold and repair buffers along the bands and channels.
-The routed slice of run R014 is in `doc/images/ha_slice.png`.*
+The routed slice of run R018 is in `doc/images/ha_slice.png`.*
 
 **Status: not signed off.** Both levels are routed to GDS and have had a
-full sign-off run in both modes. The slice at its freeze outline (run R014)
-fails sign-off only on setup at the slow corner (-17.9 ps, run R015); run
-R016 repeats its tree and routing with a larger setup margin. The top was
+full sign-off run in both modes. The slice at its freeze outline (runs R014
+to R019) fails sign-off only on setup at the slow corner: -20.1 ps over 18
+endpoints in its latest run (R019), after +8.7 ps with hold short at 33
+port flops in run R017. Its sign-off verdict is SIGNOFF OPEN: everything
+else passes, and the miss is listed. Run R020 combines both fixes. The top was
 routed against the previous slice (run R013) and fails on hold in both
 modes, slew, port-register skew, IR drop on VSS and flat timing; each miss,
 its cause and the planned fix are in `signoff/pending` and the run records.
@@ -31,51 +33,51 @@ The top has not yet been rebuilt against the slice at its freeze outline.
 The table gives each target of the specification against the latest
 measurement, with the run (see `runs/`) and the commit of the layout behind
 it. Sign-off figures are the `signoff` command's, on extracted wires at every
-corner. Slice layouts: R007 at b3e9668 (126.9 x 79.38 um), R014 at 8ce3f14
-(121.608 x 76.14 um). The top of run R013 is the layout of commit 176a310
-with the slices of run R007.
+corner. Slice layouts: R007 at b3e9668 (126.9 x 79.38 um), R014 at 8ce3f14,
+R016 at aadbf59 and R018 at fdefb5c (121.608 x 76.14 um). The top of run
+R013 is the layout of commit 176a310 with the slices of run R007.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slice, func | slack >= 0 at SS with 5% OCV | SS -17.9 ps (21 endpoints, TNS -154.6 ps), TT +97.2 ps, FF +127.2 ps | R015 | 8ce3f14 |
+| Core clock setup, slice, func | slack >= 0 at SS with 5% OCV | SS -20.1 ps (18 endpoints, TNS -201.6 ps), TT +98.2 ps, FF +123.5 ps; best SS +8.7 ps in R017 with hold short | R019 | fdefb5c |
 | Core clock setup, top, func | slack >= 0 | SS +16.2 ps, TT +250.0 ps, FF +320.1 ps | R013 | 176a310 |
-| Shift clock setup, 100 MHz | slack >= 0 | slice +8,732 ps at SS; top met | R015, R013 | 8ce3f14, 176a310 |
-| Hold, slice, both modes | slack >= 0 at SS and FF | SS +35.3 ps, FF +6.7 ps | R015 | 8ce3f14 |
+| Shift clock setup, 100 MHz | slack >= 0 | slice +8,729.9 ps at SS; top +4,994.3 ps | R019, R013 | fdefb5c, 176a310 |
+| Hold, slice, both modes | slack >= 0 at SS and FF | SS +25.5 ps, TT +14.1 ps, FF +6.9 ps | R019 | fdefb5c |
 | Hold, top, func | slack >= 0 | FF -26.7 ps (157 endpoints, steering to the slices' inputs), TT -7.0 ps, SS met | R013 | 176a310 |
 | Hold, top, shift | slack >= 0 | SS -401 ps, FF -274 ps between the two domains' trees; output hold -294 ps at `reg_rdata` | R013 | 176a310 |
 | Flat timing across the hierarchy | slack >= 0 | func slow: setup -218.5 ps, hold -27.1 ps; func fast: setup +84.8 ps, hold -100.2 ps (own script) | R013 | 176a310 |
 | Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 | R013 | 9117985 |
 | Latency, last response to completion | at most 11 cycles | 10 | R013 | 9117985 |
-| Cells per slice | planned 22,000 (limit file 44,000) | 25,255 synthesized, 26,985 routed without fill and taps | R014 | 8ce3f14 |
+| Cells per slice | planned 22,000 (limit file 44,000) | 25,255 synthesized, 27,021 routed without fill and taps | R018 | fdefb5c |
 | Cells of the top's own | planned 12,000 (limit file 24,000) | 24,676 synthesized, 31,163 routed | R013 | 176a310 |
 | Tracker entries per slice | 24 to 48 | 24 | R001, R002 | 8dd8e4f |
-| Slice utilization | 48% | 47.2% routed (own check) | R014 | 8ce3f14 |
+| Slice utilization | 48% | 47.4% routed (own check) | R018 | fdefb5c |
 | Slice outline | 1.6:1 | 121.608 x 76.14 um (1.597) | R014 | 8ce3f14 |
 | Top outline | 2:1, long edge north | 570.24 x 285.12 um with the slices of R007; 552.96 x 276.48 um by the outline script for R014's slice, not built | R013 | 176a310 |
 | Channels between slices | at most 12 um | 11.916 um widest | R011 | 176a310 |
-| SLVT share per level | at most 32% | slice 15.9% routed, top 12.8% at global route | R014, R011 | 8ce3f14, 176a310 |
+| SLVT share per level | at most 32% | slice 16.4% routed, top 12.8% at global route | R018, R011 | fdefb5c, 176a310 |
 | Cell list at every stage | no instance outside it | pass at every saved stage of both levels | R014, R011 | 8ce3f14, 176a310 |
 | North-edge pin order | the stop's order | pass, 306 pins (own check) | R011 | 176a310 |
-| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (sign-off routing check) | R015, R013 | 8ce3f14, 176a310 |
-| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD pass, VSS 6.64% | R015, R013 | 8ce3f14, 176a310 |
-| Power | | slice 15.7 mW in the workload run (register files from their Liberty, an estimate); the top counts each slice at its own run's figure | R015, R013 | 8ce3f14, 176a310 |
-| Clock latency and skew at port registers | within 5% of the period or 30 ps | slice 256 ps at SS, 5.0 ps; top 83.8 ps at one of 216 port registers | R015, R013 | 8ce3f14, 176a310 |
-| Slew, capacitance | kit limits | slice pass; top 401 pins over 320 ps at SS, one output at 95.1 fF | R015, R013 | 8ce3f14, 176a310 |
-| Router violations and overflow | none | slice 0 and 0; top 0 and 0 | R014, R013 | 8ce3f14, 176a310 |
-| DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck); top LVS pass (traced) | R015, R013 | 8ce3f14, 176a310 |
-| Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%, top 100% and 100% | R015, R013 | 8ce3f14, 9117985 |
-| Mutants | 26 of 30, 14 of 20 in control | pass at both levels | R015, R013 | 8ce3f14, 9117985 |
-| Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top; 892 or 893 flops per slice chain, 1,588 per top core chain, 83 in the register domain (own check) | R013, R014 | 176a310, 8ce3f14 |
-| Control outputs after reset | never unknown | routed slice pass; routed top fails with R007's slices (their `scan_out`), passes with R014's slice netlist (own four-state run) | R014, R013 | 8ce3f14, 176a310 |
+| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (sign-off routing check) | R019, R013 | fdefb5c, 176a310 |
+| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD pass, VSS 6.64% | R019, R013 | fdefb5c, 176a310 |
+| Power | | slice 15.7 mW in the workload run (register files from their Liberty, an estimate); top 137.6 mW with each slice at its own run's 15.77 mW | R019, R013 | fdefb5c, 176a310 |
+| Clock latency and skew at port registers | within 5% of the period or 30 ps | slice 255 ps at SS, 4.7 ps; top 83.8 ps at one of 216 port registers | R019, R013 | fdefb5c, 176a310 |
+| Slew, capacitance | kit limits | slice pass; top 401 pins over 320 ps at SS, one output at 95.1 fF | R019, R013 | fdefb5c, 176a310 |
+| Router violations and overflow | none | slice 0 and 0; top 0 and 0 | R018, R013 | fdefb5c, 176a310 |
+| DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck); top pass (DRC on 337 of 1,682 windows, LVS traced) | R019, R013 | fdefb5c, 176a310 |
+| Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%, top 100% and 100% | R019, R013 | fdefb5c, 9117985 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20; top pass | R019, R013 | fdefb5c, 9117985 |
+| Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top; 892 or 893 flops per slice chain, 1,588 per top core chain, 83 in the register domain (own check) | R013, R018 | 176a310, fdefb5c |
+| Control outputs after reset | never unknown | routed slice pass; routed top fails with R007's slices (their `scan_out`), passes with R014's slice netlist (own four-state run) | R018, R013 | fdefb5c, 176a310 |
 
-Worst slack by mode and corner, in ps, from the sign-off runs (slice R015,
+Worst slack by mode and corner, in ps, from the sign-off runs (slice R019,
 top R013) and from the own flat timing of the top with its eight slices
 (R013, slow and fast corners only):
 
 | Level | Mode | SS setup | SS hold | TT setup | TT hold | FF setup | FF hold |
 |---|---|---|---|---|---|---|---|
-| slice | func | -17.9 | +35.3 | +97.2 | +17.6 | +127.2 | +6.7 |
-| slice | shift | +8,732.1 | +35.3 | +8,847.2 | +17.6 | +8,877.2 | +6.7 |
+| slice | func | -20.1 | +25.5 | +98.2 | +14.1 | +123.5 | +6.9 |
+| slice | shift | +8,729.9 | +25.5 | +8,848.2 | +14.1 | +8,873.5 | +6.9 |
 | top | func | +16.2 | +3.7 | +250.0 | -7.0 | +320.1 | -26.7 |
 | top | shift | +4,994.3 | -400.9 | +5,124.4 | -319.2 | +5,195.8 | -273.7 |
 | flat | func | -218.5 | -27.1 | | | +84.8 | -100.2 |
@@ -94,8 +96,10 @@ timing) with self-tests that fail on bad inputs.
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice setup at SS, -17.9 ps over 21 endpoints (run R015), under repair in
-  run R016.
+- Slice setup at SS, -20.1 ps over 18 endpoints (run R019). Three runs
+  (R015, R017, R019) missed it or hold; run R020 inserts the port flops'
+  hold buffers after the global route's repair, so that the repair is not
+  held on them.
 - The top against the slice at its freeze outline: not yet built, so the
   top's figures are those of the previous slice.
 - Top hold in both modes, slew, port-register skew, IR drop on VSS, the
