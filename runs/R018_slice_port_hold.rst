@@ -61,9 +61,18 @@ buffers, and stopped::
     [INFO RSZ-0094] Found 79 endpoints with setup violations.
     [WARNING RSZ-0062] Unable to repair all setup violations.
 
-It never reached the CAM paths that run R016's repair had upsized. The next
-run inserts the port buffers after the global route's repair, in the hook
-that follows it, so that both repairs see only real misses.
+It never reached the CAM paths that run R016's repair had upsized.
+
+A trial run R020 moved the buffers after the global route's repair, on a
+branch that did not land. The repair then ran clean (+70.5 ps by the flow's
+estimate), but the hook needed three buffers before each of the 33 flops to
+reach the 15 ps hold margin at the fast corner, and left those paths at
+-15.5 ps of setup by estimate. The run was stopped before detailed routing.
+Each buffer adds about 10 ps of hold at FF (run R019 gained 22 ps with
+two) and two to three times that of setup at SS, so the 210 ps that the budget leaves inside the slice for the reset and
+the participant mask (1,000 ps outside) cannot hold both margins. The next
+step is that budget split, or a hold target of 0 ps for these 33 flops alone
+with flat timing to confirm it, not the order of the hooks.
 
 4. Attempts on the slice's setup at SS
 ======================================

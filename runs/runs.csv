@@ -23,3 +23,4 @@ R016,2026-12-20,aadbf59,ha_slice,GDS,0.0705,0,-0.0190,0,0,4171,setup margin 70 p
 R017,2026-12-20,aadbf59,ha_slice,sign-off (stopped),0.0087,0,-0.0196,0,0,4171,layout of R016; setup met in every mode and corner; hold -19.6 ps SS and -15.3 ps FF at the 33 port-retimed flops; mutants gatesim power ir drc not finished
 R018,2026-12-20,fdefb5c,ha_slice,GDS,0.0454,0,0.0042,0,0,4186,67 kept hold buffers before the 33 port-retimed flops after the tree's repair; the global route's repair stopped on 79 port paths; 11990 router violations to 0 in 7 passes (42 min); 47.4% routed
 R019,2026-12-20,fdefb5c,ha_slice,sign-off,-0.0201,-0.2016,0.0069,0,0,4186,layout of R018; SIGNOFF OPEN: every check passes but setup func SS (18 endpoints, listed); IR 0.28%; power 15.7 mW; mutants 29 of 30 and 20 of 20
+R020,2026-12-20,54a8d35 (branch r020),ha_slice,global route (stopped),-0.0155,,0.0150,0,,,trial: port hold buffers after the global route's repair; repair clean at +70.5 ps; 99 buffers (3 per port flop) left the port paths at -15.5 ps setup by estimate; not landed

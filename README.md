@@ -22,7 +22,9 @@ full sign-off run in both modes. The slice at its freeze outline (runs R014
 to R019) fails sign-off only on setup at the slow corner: -20.1 ps over 18
 endpoints in its latest run (R019), after +8.7 ps with hold short at 33
 port flops in run R017. Its sign-off verdict is SIGNOFF OPEN: everything
-else passes, and the miss is listed. Run R020 combines both fixes. The top was
+else passes, and the miss is listed. The next change is the reset and
+participant-mask input budget, which leaves too little room for both the
+setup and the hold margin (run R018's record). The top was
 routed against the previous slice (run R013) and fails on hold in both
 modes, slew, port-register skew, IR drop on VSS and flat timing; each miss,
 its cause and the planned fix are in `signoff/pending` and the run records.
@@ -97,9 +99,8 @@ timing) with self-tests that fail on bad inputs.
 Open, each with its figure in `signoff/pending`:
 
 - Slice setup at SS, -20.1 ps over 18 endpoints (run R019). Three runs
-  (R015, R017, R019) missed it or hold; run R020 inserts the port flops'
-  hold buffers after the global route's repair, so that the repair is not
-  held on them.
+  (R015, R017, R019) missed it or hold, and a trial (R020) showed that the
+  33 port-retimed flops' 210 ps inside budget cannot hold both margins.
 - The top against the slice at its freeze outline: not yet built, so the
   top's figures are those of the previous slice.
 - Top hold in both modes, slew, port-register skew, IR drop on VSS, the
