@@ -13,6 +13,14 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 
+# ---------------------------------------------------------------- test mode
+# test_mode is a constant in every timed mode, so repair passes over its net
+# and the clock multiplexers' selects behind it (716 ps of slew in run R013).
+# They are repaired here with the constant lifted.
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+
 # ---------------------------------------------------------------- repair
 repair_timing_helper
 detailed_placement

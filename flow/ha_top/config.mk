@@ -83,9 +83,12 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/supplies.tcl
 # tree is delayed to meet the slices' registers. Clusters of at most 20
 # registers within 30 um keep the leaves of the dense north band short: the
 # default clusters left one leaf at 268 ps and 354 ps of skew on the
-# response steering path. Repair waits for the constraints to be read again
+# response steering path. Registers that no cluster takes hang on the trunk
+# nets at fewer levels, which left a request port register 84 ps early and
+# three skid flops at 121 ps of clock slew on a 115 um trunk net (run R013),
+# so the levels are balanced. Repair waits for the constraints to be read again
 # against the built tree (clock_repair.tcl).
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
                                 -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
                                 -root_buf BUFx12f_ASAP7_75t_L \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -94,7 +97,14 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(PROJECT_DIR)/constraints/ha_top.sdc
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 10
+
+# Extraction read hold 36 ps below the global-route estimate at the slices'
+# inputs (run R013), so hold is repaired to that gap above the 10 ps margin.
+export HOLD_SLACK_MARGIN      = 46
+
+# Extraction reads slews above the estimate, as in the slice
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # ---------------------------------------------------------------- global route
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -32,8 +32,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------- slices
-# Each slice exposes its grid as M6 pins, which the M7 straps cross.
-set halo $::env(MACRO_ROWS_HALO_X)
+# Each slice exposes its grid as M6 pins, which the M7 straps cross. The
+# rows stop one row halo short of a slice, so their last rail lies on the
+# halo's edge. The straps stop half a row closer to the slice, because a
+# rail that they end on gets no via, and those rows' VSS dropped 6.6% along
+# the channel (run R013).
+set halo [expr {$::env(MACRO_ROWS_HALO_X) - 0.54}]
 define_pdn_grid -macro -cells ha_slice -name slice -voltage_domains CORE \
     -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
