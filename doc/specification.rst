@@ -352,11 +352,10 @@ one per cycle from per-channel queues, in order on each channel. The output
 merge takes the slices' completions and memory commands round-robin, one per
 channel and cycle, and inserts the home slice number into each message.
 
-The register block sits in the south band, but its paths to the slices do not
-fit a slice port's 625 ps from there (section 11.2). The participant mask
-register is therefore placed at the centre of the array, and the registers that
-capture each slice's ``busy``, ``error_set``, ``count_req`` and ``count_cmp``
-are placed beside that slice's pins.
+The register block sits in the south band with the registers that capture
+each slice's ``busy``, ``error_set``, ``count_req`` and ``count_cmp``. Its
+participant mask and the core reset reach the slices over a longer share of
+the cycle than the other slice ports (section 11.2).
 
 4.2 Storage
 -----------
@@ -759,7 +758,8 @@ uncertainty                            40 ps setup, 10 ps hold
 mesh-stop input delay                  500 ps
 mesh-stop output delay                 550 ps
 register port                          4 ns each way
-slice ports                            625 ps each way (section 11.2)
+slice ports                            625 ps each way; reset and participant mask
+                                       850 ps outside, 400 ps inside (section 11.2)
 SLVT share                             at most 32% of instances per level
 =====================================  ==============================================
 
@@ -799,10 +799,32 @@ slice input an input delay of 625 ps and every slice output an output delay of
 625 ps against the slice's clock in each mode, with a ``BUFx2`` driver and a
 5 fF load.
 
-The register block's signals would run up to about 470 um from the south band
-to a slice pin, which is 665 ps with the clock to output and does not fit the
-top's 625 ps. Their registers are therefore placed at the array's centre and
-beside each slice (section 4.1).
+The register block's status signals run from each slice's pins to capture
+registers in the south band. The reset and the participant mask run the other
+way, from the core reset synchronizer and the ``PARTICIPANTS`` register at
+the south edge to every slice. Their farthest pin is on a north-row slice at
+the far end of the array, about 170 um up and 280 um along, which is 640 ps
+with the clock to output and does not fit 625 ps. Inside the slice each of
+them enters one flop beside its pin, so that side needs less than half the
+period. The two ports are split as follows.
+
+===================================  =============================  ===========
+Side of ``rst_n`` or                 Content                        Budget
+``cfg_participants``
+===================================  =============================  ===========
+top side                             clock to output 100, 450 um    850 ps
+                                     of wire 540, and 210 to spare
+slice side                           uncertainty 40, setup 40,      400 ps
+                                     three hold buffers 90, the
+                                     flow's setup margin 70, and
+                                     160 to spare
+===================================  =============================  ===========
+
+The hold buffers are needed because the input delay is 0 ps at hold and the
+flop sits beside its pin, so the flop's hold time and the 10 ps uncertainty
+fall on the slice side. Each ``BUFx2`` adds about 10 ps of hold at FF and
+about 25 ps of delay at SS. A split of 1,000 ps and 210 ps could not hold both
+margins (run R018).
 
 11.3 Longest paths
 ------------------
