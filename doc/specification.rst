@@ -43,19 +43,28 @@ the nearest to the planned 22,000 cells (runs R001 and R002). Every table
 indexed by entry scales with it, the tracker index field stays 6 bits wide, and both
 SRAMs (64 words) hold one word per entry at every value.
 
-The sizes are estimated as follows. The limits' cell ceilings are twice the
-cell estimates.
+The requirements estimated 22,000 cells per slice and 12,000 of the top's
+own. At 24 entries the design stays above both, so the planned size is
+corrected to the measurement rather than padded or cut. The limits' cell
+ceilings stay at twice the first estimates. The sizes are as follows.
 
-=========  ==========  ===============  ==========  ===================
-Level      Cells       Flops            SRAMs       Measured cells
-=========  ==========  ===============  ==========  ===================
-slice      22,000      4,900            2           25,660 (3,568 flops)
-top        12,000 own  4,600 own        none        24,678 (4,853 flops)
-total      188,000     43,800           16          229,958 (33,397 flops)
-=========  ==========  ===============  ==========  ===================
+=========  ============  ===========  ===================  ==================
+Level      First         Planned      Synthesized          Routed, without
+           estimate                                        fill and taps
+=========  ============  ===========  ===================  ==================
+slice      22,000        25,300       25,255 (run R018)    27,021 (run R018)
+top        12,000 own    24,700 own   24,676 (run R005)    31,163 (run R013)
+total      188,000       227,100      226,716              247,331
+=========  ============  ===========  ===================  ==================
 
-The flop counts are derived in sections 3.6 and 4.2. The measured cells are
-those of the synthesized netlists at 24 entries (runs R004 and R005).
+The slice's excess over the estimate comes from the same-line and
+chain-order matrices that replace the planned pointers (section 3.6) and from
+the cell list, which has no four-input NAND or NOR and no drive below x1. The
+top's own size is twice the estimate because of its storage (section 4.2):
+the skid buffers of the output merge hold 2,816 of its 4,853 flops, each with
+its write enable and read multiplexer, and the response queues and steering
+registers add another 836 flops. The flop counts are derived in sections 3.6
+and 4.2.
 
 2. Clocks, Resets and Modes
 ===========================
@@ -529,7 +538,7 @@ the core of a 133.5 x 83.4 um die (run R003), which would end near 43% after
 routing. The die of runs R004 to R011 was therefore 126.9 x 79.38 um (2,350
 sites by 294 rows, 1.599:1), whose 9,632 um2 core held the placed slice at
 41.0% (run R004) and the routed slice at 43.9% (run R007). From run R014 the
-die is the outline for freeze of section 8.7, 121.608 x 76.14 um (2,252 sites
+die is the outline fixed at RTL freeze (section 8.7), 121.608 x 76.14 um (2,252 sites
 by 282 rows, 1.597:1).
 
 8.2 Inside the slice
@@ -644,34 +653,34 @@ top        M1 to M7              M1 and M2 rails in the bands, M7, M8 and M9 mes
 M8 and M9 carry only power. M7 carries the top's vertical signal routes over
 the slices and the mesh straps that drop onto the slices' M6 grid.
 
-8.7 Outlines for freeze
------------------------
+8.7 Outlines at RTL freeze
+--------------------------
 
-The routed slice of run R007 holds 4,232 um2 of cells, taps and register
-files in its 9,632 um2 core, which is 43.9% against the target of 48%. The
-outlines proposed for RTL freeze hold that area at 48% and keep every other
-rule of this section. They are derived with the top's own outline script
-(``flow/ha_top/outline.tcl``). The slice is built at the proposed outline
-from run R014 on.
+The RTL is frozen, and both outlines are fixed with it. They stand in the
+specification's limits as goals on the die area of each level.
 
-==================================  ==========================  ==========================
-Figure                              Built (runs R007, R011)     Proposed for freeze
-==================================  ==========================  ==========================
-slice die                           126.9 x 79.38 um            121.608 x 76.14 um
-slice sites by rows                 2,350 by 294                2,252 by 282
-slice aspect                        1.599:1                     1.597:1
-slice core                          9,632 um2                   8,837 um2
-routed cells over the core          43.9%                       47.9%
-top die                             570.24 x 285.12 um          552.96 x 276.48 um
-channels between columns            11.916 um                   11.448 um
-channel between rows                11.34 um                    10.26 um
-==================================  ==========================  ==========================
+=========  ======================  =============  ==============================
+Level      Die                     Die area       Core
+=========  ======================  =============  ==============================
+slice      121.608 x 76.14 um      9,259.23 um2   1.08 um inside each edge,
+                                                  8,837 um2
+top        552.96 x 276.48 um      152,882.38     eight slices in two rows of
+                                   um2            four, channels 11.448 um
+                                                  between columns and 10.26 um
+                                                  between rows
+=========  ======================  =============  ==============================
 
-The proposed slice had no margin left for the electrical repairs that run
-R009 still needed, which add cells. Run R014 built it with those repairs:
-4,173 um2 of cells, taps and register files in the 8,837 um2 core, 47.2%
-routed, with no router violation. The top at this slice size is not yet
-built.
+A change to the RTL after the freeze names its reason (a report, a review
+case or a failing test) in its commit message and in the record of the run
+that follows it.
+
+The outlines were derived from the routed slice of run R007, which held
+4,232 um2 of cells, taps and register files in a 9,632 um2 core (43.9%
+against the 48% target). The top's outline script (``flow/ha_top/outline.tcl``)
+gives the slice outline that holds that area at 48% with every other rule of
+this section, and the top outline that follows from it. Built at the slice
+outline with the electrical repairs that run R009 still needed, the routed
+slice fills 47.4% of its core (run R018).
 
 9. Clock Distribution
 =====================
