@@ -83,10 +83,10 @@ set_input_delay  {*}$slice_outside -max 625 $slice_inputs
 set_input_delay  {*}$slice_outside -min 0   $slice_inputs
 
 # The reset and the participant mask each enter one flop beside the pin, and
-# come from the top's south band, the furthest of its sources. They get 850
-# ps outside the slice and leave 400 ps for that flop, which must also hold
-# its hold buffers and the flow's setup margin.
+# come from the top's south edge, the furthest of its sources. They get 940
+# ps outside the slice and leave 310 ps for that flop's hold buffers and the
+# flow's setup margin.
 set slice_retimed [get_ports {rst_n cfg_participants*}]
-set_input_delay  {*}$slice_outside -max 850 $slice_retimed
+set_input_delay  {*}$slice_outside -max 940 $slice_retimed
 set_output_delay {*}$slice_outside -max 625 $slice_outputs
 set_output_delay {*}$slice_outside -min 0   $slice_outputs

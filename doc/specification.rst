@@ -768,7 +768,7 @@ mesh-stop input delay                  500 ps
 mesh-stop output delay                 550 ps
 register port                          4 ns each way
 slice ports                            625 ps each way; reset and participant mask
-                                       850 ps outside, 400 ps inside (section 11.2)
+                                       940 ps outside, 310 ps inside (section 11.2)
 SLVT share                             at most 32% of instances per level
 =====================================  ==============================================
 
@@ -810,30 +810,34 @@ slice input an input delay of 625 ps and every slice output an output delay of
 
 The register block's status signals run from each slice's pins to capture
 registers in the south band. The reset and the participant mask run the other
-way, from the core reset synchronizer and the ``PARTICIPANTS`` register at
-the south edge to every slice. Their farthest pin is on a north-row slice at
-the far end of the array, about 170 um up and 280 um along, which is 640 ps
-with the clock to output and does not fit 625 ps. Inside the slice each of
-them enters one flop beside its pin, so that side needs less than half the
-period. The two ports are split as follows.
+way, from the core reset synchronizer at the south edge and the
+``PARTICIPANTS`` register in the south band to every slice. Their farthest pin
+is on a north-row slice at the far end of the array, about 170 um up and 280 um
+along, which is 640 ps with the clock to output and does not fit 625 ps. Inside
+the slice each of them enters one flop beside its pin. That flop needs hold
+buffers, because the input delay is 0 ps at hold and the flop's hold time and
+the 10 ps uncertainty then fall on the slice side. Each ``BUFx2`` adds about
+10 ps of hold at FF and 25 to 45 ps of delay at SS.
+
+The split of these two ports follows the routed layouts. The top of run R013
+delivered the reset 922 ps after the slice's mean clock arrival at the
+farthest slice, because its synchronizer's clock arrives 65 ps after the
+slice's and its net crosses the die through eight buffers. The slice side took
+225 ps with three hold buffers (run R020), and the flow's repair keeps 70 ps
+above that. Of the 1,250 ps, 33 ps are then left, and each side gets half.
 
 ===================================  =============================  ===========
 Side of ``rst_n`` or                 Content                        Budget
 ``cfg_participants``
 ===================================  =============================  ===========
-top side                             clock to output 100, 450 um    850 ps
-                                     of wire 540, and 210 to spare
-slice side                           uncertainty 40, setup 40,      400 ps
-                                     three hold buffers 90, the
-                                     flow's setup margin 70, and
-                                     160 to spare
+top side                             922 measured, 16 to spare      940 ps
+slice side                           uncertainty 40, setup 20,      310 ps
+                                     input and hold buffers 165,
+                                     repair margin 70, 15 to spare
 ===================================  =============================  ===========
 
-The hold buffers are needed because the input delay is 0 ps at hold and the
-flop sits beside its pin, so the flop's hold time and the 10 ps uncertainty
-fall on the slice side. Each ``BUFx2`` adds about 10 ps of hold at FF and
-about 25 ps of delay at SS. A split of 1,000 ps and 210 ps could not hold both
-margins (run R018).
+A split of 1,000 ps and 210 ps could not hold both the hold buffers and the
+repair margin (run R018).
 
 11.3 Longest paths
 ------------------
