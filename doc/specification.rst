@@ -824,13 +824,13 @@ delivered the reset 922 ps after the slice's mean clock arrival at the
 farthest slice, because its synchronizer's clock arrives 65 ps after the
 slice's and its net crosses the die through eight buffers. The slice side took
 225 ps with three hold buffers (run R020), and the flow's repair keeps 70 ps
-above that. Of the 1,250 ps, 33 ps are then left, and each side gets half.
+above that. Of the 1,250 ps, 33 ps are then left, and they are shared about evenly.
 
 ===================================  =============================  ===========
 Side of ``rst_n`` or                 Content                        Budget
 ``cfg_participants``
 ===================================  =============================  ===========
-top side                             922 measured, 16 to spare      940 ps
+top side                             922 measured, 18 to spare      940 ps
 slice side                           uncertainty 40, setup 20,      310 ps
                                      input and hold buffers 165,
                                      repair margin 70, 15 to spare
