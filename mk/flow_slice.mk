@@ -10,6 +10,7 @@ SLICE_CELLS    := $(SLICE_DIR)/cells
 SLICE_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 
 SLICE_STAGE     = tclsh flow/common/stage.tcl
+SLICE_RC        = flow/ha_slice/layer_rc.tcl
 
 # Read when a recipe runs, after slice-cells has written the list. It goes on
 # make's command line because the platform's config.mk overwrites it.
@@ -24,7 +25,7 @@ SLICE_DESIGN    = -config $(SLICE_CONFIG) -sections
 SLICE_COMMON    = flow/common/helpers.tcl
 SLICE_SCAN      = flow/common/scan.tcl $(SLICE_COMMON)
 
-.PHONY: slice-cells slice-synth slice-floorplan slice-macros slice-taps slice-grid \
+.PHONY: slice-rc slice-cells slice-synth slice-floorplan slice-macros slice-taps slice-grid \
         slice-global slice-resize slice-place slice-cts slice-grt slice-route slice-final slice-eco slice-settings slice-guard slice-early \
         check-slice check-selftest
 
@@ -55,7 +56,7 @@ slice-synth: slice-cells
 # ---------------------------------------------------------------- floorplan
 slice-floorplan: slice-synth
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/floorplan.key \
-	    -inputs "$(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc \
+	    -inputs "$(SLICE_RC) $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc \
 	             flow/ha_slice/pins.tcl flow/ha_slice/scan_swap.tcl $(SLICE_SCAN)" \
 	    $(SLICE_DESIGN) "design corners floorplan" \
 	    -outputs "$(SLICE_RESULTS)/2_1_floorplan.odb" \
@@ -63,21 +64,21 @@ slice-floorplan: slice-synth
 
 slice-macros: slice-floorplan
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/macros.key \
-	    -inputs "$(SLICE_RESULTS)/2_1_floorplan.odb flow/ha_slice/macros.tcl $(SLICE_COMMON)" \
+	    -inputs "$(SLICE_RC) $(SLICE_RESULTS)/2_1_floorplan.odb flow/ha_slice/macros.tcl $(SLICE_COMMON)" \
 	    $(SLICE_DESIGN) "design corners floorplan {macros, taps and grid}" \
 	    -outputs "$(SLICE_RESULTS)/2_2_floorplan_macro.odb" \
 	    -- $(SLICE_ORFS) do-2_2_floorplan_macro
 
 slice-taps: slice-macros
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/taps.key \
-	    -inputs "$(SLICE_RESULTS)/2_2_floorplan_macro.odb" \
+	    -inputs "$(SLICE_RC) $(SLICE_RESULTS)/2_2_floorplan_macro.odb" \
 	    $(SLICE_DESIGN) "design corners floorplan {macros, taps and grid}" \
 	    -outputs "$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb" \
 	    -- $(SLICE_ORFS) do-2_3_floorplan_tapcell
 
 slice-grid: slice-taps
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/grid.key \
-	    -inputs "$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb $(SLICE_RESULTS)/2_1_floorplan.sdc flow/ha_slice/pdn.tcl" \
+	    -inputs "$(SLICE_RC) $(SLICE_RESULTS)/2_3_floorplan_tapcell.odb $(SLICE_RESULTS)/2_1_floorplan.sdc flow/ha_slice/pdn.tcl" \
 	    $(SLICE_DESIGN) "design corners floorplan {macros, taps and grid}" \
 	    -outputs "$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc" \
 	    -- $(SLICE_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -85,7 +86,7 @@ slice-grid: slice-taps
 # ---------------------------------------------------------------- placement
 slice-global: slice-grid
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/global.key \
-	    -inputs "$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc \
+	    -inputs "$(SLICE_RC) $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc \
 	             flow/ha_slice/scan_stitch.tcl $(SLICE_SCAN)" \
 	    $(SLICE_DESIGN) "design corners placement" \
 	    -outputs "$(SLICE_RESULTS)/3_3_place_gp.odb" \
@@ -93,14 +94,14 @@ slice-global: slice-grid
 
 slice-resize: slice-global
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/resize.key \
-	    -inputs "$(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.sdc" \
+	    -inputs "$(SLICE_RC) $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/2_floorplan.sdc" \
 	    $(SLICE_DESIGN) "design corners placement" \
 	    -outputs "$(SLICE_RESULTS)/3_4_place_resized.odb" \
 	    -- $(SLICE_ORFS) do-3_4_place_resized
 
 slice-place: slice-resize
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/detail.key \
-	    -inputs "$(SLICE_RESULTS)/3_4_place_resized.odb $(SLICE_RESULTS)/2_floorplan.sdc flow/ha_slice/supplies.tcl" \
+	    -inputs "$(SLICE_RC) $(SLICE_RESULTS)/3_4_place_resized.odb $(SLICE_RESULTS)/2_floorplan.sdc flow/ha_slice/supplies.tcl" \
 	    $(SLICE_DESIGN) "design corners placement {detailed placement}" \
 	    -outputs "$(SLICE_DIR)/placed.odb" \
 	    -- bash -c '$(SLICE_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && \
@@ -110,7 +111,7 @@ slice-place: slice-resize
 # ---------------------------------------------------------------- clock tree
 slice-cts: slice-place
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/cts.key \
-	    -inputs "$(SLICE_DIR)/placed.odb $(SLICE_RESULTS)/3_place.sdc constraints/ha_slice.sdc \
+	    -inputs "$(SLICE_RC) $(SLICE_DIR)/placed.odb $(SLICE_RESULTS)/3_place.sdc constraints/ha_slice.sdc \
 	             flow/ha_slice/clock_tree.tcl flow/ha_slice/clock_repair.tcl" \
 	    $(SLICE_DESIGN) "design corners {clock tree}" \
 	    -outputs "$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc" \
@@ -119,14 +120,14 @@ slice-cts: slice-place
 # ---------------------------------------------------------------- routing
 slice-grt: slice-cts
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/grt.key \
-	    -inputs "$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc" \
+	    -inputs "$(SLICE_RC) $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc" \
 	    $(SLICE_DESIGN) "design corners {clock tree} {global route}" \
 	    -outputs "$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc" \
 	    -- $(SLICE_ORFS) do-5_1_grt
 
 slice-route: slice-grt
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/route.key \
-	    -inputs "$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc" \
+	    -inputs "$(SLICE_RC) $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc" \
 	    $(SLICE_DESIGN) "design corners {detailed route}" \
 	    -outputs "$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc" \
 	    -- $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -136,7 +137,7 @@ slice-route: slice-grt
 # empty cells.
 slice-final: slice-route
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/final.key \
-	    -inputs "$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc" \
+	    -inputs "$(SLICE_RC) $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc" \
 	    $(SLICE_DESIGN) "design corners" \
 	    -outputs "$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v" \
 	    -- bash -c '$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
@@ -208,3 +209,16 @@ check-selftest: slice-settings
 # ---------------------------------------------------------------- early sign-off
 slice-early:
 	signoff run signoff/ha_slice.toml -j $(NUM_CORES) --early $(SLICE_DIR)/placed.odb --out $(SLICE_DIR)/early
+
+# ---------------------------------------------------------------- layer RC
+# Fits the layer values of layer_rc.tcl to the routed slice and its sign-off
+# extraction at SS. The result is committed, because every stage from the
+# floorplan on reads it.
+SLICE_RC_SPEF ?= $(BUILD)/signoff/ha_slice/parasitics/SS.spef
+SLICE_RC_RUN  ?= the routed slice and its sign-off extraction at SS
+
+slice-rc: slice-final slice-settings
+	NET_RC_SETTINGS=$(SLICE_SETTINGS) NET_RC_DB=$(SLICE_DIR)/final.odb NET_RC_SDC=constraints/ha_slice.sdc \
+	NET_RC_SPEF=$(SLICE_RC_SPEF) NET_RC_CSV=$(SLICE_DIR)/net_rc.csv \
+	    $(SLICE_OPENROAD) flow/common/net_rc.tcl > $(SLICE_DIR)/net_rc.log 2>&1
+	python3 scripts/correlate_rc.py $(SLICE_DIR)/net_rc.csv "$(SLICE_RC_RUN)" $(SLICE_RC)

@@ -60,6 +60,10 @@ export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# Every stage from here estimates wires with layer values fitted to the
+# routed slice's extraction (layer_rc.tcl, from scripts/correlate_rc.py).
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/layer_rc.tcl
+
 # ---------------------------------------------------------------- macros, taps and grid
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08
@@ -83,10 +87,12 @@ export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW_DIR)/supplies.tcl
 # ---------------------------------------------------------------- clock tree
 # An LVT buffer tree on M5's wire model. The flow's own repair after the tree
 # is skipped, because the port budgets must first be read again against the
-# built tree (clock_repair.tcl). The setup margin covers the 53 ps by which
-# the sign-off extraction of run R015 read setup worse than the flow's
-# global-route estimate at 48% utilization, and the hold margin the 4 to 6 ps
-# by which flat timing reads hold inside a slice worse than the slice alone.
+# built tree (clock_repair.tcl). On the 100 worst endpoints of run R019 the
+# global-route estimate with the fitted layer values read setup 42 ps better
+# than sign-off extraction at the median and 50 ps at the 90th percentile
+# (87 ps and 97 ps with the platform's values), so the setup margin is 60 ps.
+# The hold margin covers the 4 to 6 ps by which flat timing reads hold
+# inside a slice worse than the slice alone.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx12f_ASAP7_75t_L \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -94,7 +100,7 @@ export PRE_CTS_TCL            = $(SLICE_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(SLICE_FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC_FILE         = $(PROJECT_DIR)/constraints/ha_slice.sdc
-export SETUP_SLACK_MARGIN     = 70
+export SETUP_SLACK_MARGIN     = 60
 export HOLD_SLACK_MARGIN      = 15
 
 # ---------------------------------------------------------------- global route
