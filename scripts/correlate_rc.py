@@ -7,18 +7,27 @@ import sys
 
 import numpy as np
 
-METALS = ["M2", "M3", "M4", "M5", "M6"]
-VIAS = ["V1", "V2", "V3", "V4", "V5"]
+# Signal layers of the two levels and the cuts below each of them
+ROUTED = ["M2", "M3", "M4", "M5", "M6", "M7"]
+CUTS = {"M2": "V1", "M3": "V2", "M4": "V3", "M5": "V4", "M6": "V5", "M7": "V6"}
 
-# Platform values kept for the layers and cuts that the fit does not see
-KEPT = """\
-set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1e-10
-set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01
+# Platform values kept for what the fit does not see
+KEPT_LAYERS = {
+    "M1": "set_layer_rc -layer M1 -resistance 7.04175E-02 -capacitance 1e-10",
+    "M7": "set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01",
+}
+KEPT_CUTS = {
+    "V6": "set_layer_rc -via V6 -resistance 8.20E-03",
+    "V7": "set_layer_rc -via V7 -resistance 8.20E-03",
+    "V8": "set_layer_rc -via V8 -resistance 6.30E-03",
+}
+# Platform resistances in ohm, which stand in for a cut that the fit cannot
+# resolve
+PLATFORM_CUT_OHMS = {"V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8, "V6": 8.2}
+
+KEPT_WIRES = """\
 set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
 set_wire_rc -clock -resistance 5.13971E-02 -capacitance 1.44549E-01
-set_layer_rc -via V6 -resistance 8.20E-03
-set_layer_rc -via V7 -resistance 8.20E-03
-set_layer_rc -via V8 -resistance 6.30E-03
 """
 
 
@@ -27,28 +36,33 @@ def read_nets(path):
         header = stream.readline().split()[2:]
         layers = [name.split("(")[0] for name in header]
         column = {name: index for index, name in enumerate(layers)}
-        nets = []
+        rows = []
         for line in stream:
             fields = [field.strip() for field in line.split(",")]
             if fields[1] != "signal":
                 continue
             resistance, capacitance = float(fields[4]), float(fields[5])
-            lengths = [float(value) for value in fields[6:]]
             if capacitance <= 0.0 or resistance <= 0.0:
                 continue
-            nets.append((resistance, capacitance * 1e15,
-                         [lengths[column[name]] for name in METALS],
-                         [lengths[column[name]] for name in VIAS]))
-    if len(nets) < 1000:
-        sys.exit(f"correlate_rc: only {len(nets)} nets in {path}")
-    return nets
+            rows.append((resistance, capacitance * 1e15, [float(value) for value in fields[6:]]))
+    if len(rows) < 1000:
+        sys.exit(f"correlate_rc: only {len(rows)} nets in {path}")
+
+    # A layer is fitted where the level routes a real share of its wire
+    total = sum(sum(row[2][column[name]] for row in rows) for name in ROUTED)
+    metals = [name for name in ROUTED
+              if sum(row[2][column[name]] for row in rows) > 0.01 * total]
+    vias = [CUTS[name] for name in metals]
+    nets = [(row[0], row[1], [row[2][column[name]] for name in metals],
+             [row[2][column[name]] for name in vias]) for row in rows]
+    return nets, metals, vias
 
 
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: correlate_rc.py NET_RC_CSV SOURCE OUTPUT_TCL")
     csv, source, output = sys.argv[1:]
-    nets = read_nets(csv)
+    nets, metals, vias = read_nets(csv)
 
     lengths = np.array([net[2] for net in nets])
     cuts = np.array([net[3] for net in nets])
@@ -57,11 +71,31 @@ def main():
 
     # Capacitance per um of each metal, resistance per um and per cut
     cap, *_ = np.linalg.lstsq(lengths, capacitance, rcond=None)
-    res, *_ = np.linalg.lstsq(np.hstack([lengths, cuts]), resistance, rcond=None)
+    # A cut whose fitted resistance comes out negative is held at the
+    # platform's value and the rest fitted again.
+    matrix = np.hstack([lengths, cuts])
+    names = metals + vias
+    held = {}
+    while True:
+        free = [index for index, name in enumerate(names) if name not in held]
+        target = resistance - sum(matrix[:, names.index(name)] * ohms for name, ohms in held.items())
+        fitted, *_ = np.linalg.lstsq(matrix[:, free], target, rcond=None)
+        negative = [(value, names[index]) for value, index in zip(fitted, free)
+                    if value <= 0 and names[index] in PLATFORM_CUT_OHMS]
+        if not negative:
+            break
+        name = min(negative)[1]
+        held[name] = PLATFORM_CUT_OHMS[name]
+        print(f"correlate_rc: {name} held at the platform's {held[name]} ohm")
+    res = np.zeros(len(names))
+    for value, index in zip(fitted, free):
+        res[index] = value
+    for name, ohms in held.items():
+        res[names.index(name)] = ohms
     if (cap <= 0).any() or (res <= 0).any():
         sys.exit(f"correlate_rc: a fitted value is not positive: {cap} {res}")
 
-    fitted_r = np.hstack([lengths, cuts]) @ res
+    fitted_r = matrix @ res
     fitted_c = lengths @ cap
     print(f"correlate_rc: {len(nets)} nets, resistance within "
           f"{100 * (fitted_r.sum() / resistance.sum() - 1):+.1f}%, capacitance within "
@@ -73,14 +107,19 @@ def main():
         stream.write("# " + "=" * 76 + "\n\n")
         stream.write(f"# Generated by scripts/correlate_rc.py from {source}. Do not edit.\n")
         stream.write(f"# {len(nets)} signal nets, in kOhm/um, fF/um and kOhm per cut.\n")
-        for index, name in enumerate(METALS):
+        for index, name in enumerate(metals):
             stream.write(f"set_layer_rc -layer {name} -resistance {res[index] / 1000:.5e} "
                          f"-capacitance {cap[index]:.5e}\n")
-        for index, name in enumerate(VIAS):
+        for index, name in enumerate(vias):
             stream.write(f"set_layer_rc -via {name} -resistance "
-                         f"{res[len(METALS) + index] / 1000:.4e}\n")
-        stream.write(KEPT)
-
+                         f"{res[len(metals) + index] / 1000:.4e}\n")
+        for name, line in KEPT_LAYERS.items():
+            if name not in metals:
+                stream.write(line + "\n")
+        stream.write(KEPT_WIRES)
+        for name, line in KEPT_CUTS.items():
+            if name not in vias:
+                stream.write(line + "\n")
 
 if __name__ == "__main__":
     main()
