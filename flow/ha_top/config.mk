@@ -98,9 +98,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(PROJECT_DIR)/constraints/ha_top.sdc
 export SETUP_SLACK_MARGIN     = 10
 
-# Extraction read hold 36 ps below the global-route estimate at the slices'
-# inputs (run R013), so hold is repaired to that gap above the 10 ps margin.
-export HOLD_SLACK_MARGIN      = 46
+# On the 500 worst hold endpoints at FF of run R013's layout, with the
+# slice's freeze-outline views, the global-route estimate read hold up to
+# 11 ps better than sign-off extraction at the 90th percentile, so hold is
+# repaired to 20 ps. The 36 ps gap that run R013 read at the slices' inputs
+# came with the earlier slice's views.
+export HOLD_SLACK_MARGIN      = 20
 
 # Extraction reads slews above the estimate, as in the slice
 export SLEW_MARGIN            = 20
