@@ -60,11 +60,25 @@ if {[llength $slices] != 8} {
 foreach slice $slices {
     read_spef -path [get_full_name $slice] $slice_spef
 }
+report_parasitic_annotation
 
 # ---------------------------------------------------------------- constraints
+# The top's port budgets count from the mean clock arrival at its own
+# registers, because the top's sign-off times each slice as a block. The
+# slices' clock inputs are cut while the constraints measure that arrival,
+# or the slices' registers would move it by about 70 ps.
+set slice_clock_inputs {}
+foreach slice $slices {
+    lappend slice_clock_inputs {*}[get_pins -of_objects [get_nets [get_full_name $slice]/clk]]
+}
+if {[llength $slice_clock_inputs] < [llength $slices]} {
+    fail "setup: the slices' clock nets were not found"
+}
+set_disable_timing $slice_clock_inputs
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $sdc
+unset_disable_timing $slice_clock_inputs
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------- checks
