@@ -39,6 +39,13 @@ if {$mode eq "shift"} {
 
     # Every scan flop loads its scan input
     set_case_analysis 1 [get_ports scan_en]
+
+    # The register domain's tree takes clk_scan about 500 ps ahead of the
+    # core's. It gets a clock of its own at its multiplexer, so that its
+    # registers and the register port count from that tree's arrival. The
+    # clock is clk_scan itself, so paths to the core domain stay timed.
+    create_generated_clock -name clk_scan_reg -source [get_ports clk_scan] \
+        -divide_by 1 [get_pins u_clk_mux_reg.u_select/Y]
 }
 
 set_clock_uncertainty -setup 40 [all_clocks]
@@ -163,8 +170,6 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # Crossings between clk_reg and clk_core
 # ============================================================================
 
-# In shift mode both domains run on clk_scan and these paths are timed like
-# any other.
 if {$mode ne "shift"} {
 
     set request_level [get_cells {u_reg_cdc.request$*}]
@@ -206,4 +211,25 @@ if {$mode ne "shift"} {
     # The read data is stable when clk_reg captures it, so it needs no hold
     # check.
     set_false_path -hold -from $core_rdata -to $reg_rdata
+}
+
+# ============================================================================
+# Paths between the domains in shift
+# ============================================================================
+
+if {$mode eq "shift"} {
+    set register_domain [all_registers -clock clk_scan_reg]
+    set core_domain     [lmap register [all_registers -clock clk_scan] {
+        if {$register in $register_domain} continue
+        set register
+    }]
+
+    # Hold is cut between the two trees, whose clk_scan arrivals differ by
+    # about 500 ps. No chain crosses a domain, and scan_en at 1 holds every
+    # scan flop on its scan input and every clock gate open, so a path from
+    # one domain to the other ends only on a D input or gate enable that is
+    # ignored while the chains shift. make check-shift-domains lists each such
+    # endpoint and fails on any other. Setup stays timed.
+    set_false_path -hold -from $register_domain -to $core_domain
+    set_false_path -hold -from $core_domain -to $register_domain
 }
