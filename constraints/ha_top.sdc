@@ -134,16 +134,30 @@ if {$mode ne "shift"} {
 
 } else {
 
-    # ------------------------------------------------------------ every data port
+    # ------------------------------------------------------------ mesh stop and scan
     # While the chains shift, every data port is timed against clk_scan with
     # the register port's budget.
     set scan_reference [at_mean_arrival clk_scan]
-    set data_inputs    [get_ports -filter "direction == input" {mesh_* reg_* scan_in*}]
+    set data_inputs    [get_ports -filter "direction == input" {mesh_* scan_in*}]
+    set data_outputs   [get_ports -filter "direction == output" {mesh_* scan_out*}]
 
     set_input_delay  {*}$scan_reference -max 4000 $data_inputs
     set_input_delay  {*}$scan_reference -min 0    $data_inputs
-    set_output_delay {*}$scan_reference -max 4000 [all_outputs]
-    set_output_delay {*}$scan_reference -min 0    [all_outputs]
+    set_output_delay {*}$scan_reference -max 4000 $data_outputs
+    set_output_delay {*}$scan_reference -min 0    $data_outputs
+
+    # ------------------------------------------------------------ register port
+    # Its registers sit on the register domain's tree, so the port keeps its
+    # 4 ns budget against that tree's mean arrival, as in func. Counted from
+    # the core tree, its output hold would be short by the difference.
+    set reg_reference [at_mean_arrival clk_scan_reg]
+    set reg_inputs    [get_ports -filter "direction == input" reg_*]
+    set reg_outputs   [get_ports -filter "direction == output" reg_*]
+
+    set_input_delay  {*}$reg_reference -max 4000 $reg_inputs
+    set_input_delay  {*}$reg_reference -min 0    $reg_inputs
+    set_output_delay {*}$reg_reference -max 4000 $reg_outputs
+    set_output_delay {*}$reg_reference -min 0    $reg_outputs
 }
 
 # ============================================================================
