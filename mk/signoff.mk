@@ -8,7 +8,8 @@ TOP_SIGNOFF   := $(SIGNOFF_OUT)/ha_top
 FLAT_CORNERS  := slow fast
 FLAT_MODES    := func shift
 
-.PHONY: signoff signoff-slice signoff-top top-bumps check-flat check-flat-selftest check-final
+.PHONY: signoff signoff-slice signoff-top top-bumps check-flat check-flat-selftest check-final \
+        check-shift-domains
 
 # ---------------------------------------------------------------- sign-off runs
 # The slice's run must say PASS before the top's levels check can, so the
@@ -59,6 +60,16 @@ check-flat-selftest: slice-settings
 	tail -n 1 $(SIGNOFF_OUT)/selftest_flat_missing.log | grep -q "^FLAT FAIL setup"
 	echo "SELFTEST PASS: flat timing"
 
+# ---------------------------------------------------------------- shift between the domains
+# Every path between the top's two clock domains, whose hold is cut in shift,
+# must end on an input that scan_en deselects.
+SHIFT_DB ?= $(TOP_DIR)/final.odb
+
+check-shift-domains: top-settings
+	mkdir -p $(SIGNOFF_OUT)
+	SHIFT_DB=$(SHIFT_DB) SHIFT_SETTINGS=$(TOP_SETTINGS) SHIFT_LIST=$(SIGNOFF_OUT)/shift_domains.txt \
+	    $(TOP_OPENROAD) scripts/check/shift_domains.tcl
+
 # ---------------------------------------------------------------- own checks on the final layouts
 # The cell list and the SLVT share at every saved stage of both levels, the
 # slice's floorplan and scan checks and the top's channel, pin and layer
@@ -88,6 +99,7 @@ signoff:
 	    "top-signoff=$(MAKE) --no-print-directory signoff-top" \
 	    "flat-timing=$(MAKE) --no-print-directory check-flat" \
 	    "flat-selftest=$(MAKE) --no-print-directory check-flat-selftest" \
+	    "shift-domains=$(MAKE) --no-print-directory check-shift-domains" \
 	    "final-checks=$(MAKE) --no-print-directory check-final" \
 	    "check-selftest=$(MAKE) --no-print-directory check-selftest" \
 	    "scan-shift=$(MAKE) --no-print-directory check-scan-shift \
