@@ -9,7 +9,7 @@ FLAT_CORNERS  := slow fast
 FLAT_MODES    := func shift
 
 .PHONY: signoff signoff-slice signoff-top top-bumps check-flat check-flat-selftest check-final \
-        check-shift-domains
+        check-shift-domains check-shift-domains-selftest
 
 # ---------------------------------------------------------------- sign-off runs
 # The slice's run must say PASS before the top's levels check can, so the
@@ -70,6 +70,23 @@ check-shift-domains: top-settings
 	SHIFT_DB=$(SHIFT_DB) SHIFT_SETTINGS=$(TOP_SETTINGS) SHIFT_LIST=$(SIGNOFF_OUT)/shift_domains.txt \
 	    $(TOP_OPENROAD) scripts/check/shift_domains.tcl
 
+# The check must fail on a chain stitched across the domains and on a
+# missing database.
+check-shift-domains-selftest: top-settings
+	mkdir -p $(SIGNOFF_OUT)
+	SELFTEST_IN=$(SHIFT_DB) SELFTEST_OUT=$(SIGNOFF_OUT)/shift_crossed_chain.odb \
+	    $(TOP_OPENROAD) tests/cases/shift_crossed_chain.tcl > $(SIGNOFF_OUT)/shift_crossed_chain.edit.log 2>&1
+	SHIFT_DB=$(SIGNOFF_OUT)/shift_crossed_chain.odb SHIFT_SETTINGS=$(TOP_SETTINGS) \
+	    $(TOP_OPENROAD) scripts/check/shift_domains.tcl > $(SIGNOFF_OUT)/selftest_shift_crossed.log 2>&1 \
+	    && { echo "SELFTEST FAIL: shift domains passed a chain across the domains"; exit 1; } || true
+	tail -n 1 $(SIGNOFF_OUT)/selftest_shift_crossed.log | grep -q "^SHIFT DOMAINS FAIL .* not deselected in shift"
+	rm -f $(SIGNOFF_OUT)/shift_crossed_chain.odb
+	SHIFT_DB=$(SIGNOFF_OUT)/missing.odb SHIFT_SETTINGS=$(TOP_SETTINGS) \
+	    $(TOP_OPENROAD) scripts/check/shift_domains.tcl > $(SIGNOFF_OUT)/selftest_shift_missing.log 2>&1 \
+	    && { echo "SELFTEST FAIL: shift domains passed without a database"; exit 1; } || true
+	tail -n 1 $(SIGNOFF_OUT)/selftest_shift_missing.log | grep -q "^SHIFT DOMAINS FAIL setup"
+	echo "SELFTEST PASS: shift domains"
+
 # ---------------------------------------------------------------- own checks on the final layouts
 # The cell list and the SLVT share at every saved stage of both levels, the
 # slice's floorplan and scan checks and the top's channel, pin and layer
@@ -100,6 +117,7 @@ signoff:
 	    "flat-timing=$(MAKE) --no-print-directory check-flat" \
 	    "flat-selftest=$(MAKE) --no-print-directory check-flat-selftest" \
 	    "shift-domains=$(MAKE) --no-print-directory check-shift-domains" \
+	    "shift-selftest=$(MAKE) --no-print-directory check-shift-domains-selftest" \
 	    "final-checks=$(MAKE) --no-print-directory check-final" \
 	    "check-selftest=$(MAKE) --no-print-directory check-selftest" \
 	    "scan-shift=$(MAKE) --no-print-directory check-scan-shift \
