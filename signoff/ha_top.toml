@@ -25,6 +25,16 @@ sdc  = ["constraints/ha_top.sdc"]
 name = "shift"
 sdc  = ["constraints/ha_top.sdc"]
 
+# ---------------------------------------------------------------- clocks
+# In shift the register domain's tree takes clk_scan through its own
+# multiplexer, and the constraints name that tree clk_scan_reg, so that the
+# register port counts from its own registers' arrival.
+[[timing.clock]]
+name           = "clk_scan_reg"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.040]
+
 # ---------------------------------------------------------------- ports
 # Scan ports are unused in func and get a nominal budget there. In shift every
 # data port is timed against clk_scan, and the remaining static inputs are
