@@ -119,7 +119,7 @@ top-grid: top-taps
 # ---------------------------------------------------------------- placement
 top-global: top-grid
 	$(TOP_STAGE) $(TOP_STAMPS)/global.key \
-	    -inputs "$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
 	             flow/ha_top/bands.tcl flow/ha_top/global_place.tcl flow/ha_top/scan_stitch.tcl \
 	             $(TOP_SCAN)" \
 	    $(TOP_DESIGN) "design corners placement" \
@@ -131,14 +131,14 @@ top-global: top-grid
 # trace every supply pin to the grid.
 top-resize: top-global
 	$(TOP_STAGE) $(TOP_STAMPS)/resize.key \
-	    -inputs "$(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc" \
+	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc" \
 	    $(TOP_DESIGN) "design corners placement" \
 	    -outputs "$(TOP_RESULTS)/3_4_place_resized.odb" \
 	    -- $(TOP_ORFS) do-3_4_place_resized
 
 top-place: top-resize
 	$(TOP_STAGE) $(TOP_STAMPS)/detail.key \
-	    -inputs "$(TOP_RESULTS)/3_4_place_resized.odb $(TOP_RESULTS)/2_floorplan.sdc flow/ha_top/supplies.tcl" \
+	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/3_4_place_resized.odb $(TOP_RESULTS)/2_floorplan.sdc flow/ha_top/supplies.tcl" \
 	    $(TOP_DESIGN) "design corners placement" \
 	    -outputs "$(TOP_DIR)/placed.odb" \
 	    -- bash -c '$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && \
@@ -147,7 +147,7 @@ top-place: top-resize
 # ---------------------------------------------------------------- clock tree
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/cts.key \
-	    -inputs "$(TOP_DIR)/placed.odb $(TOP_RESULTS)/3_place.sdc constraints/ha_top.sdc \
+	    -inputs "$(TOP_VIEW_FILES) $(TOP_DIR)/placed.odb $(TOP_RESULTS)/3_place.sdc constraints/ha_top.sdc \
 	             flow/ha_top/clock_tree.tcl flow/ha_top/clock_repair.tcl" \
 	    $(TOP_DESIGN) "design corners {clock tree}" \
 	    -outputs "$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc" \
@@ -156,14 +156,14 @@ top-cts: top-place
 # ---------------------------------------------------------------- routing
 top-grt: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/grt.key \
-	    -inputs "$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc" \
+	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc" \
 	    $(TOP_DESIGN) "design corners {clock tree} {global route}" \
 	    -outputs "$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc" \
 	    -- $(TOP_ORFS) do-5_1_grt
 
 top-route: top-grt
 	$(TOP_STAGE) $(TOP_STAMPS)/route.key \
-	    -inputs "$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc" \
+	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc" \
 	    $(TOP_DESIGN) "design corners {detailed route}" \
 	    -outputs "$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc" \
 	    -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
