@@ -23,7 +23,8 @@ specification, section 5.
 ------------
 
 Each agent owns one tracker entry of the home, so three requests can collide
-on the line. The participant mask holds all three agents. The model contains
+on the line. The participant mask holds all three agents, except in the
+variant of section 4.8, which puts one of them outside it. The model contains
 the following parts.
 
 =========================  ==================================================
@@ -79,12 +80,13 @@ Deadlock freedom               every request completes (section 1.3)
 1.3 Progress check
 ------------------
 
-Each agent issues at most two requests between two points at which the whole
-system is quiet, and the budget is restored at those points. Every rule other
-than an issue consumes a message, so a request that never completes leaves a
-state in which no rule is enabled, and rumur reports it as a deadlock. The
-budget allows any number of requests over the whole run. It does not allow
-an agent a third request while another agent's request is still open.
+Each agent issues at most two requests, and the three agents together at most
+four, between two points at which the whole system is quiet. The budget is
+restored at those points. Every rule other than an issue consumes a message,
+so a request that never completes leaves a state in which no rule is enabled,
+and rumur reports it as a deadlock. The budget allows any number of requests
+over the whole run. It does not allow an agent a third request while another
+agent's request is still open, nor a fifth request in all (section 8).
 
 2. Pipeline Model
 =================
@@ -165,19 +167,21 @@ No entry hangs                 an idle cycle is taken only while the slice
 3. Results
 ==========
 
-The models were run by ``make model`` with rumur 2025.02.02 on 4 threads.
-The table below gives the final models, with every rule change in place.
+The models are run by ``make model`` with rumur 2025.02.02 on 2 threads.
+The table below gives the final models, with every rule change in place and
+the message model cut down as section 8 states (run M003).
 
 ============  ==============  ===========  ========  =========
 Model         States          Rules fired  Time (s)  Result
 ============  ==============  ===========  ========  =========
-message       21,923,578      86,093,318   200       no error
-pipeline      4,666,120       14,346,207   113       no error
+message       9,036,911       35,278,228   175       no error
+pipeline      4,666,120       14,346,207   227       no error
 ============  ==============  ===========  ========  =========
 
 Each rule change was then removed alone, and the model was run again. The
-following table lists what the checker reported. The first error is found in
-seconds in every case. Change C2 was also removed for one kind of forward at
+following table lists what the checker reported, on the message model before
+it was cut. The cut model finds the same error for each of changes C1 to C6.
+The first error is found in seconds in every case. Change C2 was also removed for one kind of forward at
 a time.
 
 ======================================  =============  =======================
@@ -428,6 +432,71 @@ sends it modified and invalidates its own copy", and "The receiver of a
 modified line owns it, whatever its request type, and must send a ``WB``
 before it drops the line."
 
+4.8 C7: a requester outside the participant mask
+------------------------------------------------
+
+The interface allowed a node outside ``PARTICIPANTS`` to read, on the
+argument that only participants cache lines. Such a reader is never snooped.
+With constant ``OUTSIDE`` set, one of the three agents is outside the mask:
+it issues ``RD_SHARED`` only, caches nothing, and keeps the data only to pass
+it on if the answer to its ``ACK_CNFLT`` is a forward. Its read may return any
+value that was the latest at some time after it was issued. Constant
+``OUTSIDE_RULE`` chooses what an agent in M does for it, and each choice
+fails.
+
+==========================================  ===========  =====================
+Rule of the agent in M                      States       Error
+==========================================  ===========  =====================
+0, hands the line on whole (as built)       91,440       read returned stale
+                                                         data
+1, sends a copy and stays in M              31,022       second data for one
+                                                         request
+2, writes the line back first, and S and E  368,975      outside read returned
+answer without data                                      data older than its
+                                                         request
+==========================================  ===========  =====================
+
+Rule 0 is the design review's case R1: the outside reader takes the modified
+line whole, and the next read of a participant is served from stale memory.
+Rule 1 fails when the outside read is the chain successor of a read-own that
+acknowledges. The holder answers ``CMP_FWD_S`` with a copy and stays in M,
+and the outside reader's own snoop then reaches it and is answered with a
+second copy. Rule 2 fails without any forward to the outside reader, so no
+rule of the holder can mend it. Nodes 0 (outside), 1 and 2 each own the
+index equal to their number.
+
+1. ``REQ RD_OWN 1 1``, ``RSP RSP_I from 2 for 1 1``, then
+   ``out CMP_MEM to 1 1 ack 0`` and ``out MEM_RD 1``, after which node 1
+   stores to the line
+2. node 0 issues ``RD_SHARED`` 0, and node 2, still without the line,
+   answers its snoop: ``RSP RSP_I from 2 for 0 0``
+3. ``REQ RD_SHARED 2 2``, and node 1 hands node 2 the line whole:
+   ``RSP RSP_FWD_I from 1 for 2 2``, then ``out CMP to 2 2 ack 0``
+4. ``RSP RSP_I from 1 for 0 0``, ``REQ RD_SHARED 0 0``, then
+   ``out CMP_MEM to 0 0`` and ``out MEM_RD 0``
+
+Node 0 asked after node 1's store and reads the value before it, because the
+line passed from node 1 to node 2 between its two snoops. A participant in
+node 0's place would have answered node 2's snoop with ``RSP_CNFLT``, which
+orders the two reads. The change is a rule of the system's configuration:
+every node that sends requests is in ``PARTICIPANTS`` and answers snoops,
+also when it caches nothing. The interface states it in sections 5.1 and
+5.5, together with what the home does for a request from outside the mask.
+A node that caches nothing behaves as a participant that drops every clean
+copy after use, which is silent eviction and outside the model (section 8).
+
+4.9 A narrower memory hold
+--------------------------
+
+Change C2 holds every memory read of the slice while a forwarded entry's
+request is missing, because the slice cannot name that entry's line. With
+constant ``NARROW_HOLD`` set, the hold is kept only for the reads whose
+response from the forwarding agent reaches the home after the forward (for a
+home forward, the forwarding agent is the acknowledging one), since each
+agent's responses reach the home in order. The checker finds no error with
+the narrower hold, at the size of section 1.3. The slice keeps the wider hold (Baroghil-HA Specification,
+section 12).
+
 5. Bypass Changes from the Pipeline Model
 =========================================
 
@@ -519,6 +588,10 @@ DR-6   pipeline   confirmed: forwarding at distances 1 and 2, stale flag
                   cleared by the first merge and overridden by forwarding
 DR-21  message    confirmed with agent rule C6: a modified line moves whole
                   and its receiver owns it
+R1     message    confirmed, and no rule of the agents mends it: every
+                  requester must be a participant (C7)
+R5     message    a hold of only the reads answered by the forwarding agent
+                  after its forward, checked with ``NARROW_HOLD`` (run M003)
 =====  =========  ==========================================================
 
 7. Decisions
@@ -562,8 +635,13 @@ response SRAM word, and not the conflict bits, which take the same path. Its
 requesters may send a writeback without holding the line. Neither model
 checks more than two requests per agent between quiet points (section 1.3).
 
-The message model takes 200 s of the 300 s limit on 4 threads, so it has
-little margin on a loaded machine.
+On 2 threads the whole message model ran past the 300 s limit, so it is cut
+down: the three agents issue at most four requests together between quiet
+points. That leaves out the states with a fifth or sixth request open at
+once. The whole model, 21,923,578 states, passed on 4 threads before the
+outside agent and the narrower hold were added (run M002), and with both
+constants clear the cut model has the same rules. The pipeline model takes
+227 s of the 300 s, so it has little margin on a loaded machine.
 
 9. Running the Models
 =====================
@@ -573,4 +651,5 @@ little margin on a loaded machine.
 if either reports an error or a deadlock, or runs for more than 300 s. Each
 rule change is a constant at the top of its model. Setting one to ``false``
 and running rumur on the edited copy prints the counterexample of this
-document as a trace.
+document as a trace. The same holds for setting ``OUTSIDE`` to ``true``,
+under each value of ``OUTSIDE_RULE``.

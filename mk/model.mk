@@ -5,7 +5,7 @@
 MODEL_SOURCE  := model/murphi
 MODEL_BUILD   := build/model
 MODEL_NAMES   := ha_message ha_pipeline
-MODEL_THREADS := 4
+MODEL_THREADS := 2
 MODEL_SECONDS := 300
 
 .PHONY: model model-tools

@@ -8,6 +8,10 @@ const
   RSP_DEPTH          : 3;
   BUDGET             : 2;
 
+  -- All agents together issue at most this many requests between quiet
+  -- points, which keeps the run within 300 s on 2 threads.
+  TOTAL_BUDGET       : 4;
+
   -- Rule changes found by this model. Setting one to false restores the rule
   -- as first written, and the checker then prints its counterexample.
   FIX_EARLY_CONFLICT : true;
@@ -20,6 +24,17 @@ const
   -- With FIX_MODIFIED_WHOLE false, an agent in M that sends a shared copy
   -- keeps S, or with this set keeps the line as its owner (O).
   OWNER_KEEPS_SHARED : false;
+
+  -- With OUTSIDE set, one of the agents is outside the participant mask: it
+  -- reads shared only, is never snooped and caches nothing. OUTSIDE_RULE says
+  -- what an agent in M does for it: 0 hands it the line whole, 1 sends it a
+  -- copy and stays in M, 2 writes the line back first.
+  OUTSIDE            : false;
+  OUTSIDE_RULE       : 2;
+
+  -- With NARROW_HOLD set, a read is held only by a forwarded entry without
+  -- its request whose forwarding agent answered the read after the forward.
+  NARROW_HOLD        : false;
 
 -- ---------------------------------------------------------------- types
 type
@@ -44,6 +59,9 @@ type
     conflicted : boolean;
     budget     : 0..BUDGET;
     held       : array [Agent] of boolean;
+    outside    : boolean;
+    kept       : boolean;
+    kept_fresh : boolean;
   end;
 
   Snoop : record
@@ -91,6 +109,7 @@ type
     served    : boolean;
     waits     : array [Agent] of boolean;
     older     : array [Agent] of boolean;
+    before    : array [Agent] of boolean;
     last_wb   : boolean;
   end;
 
@@ -103,7 +122,9 @@ var
   completion  : array [Agent] of Completion;
   rsp         : array [Agent] of ResponseChannel;
   mem_fresh   : boolean;
+  mem_old     : boolean;
   wb_buffer   : array [Agent] of Writeback;
+  wb_old      : array [Agent] of boolean;
   home        : array [Agent] of Entry;
   chain       : array [Position] of Agent;
   chain_len   : Length;
@@ -150,10 +171,13 @@ end;
 procedure SendMemory(kind: MemKind; node: Agent);
 begin
   if kind = MEM_RD then
+    assert !(agent[node].outside & mem_old) "outside read returned data older than its request";
     SendData(node, mem_fresh, GRANT_MEMORY);
   else
     assert wb_buffer[node].valid "MEM_WR without writeback data";
     mem_fresh := wb_buffer[node].fresh;
+    mem_old := wb_old[node];
+    wb_old[node] := false;
     wb_buffer[node].valid := false;
     undefine wb_buffer[node].fresh;
   endif;
@@ -226,6 +250,24 @@ begin
     home[e].received[x] := false;
     home[e].waits[x]    := false;
     home[e].older[x]    := x != e & home[x].live;
+    home[e].before[x]   := false;
+  endfor;
+end;
+
+-- Which live reads the forwarding agent answered before its forward to x.
+procedure MarkBefore(x: Agent; forwarder: Agent);
+begin
+  if NARROW_HOLD then
+    for e: Agent do
+      home[e].before[x] := home[e].live & home[e].received[forwarder];
+    endfor;
+  endif;
+end;
+
+procedure ClearBefore(x: Agent);
+begin
+  for e: Agent do
+    home[e].before[x] := false;
   endfor;
 end;
 
@@ -253,13 +295,15 @@ begin
     home[e].waits[x]    := false;
     home[e].older[x]    := false;
     home[x].older[e]    := false;
+    home[e].before[x]   := false;
+    home[x].before[e]   := false;
   endfor;
 end;
 
 function Complete(e: Agent): boolean;
 begin
   return home[e].kind = WB
-       | forall x: Agent do x = e | home[e].received[x] endforall;
+       | forall x: Agent do x = e | agent[x].outside | home[e].received[x] endforall;
 end;
 
 -- A wait on a named entry ends once both requests are in and the named
@@ -289,10 +333,11 @@ end;
 
 -- An entry whose data is on its way but whose request is still missing
 -- cannot be linked yet, so no read of the slice may go to memory meanwhile.
-function DataInFlight(): boolean;
+function DataInFlight(e: Agent): boolean;
 begin
   return exists x: Agent do
     home[x].live & !home[x].request & (home[x].peer_fwd | home[x].home_fwd)
+    & !(NARROW_HOLD & home[e].before[x])
   endexists;
 end;
 
@@ -303,7 +348,7 @@ begin
        & !home[e].served
        & Complete(e)
        & forall x: Agent do !home[e].waits[x] endforall
-       & !(FIX_FORWARD_HOLD & MemoryRead(e) & DataInFlight());
+       & !(FIX_FORWARD_HOLD & MemoryRead(e) & DataInFlight(e));
 end;
 
 -- ---------------------------------------------------------------- home
@@ -315,6 +360,7 @@ begin
   assert !home[e].request "DUP_REQUEST";
   home[e].request := true;
   home[e].kind    := kind;
+  ClearBefore(e);
   if !FIX_EARLY_CONFLICT then
     ClearColumn(e);
   endif;
@@ -416,6 +462,8 @@ begin
     home[target].home_fwd := true;
     if home[target].request then
       MoveFront(target);
+    else
+      MarkBefore(target, a);
     endif;
     for x: Agent do
       if x != target & home[x].live & home[x].waits[a] then
@@ -454,6 +502,9 @@ begin
 
     if kind = RSP_FWD_I | kind = RSP_FWD_S then
       home[b].peer_fwd := true;
+      if !home[b].request then
+        MarkBefore(b, from);
+      endif;
       if home[b].request then
         MoveFront(b);
       endif;
@@ -480,6 +531,9 @@ begin
       if agent[x].cache != I then
         agent[x].fresh := false;
       endif;
+      if agent[x].kept then
+        agent[x].kept_fresh := false;
+      endif;
     endif;
   endfor;
 end;
@@ -493,6 +547,10 @@ end;
 -- Answer a snoop from the cache state alone.
 procedure SnoopAnswer(p: Agent; r: Agent; kind: ReqKind);
 begin
+  if agent[r].outside & OUTSIDE_RULE = 2 & (agent[p].cache = S | agent[p].cache = E) then
+    SendResponse(p, RSP_S, r);
+    return;
+  endif;
   switch agent[p].cache
   case I:
     SendResponse(p, RSP_I, r);
@@ -523,7 +581,10 @@ begin
       SendResponse(p, RSP_FWD_S, r);
     endif;
   case M:
-    if kind = RD_SHARED & !FIX_MODIFIED_WHOLE then
+    if agent[r].outside & OUTSIDE_RULE = 1 then
+      SendData(r, agent[p].fresh, GRANT_S);
+      SendResponse(p, RSP_FWD_S, r);
+    elsif kind = RD_SHARED & !FIX_MODIFIED_WHOLE then
       SendData(r, agent[p].fresh, GRANT_S);
       agent[p].cache := OWNER_KEEPS_SHARED ? O : S;
       SendResponse(p, RSP_FWD_S, r);
@@ -545,18 +606,25 @@ begin
   agent[a].phase := IDLE;
   agent[a].conflicted := false;
   undefine agent[a].txn;
+  agent[a].kept := false;
+  undefine agent[a].kept_fresh;
+  if agent[a].outside then
+    mem_old := false;
+    for x: Agent do
+      wb_old[x] := false;
+    endfor;
+  endif;
 end;
 
-procedure Issue(a: Agent; kind: ReqKind);
+procedure Start(a: Agent; kind: ReqKind);
 begin
-  agent[a].budget := agent[a].budget - 1;
   agent[a].txn := kind;
   agent[a].phase := PENDING;
   agent[a].conflicted := false;
   request[a] := true;
   if kind != WB then
     for p: Agent do
-      if p != a then
+      if p != a & !agent[p].outside then
         assert !snoop[a][p].valid "snoop slot busy";
         snoop[a][p].valid := true;
         snoop[a][p].kind  := kind;
@@ -565,7 +633,65 @@ begin
   endif;
 end;
 
+-- An outside reader caches nothing, so its read may return any value that
+-- was the latest at some time after its request was issued. Every cached copy
+-- is current, so only memory and writeback data can be older than that.
+procedure Issue(a: Agent; kind: ReqKind);
+begin
+  agent[a].budget := agent[a].budget - 1;
+  Start(a, kind);
+  if agent[a].outside then
+    mem_old := !mem_fresh;
+    for x: Agent do
+      wb_old[x] := wb_buffer[x].valid & !wb_buffer[x].fresh;
+    endfor;
+  endif;
+end;
+
+procedure WriteBack(a: Agent);
+begin
+  wb_buffer[a].valid := true;
+  wb_buffer[a].fresh := agent[a].fresh;
+  Invalidate(a);
+end;
+
+-- A snoop meets the agent in its acknowledgement window, with its own request
+-- outstanding, or idle.
+procedure Snooped(a: Agent; r: Agent; kind: ReqKind);
+begin
+  if agent[a].phase = ACKING then
+    agent[a].held[r] := true;
+  elsif agent[a].phase = PENDING then
+    if kind = RD_OWN & agent[a].cache = S then
+      Invalidate(a);
+    endif;
+    agent[a].conflicted := true;
+    SendResponse(a, RSP_CNFLT, r);
+  elsif agent[r].outside & OUTSIDE_RULE = 2
+        & (agent[a].cache = M | agent[a].cache = O) & !wb_buffer[a].valid then
+    -- written back first, then answered as any snoop that meets a writeback
+    WriteBack(a);
+    Start(a, WB);
+    agent[a].conflicted := true;
+    SendResponse(a, RSP_CNFLT, r);
+  else
+    SnoopAnswer(a, r, kind);
+  endif;
+end;
+
+-- Requests issued since the last quiet point, by all agents together.
+function Spent(): 0..AGENTS*BUDGET;
+var count: 0..AGENTS*BUDGET;
+begin
+  count := 0;
+  for x: Agent do
+    count := count + BUDGET - agent[x].budget;
+  endfor;
+  return count;
+end;
+
 -- ---------------------------------------------------------------- start
+ruleset first: Agent do
 startstate "reset"
 begin
   for a: Agent do
@@ -575,6 +701,9 @@ begin
     agent[a].phase := IDLE;
     agent[a].conflicted := false;
     agent[a].budget := BUDGET;
+    agent[a].outside := OUTSIDE & a = first;
+    agent[a].kept := false;
+    undefine agent[a].kept_fresh;
     request[a] := false;
     data[a].valid := false;
     undefine data[a].fresh;
@@ -587,6 +716,7 @@ begin
     undefine rsp[a].slot;
     wb_buffer[a].valid := false;
     undefine wb_buffer[a].fresh;
+    wb_old[a] := false;
     for p: Agent do
       agent[a].held[p] := false;
       snoop[a][p].valid := false;
@@ -604,38 +734,40 @@ begin
       home[a].received[x] := false;
       home[a].waits[x] := false;
       home[a].older[x] := false;
+      home[a].before[x] := false;
     endfor;
   endfor;
   mem_fresh := true;
+  mem_old := false;
   undefine chain;
   chain_len := 0;
 end;
+endruleset;
 
 -- ---------------------------------------------------------------- agent rules
 ruleset a: Agent do
 
   rule "issue RD_SHARED"
-    agent[a].phase = IDLE & agent[a].budget > 0 & agent[a].cache = I
+    agent[a].phase = IDLE & agent[a].budget > 0 & Spent() < TOTAL_BUDGET & agent[a].cache = I
   ==>
   begin
     Issue(a, RD_SHARED);
   end;
 
   rule "issue RD_OWN"
-    agent[a].phase = IDLE & agent[a].budget > 0 & (agent[a].cache = I | agent[a].cache = S)
+    agent[a].phase = IDLE & agent[a].budget > 0 & Spent() < TOTAL_BUDGET & (agent[a].cache = I | agent[a].cache = S)
+    & !agent[a].outside
   ==>
   begin
     Issue(a, RD_OWN);
   end;
 
   rule "issue WB"
-    agent[a].phase = IDLE & agent[a].budget > 0 & (agent[a].cache = M | agent[a].cache = O)
+    agent[a].phase = IDLE & agent[a].budget > 0 & Spent() < TOTAL_BUDGET & (agent[a].cache = M | agent[a].cache = O)
     & !wb_buffer[a].valid
   ==>
   begin
-    wb_buffer[a].valid := true;
-    wb_buffer[a].fresh := agent[a].fresh;
-    Invalidate(a);
+    WriteBack(a);
     Issue(a, WB);
   end;
 
@@ -650,7 +782,16 @@ ruleset a: Agent do
     assert completion[a].kind = CMP | completion[a].kind = CMP_MEM "forward as a completion";
     assert !(agent[a].txn = WB & completion[a].kind = CMP_MEM) "CMP_MEM for a writeback";
 
-    if agent[a].txn != WB then
+    if agent[a].outside then
+      -- used once, and kept only to pass on if the answer forwards it
+      if completion[a].ack then
+        agent[a].kept := true;
+        agent[a].kept_fresh := data[a].fresh;
+      endif;
+      data[a].valid := false;
+      undefine data[a].fresh;
+      undefine data[a].grant;
+    elsif agent[a].txn != WB then
       assert data[a].fresh "read returned stale data";
       switch data[a].grant
       case GRANT_MEMORY:
@@ -694,14 +835,28 @@ ruleset a: Agent do
     agent[a].phase = ACKING & completion[a].valid
   ==>
   var target: Agent;
+      written: boolean;
   begin
+    written := false;
     assert !completion[a].ack "acknowledge required on an answer";
     switch completion[a].kind
     case CMP:
     case CMP_FWD_S, CMP_FWD_I:
       target := completion[a].target;
+      if agent[a].outside then
+        assert agent[a].kept "forward from an agent without the line";
+        SendData(target, agent[a].kept_fresh,
+                 completion[a].kind = CMP_FWD_S ? GRANT_S : GRANT_E);
+      else
       assert agent[a].cache != I "forward from an agent without the line";
-      if (agent[a].cache = M | agent[a].cache = O)
+      if agent[target].outside & (agent[a].cache = M | agent[a].cache = O)
+         & OUTSIDE_RULE != 0 then
+        SendData(target, agent[a].fresh, GRANT_S);
+        if OUTSIDE_RULE = 2 then
+          WriteBack(a);
+          written := true;
+        endif;
+      elsif (agent[a].cache = M | agent[a].cache = O)
          & completion[a].kind = CMP_FWD_S & !FIX_MODIFIED_WHOLE then
         SendData(target, agent[a].fresh, GRANT_S);
         agent[a].cache := OWNER_KEEPS_SHARED ? O : S;
@@ -715,6 +870,7 @@ ruleset a: Agent do
         SendData(target, agent[a].fresh, GRANT_E);
         Invalidate(a);
       endif;
+      endif;
     case CMP_MEM:
       error "CMP_MEM as an answer";
     endswitch;
@@ -724,10 +880,14 @@ ruleset a: Agent do
     undefine completion[a].target;
 
     Finish(a);
+    if written then
+      Start(a, WB);
+      agent[a].conflicted := true;
+    endif;
     for r: Agent do
       if agent[a].held[r] then
         agent[a].held[r] := false;
-        SnoopAnswer(a, r, agent[r].txn);
+        Snooped(a, r, agent[r].txn);
       endif;
     endfor;
   end;
@@ -762,17 +922,7 @@ ruleset a: Agent do
       kind := snoop[r][a].kind;
       snoop[r][a].valid := false;
       undefine snoop[r][a].kind;
-      if agent[a].phase = ACKING then
-        agent[a].held[r] := true;
-      elsif agent[a].phase = PENDING then
-        if kind = RD_OWN & agent[a].cache = S then
-          Invalidate(a);
-        endif;
-        agent[a].conflicted := true;
-        SendResponse(a, RSP_CNFLT, r);
-      else
-        SnoopAnswer(a, r, kind);
-      endif;
+      Snooped(a, r, kind);
     end;
   endruleset;
 
