@@ -65,9 +65,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency +seed=2 +also=forward_hold",
       "+test=conflict +seed=3",
-      "+test=writeback +seed=4",
+      "+test=writeback +seed=4 +also=uncached_reader",
       "+test=early_rsp +seed=5",
       "+test=errors +seed=6",
       "+test=regs +seed=7",

@@ -32,9 +32,10 @@ the Baroghil-HA Interface and the Baroghil-HA Specification by section, and
 the last column names the model, bench run or flow run that covers the
 finding. Rows DR-13 to DR-17 were found after the review, by the protocol
 models and the testbenches, and DR-13 changes the plan's chain structure.
-They have not yet had a review by readers outside the design work. Rows DR-18
-to DR-22 are faults of the plan that were found later by reading it against
-the requirements. Each was driven at the top's pins in the order given. The
+They were reviewed with the changed architecture at RTL freeze, by a reader
+outside the design work, and the rows named R1 to R5 are that review's cases.
+Rows DR-18 to DR-22 are faults of the plan that were found later by reading it
+against the requirements. Each was driven at the top's pins in the order given. The
 design as built held in all of them, and DR-21 adds a rule for the caching
 agents.
 
@@ -224,4 +225,29 @@ agents.
 |        |          | credits per channel, and responses   | 0, and the credits are granted     | response channels then send to one |
 |        |          | to one slice from both channels      | once (Interface 4.1 and 6).        | slice in every cycle.              |
 |        |          | overrun its queue.                   |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| R1     | serious  | ``PARTICIPANTS`` is nodes 0 and 1,   | Every node that sends requests     | Message model with an agent        |
+|        |          | node 0 holds line X modified, and    | must be in ``PARTICIPANTS``, a     | outside the mask, rule C7 (run     |
+|        |          | node 9, outside the mask, reads X.   | node that caches nothing included. | M003). Top bench writeback run     |
+|        |          | Node 1 answers ``RSP_I`` and node 0  | It answers snoops like any         | with ``+also=uncached_reader``:    |
+|        |          | hands X on whole (``RSP_FWD_I``).    | participant and owns a modified    | node 9 in the mask is handed node  |
+|        |          | Node 9 owns X but is never snooped,  | line that it is handed. A request  | 0's line and node 1's read-own     |
+|        |          | so node 1's read-own gets ``RSP_I``  | from outside the mask is a         | takes it from node 9 without       |
+|        |          | from node 0 and reads the old X from | configuration fault, not detected, | ``MEM_RD``, and node 9's writeback |
+|        |          | memory. No rule of the holder mends  | and served by the same rules       | reaches memory before node 1's     |
+|        |          | it: a copy sent while the holder     | without coherence (Interface 5.1   | ``MEM_RD``, in every slice.        |
+|        |          | stays in M is sent twice, and with a | and 5.5).                          |                                    |
+|        |          | writeback first node 9 still misses  |                                    |                                    |
+|        |          | a line that moves between            |                                    |                                    |
+|        |          | participants and reads stale memory. |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| R5     | serious  | In one slice, the ``RSP_FWD_I`` for  | No change to the slice. The hold   | Top bench latency run with         |
+|        |          | entry 2 arrives while its request is | is counted as contention, because  | ``+also=forward_hold``, every      |
+|        |          | held 40 cycles in the mesh. A read   | only entry 2's request tells the   | slice: the read completes 45 to 66 |
+|        |          | of another line of the slice has     | slice whether the forwarded line   | cycles after its last response and |
+|        |          | every response in and nothing else   | is the read's. A narrower hold is  | 10 cycles after entry 2's request  |
+|        |          | in flight, but the slice-wide memory | safe in the message model but      | at the pins, and a read of the     |
+|        |          | hold keeps it until entry 2's        | needs about 150 flops and more     | next slice 10 cycles after its     |
+|        |          | request arrives, about 47 cycles     | logic in the merge and pick stages | last response. Message model with  |
+|        |          | after its last response against 11.  | (Interface 5.9, Specification 12). | ``NARROW_HOLD`` (run M003).        |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+

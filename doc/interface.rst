@@ -249,9 +249,11 @@ retired (sections 5.4 and 5.6). A live entry keeps:
 - whether the home forwarded data to it (a ``CMP_FWD_*`` target),
 - its place in its line's chain, and its wait row.
 
-The participant mask (register ``PARTICIPANTS``) names the caching agents that
-are snooped. The expected responses of a read are the participant mask without
-the requester's own bit. A writeback expects none.
+The participant mask (register ``PARTICIPANTS``) names the nodes that are
+snooped. It must hold every node that sends requests to the block, a node that
+caches nothing included (section 5.5). The expected responses of a read are
+the participant mask without the requester's own bit. A writeback expects
+none.
 
 5.2 Chains
 ----------
@@ -356,9 +358,27 @@ model, which follow them.
   ``RSP_FWD_I`` and passes the line on modified, and it must send a ``WB``
   before it drops the line. Only a clean copy may be dropped without a
   message.
-- Only participants cache lines, so only a participant sends a writeback. A
-  writeback from another node is served, but reads of its line can pass it
-  for as long as they keep arriving.
+- Every node that sends requests is a participant and answers snoops, also
+  when it caches nothing. Such a node answers ``RSP_I``, or ``RSP_CNFLT``
+  while its own request to the line is outstanding, and treats a line that a
+  read brings it as any participant does: a modified line is its own until a
+  snoop or a home forward passes it on or its ``WB`` returns it to memory.
+
+A requester that no snoop reaches cannot be kept coherent by any rule of the
+agents. Between its snoops, a modified line can pass from one participant to
+another, and its read then finds every participant without the line and
+reads stale memory. A request from a node outside ``PARTICIPANTS`` is
+therefore a fault of the system's configuration, which the block neither
+detects nor records. The home serves it by the rules of this section, with
+every participant in its expected set, and it never stalls the slice, but the
+line is no longer kept coherent:
+
+- a ``RD_SHARED`` or ``RD_OWN`` from outside the mask that is answered by a
+  modified holder takes the line whole, and no later read snoops it, so later
+  reads of the line are served from stale memory,
+- a ``WB`` from outside the mask is served with ``MEM_WR``, but reads of its
+  line can pass it for as long as they keep arriving, since no snoop meets
+  it.
 
 5.6 Acknowledgements
 --------------------
@@ -451,6 +471,14 @@ is never stalled by the block.
 Without contention the completion is valid at the pins 10 cycles after the
 last expected response was valid at the pins. The request, if it arrives
 last, is valid at the pins at least 2 cycles before that response.
+
+A read held by the rule of section 5.4 is in contention. It waits on another
+transaction of its slice, because a response carries no line address and only
+that transaction's request tells the slice whether the forwarded line is the
+read's. Once the last such request is valid
+at the pins, the read's completion is valid at the pins at most 10 cycles
+later, if its own last response came earlier and no other held read of the
+slice is released in the same cycle. Reads of other slices are not held.
 
 6. Registers
 ============

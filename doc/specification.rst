@@ -864,6 +864,20 @@ Both crossings of the top are set by distance. The spare cycle is kept for one
 more register on either crossing, should the top's measured timing need it.
 Using it changes the latency given in the Baroghil-HA Interface, section 5.9.
 
+A read that the slice holds while a forwarded entry's request is missing
+(Baroghil-HA Interface, section 5.4) is counted as in contention. A narrower
+hold, of only the reads whose response from the forwarding agent reached the
+slice after its forward, is safe: the message model finds no error with it
+(Baroghil-HA Protocol and Pipeline Models, section 6). It was not built. It
+needs the forwarding node of every forwarded entry (24 registers of 5 bits), a
+compare of each merged response's responder against all of them in cycle 4,
+with a bypass for a forward one stage ahead, and a hold bit per entry that the
+pick reads in cycle 5. That is about 150 flops in a slice fixed at its freeze
+outline, and more logic in the merge and pick stages, whose paths already
+miss setup at SS. The hold lasts only until the forwarded entry's request
+arrives, which is late only when the mesh holds a request behind its
+responses.
+
 13. Throughput Budget
 =====================
 
