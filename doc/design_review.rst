@@ -235,11 +235,11 @@ agents.
 |        |          | so node 1's read-own gets ``RSP_I``  | from outside the mask is a         | takes it from node 9 without       |
 |        |          | from node 0 and reads the old X from | configuration fault, not detected, | ``MEM_RD``, and node 9's writeback |
 |        |          | memory. No rule of the holder mends  | and served by the same rules       | reaches memory before node 1's     |
-|        |          | it: a copy sent while the holder     | without coherence (Interface 5.1   | ``MEM_RD``, in every slice.        |
-|        |          | stays in M is sent twice, and with a | and 5.5).                          |                                    |
-|        |          | writeback first node 9 still misses  |                                    |                                    |
-|        |          | a line that moves between            |                                    |                                    |
-|        |          | participants and reads stale memory. |                                    |                                    |
+|        |          | it: a copy sent while the holder     | without coherence (Interface 5.1   | ``MEM_RD``, in every slice. With   |
+|        |          | stays in M is sent twice, and with a | and 5.5).                          | node 9 outside the mask the first  |
+|        |          | writeback first node 9 still misses  |                                    | case fails at the pins, with node  |
+|        |          | a line that moves between            |                                    | 1's ``MEM_RD`` reading version 0   |
+|        |          | participants and reads stale memory. |                                    | while node 9 holds version 1.      |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | R5     | serious  | In one slice, the ``RSP_FWD_I`` for  | No change to the slice. The hold   | Top bench latency run with         |
 |        |          | entry 2 arrives while its request is | is counted as contention, because  | ``+also=forward_hold``, every      |
