@@ -590,8 +590,8 @@ DR-21  message    confirmed with agent rule C6: a modified line moves whole
                   and its receiver owns it
 R1     message    confirmed, and no rule of the agents mends it: every
                   requester must be a participant (C7)
-R5     message    a hold of only the reads answered by the forwarding agent
-                  after its forward, checked with ``NARROW_HOLD`` (run M003)
+R5     message    the narrower memory hold of section 4.9 passes, and the
+                  slice keeps the wider one, counted as contention
 =====  =========  ==========================================================
 
 7. Decisions

@@ -868,7 +868,7 @@ A read that the slice holds while a forwarded entry's request is missing
 (Baroghil-HA Interface, section 5.4) is counted as in contention. A narrower
 hold, of only the reads whose response from the forwarding agent reached the
 slice after its forward, is safe: the message model finds no error with it
-(Baroghil-HA Protocol and Pipeline Models, section 6). It was not built. It
+(Baroghil-HA Protocol and Pipeline Models, section 4.9). It was not built. It
 needs the forwarding node of every forwarded entry (24 registers of 5 bits), a
 compare of each merged response's responder against all of them in cycle 4,
 with a bypass for a forward one stage ahead, and a hold bit per entry that the
