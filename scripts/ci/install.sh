@@ -5,7 +5,8 @@
 set -euo pipefail
 
 # Debian packages
-packages=(make python3 tcl tcllib)
+# Verilator compiles each bench with the C++ compiler and runs as a Perl script.
+packages=(make g++ perl python3 gzip tcl tcllib)
 missing=()
 for package in "${packages[@]}"; do
     dpkg -s "$package" >/dev/null 2>&1 || missing+=("$package")
@@ -17,7 +18,7 @@ fi
 
 # Tools of the machine image, which no registry serves
 status=0
-for tool in signoff openroad yosys verilator iverilog klayout tclsh; do
+for tool in signoff openroad yosys verilator iverilog vvp klayout tclsh; do
     if ! command -v "$tool" >/dev/null 2>&1; then
         echo "install: $tool is not on PATH" >&2
         status=1
