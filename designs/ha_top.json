@@ -66,12 +66,12 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
-      "+test=conflict +seed=3",
+      "+test=conflict +seed=3 +cases=forward_ahead",
       "+test=writeback +seed=4",
-      "+test=early_rsp +seed=5",
+      "+test=early_rsp +seed=5 +cases=request_sweep,kept_type",
       "+test=errors +seed=6",
       "+test=regs +seed=7",
-      "+test=core_reset +seed=8",
+      "+test=core_reset +seed=8 +cases=writeback_after_reset",
       "+test=reg_reset +seed=9",
       "+test=random +seed=11",
       "+test=wait_pairs +seed=12",

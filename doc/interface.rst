@@ -231,7 +231,8 @@ slice's ports. The top passes a request to its slice 2 cycles after the pins,
 and a response 2 cycles after the pins unless it meets a response of the other
 channel for the same slice, when its channel's queue can hold it up to 8
 cycles longer. Orders at the pins that the top may change in this way are
-free.
+free. Of a request and a response that reach a slice's ports in the same
+cycle, the request is taken first.
 
 Each slice has ``ENTRIES`` tracker entries. The requesters preallocate them:
 a requester sends a request with a tracker index of the home slice that it
@@ -374,7 +375,9 @@ ports, and the order between entries that became live in the same cycle is
 free. "Later entries of its chain" are those behind the target before it
 moves to the front. An entry keeps its request type after
 it retires, until its next request, so the acknowledgement of a retired
-writeback is answered as a writeback's.
+writeback is answered as a writeback's. The kept type serves only that
+answer. A response to an entry whose request has not arrived is judged as a
+response to a read, whatever the entry held before.
 
 =============================================  ==============================
 Case                                           Answer
@@ -433,8 +436,9 @@ Bit   Name                  Message dropped
 2     ``DUP_REQUEST``       request to an entry whose request is in
 3     ``DUP_RESPONSE``      response whose responder's received bit is set
 4     ``UNEXPECTED``        response from a node outside the expected set,
-                            response to a writeback, or a requester field
-                            that disagrees with the entry's requester
+                            response to an entry whose writeback request is
+                            in, or a requester field that disagrees with the
+                            entry's requester
 5     ``BAD_ACK``           ``ACK_CNFLT`` for a live entry not waiting for
                             one
 ====  ====================  ================================================

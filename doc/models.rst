@@ -107,8 +107,12 @@ Cycle  Stage                 Work in the model
 7      output register       completion seen by the requester
 =====  ====================  ===================================================
 
-The model has three entries, three agents and one line. Each entry owns one
-received bit per agent in the response SRAM. A read of the SRAM on the edge
+The model has three entries, three agents and one line. It has no record
+SRAM, because with one line every record holds the same address. The record
+of a request is written on the edge that marks the request as in, before any
+pick can read it (Baroghil-HA Specification, section 3.2), and the top
+bench's record cases check the addresses of ``MEM_WR`` and ``MEM_RD``. Each
+entry owns one received bit per agent in the response SRAM. A read of the SRAM on the edge
 on which the same word is written returns an undefined word, so any use of it
 stops the check.
 

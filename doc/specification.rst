@@ -219,10 +219,24 @@ own channel. An ``ACK_CNFLT`` passes through cycles 1 to 4 like any response,
 and its answer is picked in cycle 5.
 
 A request takes cycles 1 to 3 like a response. In cycle 3 it is matched in the
-CAM and linked into its chain, and in cycle 4 its type, node and address are
-written to the record SRAM. A request that is valid at the pins at least two
-cycles before the last response (Baroghil-HA Interface, section 5.9) is
-therefore linked and recorded before that response reaches the pick.
+CAM and linked into its chain, and its type, node and address are written to
+the record SRAM on the edge that ends cycle 3, which also marks the request
+as in. Readiness is decoded from that registered mark, so an entry is picked
+in cycle 4 at the earliest, one edge after its record is written. A
+writeback, which expects no response, is picked in cycle 4. A read whose
+request comes after its last response is picked no earlier either, so every
+pick reads the record of its own request. A request that is valid at the
+pins at least two cycles before the last response (Baroghil-HA Interface,
+section 5.9) is therefore linked and recorded before that response reaches
+the pick.
+
+A request acts two cycles ahead of a response that reaches the slice in the
+same cycle, one cycle ahead of a response that reached it a cycle earlier,
+and in the same cycle as one that reached it two cycles earlier. The outcome is that of port order, because each merge takes effect
+against the requests already linked: a peer forward moves its linked read to
+the front, a wait on a linked entry is resolved at once, and a forward merged
+in the cycle in which a read first becomes ready already holds that read from
+memory (section 3.5).
 
 3.3 Intake and chains
 ---------------------
@@ -287,7 +301,15 @@ word.
 Entry control keeps each entry's state and the wait matrix (row waits on
 column) and decides completions and forwards by the Baroghil-HA Interface,
 sections 5.2 to 5.6. An entry becomes ready when its request and every
-expected response are in and its wait row is empty.
+expected response are in and its wait row is empty. A read that needs memory
+is held while any live entry has a peer or home forward but no request,
+counting a forward merged in the same cycle.
+
+An entry's request type is kept after it retires, because an acknowledgement
+for a free entry that last held a writeback is answered as a writeback's.
+That answer is the type's only use without the entry's request flag. The
+response checks, the chain views and the pick qualify the type with the flag,
+so a response that reaches an entry before its request is judged as a read's.
 
 The issue unit keeps an age matrix over the entries. Because it only records
 which of two entries became live first, it stores the triangle above the
@@ -411,8 +433,9 @@ SRAM             Word                                   Write                   
 ===============  =====================================  ==========================  ===========================
 response SRAM    received bits 31:0, conflict bits      each response, masked,      each response, address in
                  63:32                                  in cycle 5                  cycle 3, data in cycle 4
-record SRAM      request type, node and line address    each request, in cycle 4    each pick, address in
-                 (53 of 64 bits)                                                    cycle 5, data in cycle 6
+record SRAM      request type, node and line address    each request, in cycle 3    each pick, address in
+                 (53 of 64 bits)                                                    the pick's cycle, data in
+                                                                                    the next
 ===============  =====================================  ==========================  ===========================
 
 Both clocks of each SRAM are gated through the clock-gate wrapper, so a macro
