@@ -506,12 +506,22 @@ third ``clk_core`` edge after ``rst_core_n`` rises.
 
 While the core is in reset and after it, until software sets ``ENABLE`` again,
 the block returns no inbound credit, sends no message and takes none.
-``STATUS.CORE_RESET`` reads 1 after a core reset. A register access that is
-in flight when the core reset is asserted is not acknowledged while the core
-is in reset, nor until the reset has been synchronized into ``clk_reg``. If
-``reg_req`` is still 1 then, the access is made afresh and acknowledged once.
-A register access that starts in the first ``clk_reg`` cycle after the core
-reset ends is acknowledged once the reset flag has cleared.
+``STATUS.CORE_RESET`` reads 1 after a core reset.
+
+The register port sees a core reset through a flag in ``clk_reg``, which is
+set as soon as ``rst_core_n`` is asserted and cleared on the second
+``clk_reg`` rising edge after ``rst_core_n`` rises. No access is acknowledged
+while the flag is set. An access whose ``reg_req`` is 1 at a ``clk_reg`` edge
+at which the flag is set, and which has not been acknowledged, ends as
+follows once the flag has cleared:
+
+- A write is acknowledged without effect and is not made again. Any effect
+  that it had before the reset is undone by the reset, so a write of
+  ``ENABLE`` or a clear of ``CORE_RESET`` never acts after it.
+- A read is made again and returns the values after the reset.
+
+An access that starts after the flag has cleared, including one in the first
+``clk_reg`` cycle after that, is made normally.
 
 7.2 Register reset alone
 ------------------------

@@ -144,8 +144,15 @@ two-stage ``clk_reg`` synchronizer. While the flag is set it clears the
 acknowledge synchronizer and holds ``reg_ack`` at 0, and read data is captured
 into ``clk_reg`` only on the synchronized acknowledge while the flag is clear.
 An acknowledge that was in the synchronizer when the core reset began is lost,
-so ``reg_ack`` can never rise with reset data. If ``reg_req`` is still 1 when
-the flag clears, the access is made afresh.
+so ``reg_ack`` can never rise with reset data. A write that is still
+requested at a ``clk_reg`` edge while the flag is set is marked in ``clk_reg``
+and acknowledged without effect once the flag clears. Made afresh, it could
+set ``ENABLE`` over the reset mask or clear the new ``CORE_RESET``. A read is
+made afresh, because it changes nothing. The core's request synchronizer
+leaves reset at 1, and the core takes a request only after it has seen it at
+0. A core reset of a few cycles can end before ``clk_reg`` has dropped the
+request of the access in flight, and the core would otherwise make that
+access again.
 
 A register reset alone returns the handshake to idle and leaves the core
 running. The core side completes any access in flight, and the next access

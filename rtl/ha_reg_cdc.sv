@@ -61,32 +61,45 @@ module ha_reg_cdc
   // ---------------------------------------------------------------- handshake
   logic                  request;
   logic                  ack_held;
+  logic                  write_cut;
   logic                  start;
   logic                  complete;
   logic                  abandon;
+  logic                  dismiss;
   logic                  command_write;
   logic [REG_ADDR_W-1:2] command_addr;
   logic [REG_DATA_W-1:0] command_wdata;
   logic [REG_DATA_W-1:0] core_rdata;
 
-  assign start    = reg_req && !request && !ack_held && !acknowledge_synced && core_released;
+  // A write still requested while the flag is set is acknowledged without
+  // effect once the flag clears, and never made again. Made again, it could
+  // set ENABLE over the reset mask or clear the new CORE_RESET. A read is
+  // made again, because it changes nothing.
+  assign start    = reg_req && !request && !ack_held && !acknowledge_synced && core_released && !write_cut;
   assign complete = request && acknowledge_synced && core_released;
   assign abandon  = request && !core_released;
+  assign dismiss  = write_cut && core_released && reg_req;
 
   always_ff @(posedge reg_clk) begin
     if (!rst_reg_sync_n) begin
-      request  <= 1'b0;
-      ack_held <= 1'b0;
+      request   <= 1'b0;
+      ack_held  <= 1'b0;
+      write_cut <= 1'b0;
     end else begin
       if (start) begin
         request <= 1'b1;
       end else if (complete || abandon) begin
         request <= 1'b0;
       end
-      if (complete) begin
+      if (complete || dismiss) begin
         ack_held <= 1'b1;
       end else if (!reg_req || !core_released) begin
         ack_held <= 1'b0;
+      end
+      if (reg_req && reg_write && !core_released) begin
+        write_cut <= 1'b1;
+      end else if (dismiss || !reg_req) begin
+        write_cut <= 1'b0;
       end
     end
   end
@@ -113,14 +126,28 @@ module ha_reg_cdc
   // Core clock side
   // ================================================================
 
+  // The request synchronizer leaves reset at 1, and a request is taken only
+  // after it has been seen low. A short core reset can end before clk_reg has
+  // dropped the request in flight, which must not be made again.
   logic request_synced;
+  logic request_armed;
 
-  ha_sync u_request_sync (
+  ha_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (core_clk),
     .rst_n (rst_core_sync_n),
     .d     (request),
     .q     (request_synced)
   );
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_core_sync_n) begin
+      request_armed <= 1'b0;
+    end else if (!request_synced) begin
+      request_armed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_core_sync_n) begin
@@ -138,7 +165,7 @@ module ha_reg_cdc
     end
   end
 
-  assign access_valid = request_synced && !core_acknowledge;
+  assign access_valid = request_synced && request_armed && !core_acknowledge;
   assign access_write = command_write;
   assign access_addr  = command_addr;
   assign access_wdata = command_wdata;

@@ -2,7 +2,9 @@
 // ha_sync.sv : two-stage level synchronizer
 // ============================================================================
 
-module ha_sync (
+module ha_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -14,8 +16,8 @@ module ha_sync (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_stage  <= 1'b0;
-      second_stage <= 1'b0;
+      first_stage  <= RESET_VALUE;
+      second_stage <= RESET_VALUE;
     end else begin
       first_stage  <= d;
       second_stage <= first_stage;
