@@ -36,7 +36,11 @@ They have not yet had a review by readers outside the design work. Rows DR-18
 to DR-22 are faults of the plan that were found later by reading it against
 the requirements. Each was driven at the top's pins in the order given. The
 design as built held in all of them, and DR-21 adds a rule for the caching
-agents.
+agents. Rows R2 to R4 were found at RTL freeze by a review of the changed
+architecture against the requirements, the interface and the specification.
+Each was driven as a named case of the top bench. R2 failed and was fixed,
+and R3 and R4 held on the design as built, with their order now settled in
+the documents.
 
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | ID     | Severity | Failing case                         | Fix                                | Covered by                         |
@@ -224,4 +228,33 @@ agents.
 |        |          | credits per channel, and responses   | 0, and the credits are granted     | response channels then send to one |
 |        |          | to one slice from both channels      | once (Interface 4.1 and 6).        | slice in every cycle.              |
 |        |          | overrun its queue.                   |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| R2     | serious  | PARTICIPANTS is written 0x7, and a   | A write that is still requested at | Top bench regs run, case           |
+|        |          | write of ENABLE is in flight when    | a clk_reg edge while the           | write_at_core_reset: rst_core_n    |
+|        |          | rst_core_n falls. The write was made | core-in-reset flag is set is       | falls in each core cycle around a  |
+|        |          | afresh after the reset, so ENABLE    | acknowledged without effect once   | write of ENABLE and a clear of     |
+|        |          | became 1 over the reset mask,        | the flag clears, and a read is     | CORE_RESET. ENABLE is never 1 over |
+|        |          | credits were granted and the mask    | made afresh. The core takes a      | the reset mask and CORE_RESET      |
+|        |          | could no longer be written. A        | request only after seeing it low   | reads 1. Failed before the fix.    |
+|        |          | repeated clear of STATUS likewise    | after its reset (Interface 7.1,    |                                    |
+|        |          | cleared the new CORE_RESET.          | Specification 2.5).                |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| R3     | serious  | A writeback is ready in the cycle    | None needed. The record is written | Top bench core_reset run, case     |
+|        |          | its request links and is picked      | on the edge that marks the request | writeback_after_reset, early_rsp   |
+|        |          | first. If the record SRAM's write    | as in, and readiness is decoded    | run, case request_sweep (request 3 |
+|        |          | lands after the pick's read, MEM_WR  | from that mark, so the pick reads  | cycles before to 3 after the last  |
+|        |          | carries the entry's previous line. A | a record one edge after its write. | response), and conflict run, case  |
+|        |          | read whose request follows its last  | A forward merged in the cycle in   | forward_ahead, with MEM_WR and     |
+|        |          | response is exposed the same way,    | which a read becomes ready holds   | MEM_RD addresses checked. Passed   |
+|        |          | and a request acting ahead of a      | it from memory. The order is       | before any change.                 |
+|        |          | response could reopen DR-19.         | settled in Interface 5.1 and       |                                    |
+|        |          |                                      | Specification 3.2.                 |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| R4     | serious  | A retired writeback keeps type WB    | None needed. The kept type is read | Top bench early_rsp run, case      |
+|        |          | until the next request on its entry. | without the request flag only to   | kept_type, with node 0's response  |
+|        |          | Node 4 reuses entry 7 for RD_OWN     | answer ACK_CNFLT for a free entry, | four cycles ahead of the request:  |
+|        |          | with participants {0, 1, 4}, node    | and a response to an entry with no | no UNEXPECTED error and one        |
+|        |          | 0's RSP_I comes first and is dropped | request in is judged as a read's   | completion. Passed before any      |
+|        |          | as unexpected, and the entry waits   | (Interface 5.6 and 5.8,            | change.                            |
+|        |          | for node 0 forever.                  | Specification 3.5).                |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
