@@ -506,7 +506,8 @@ package ha_ref_pkg;
         return;
       end
 
-      // snoop responses
+      // Snoop responses. Only a writeback whose request is in refuses them. A
+      // free entry's last type is kept apart and never judges a response.
       if (live[index] && request_in[index] && kind[index] == WB) begin
         note_error(ERR_UNEXPECTED);
         return;

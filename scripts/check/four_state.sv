@@ -91,10 +91,29 @@ module four_state_slice;
       expect_known(6, "count_cmp", 64'(count_cmp));
       if (cmp_valid === 1'b1) expect_known(7, "cmp_data", 64'(cmp_data));
       if (mem_valid === 1'b1) expect_known(8, "mem_data", 64'(mem_data));
+      if (mem_valid === 1'b1) expect_command(mem_data);
       completions += int'(cmp_valid === 1'b1);
       commands    += int'(mem_valid === 1'b1);
     end
   end
+
+  // The writeback's record is written over an unknown word, and its MEM_WR
+  // must carry its own line. The read's MEM_RD follows.
+  localparam logic [57:0] WRITEBACK_COMMAND = {6'd5, 5'd3, 46'h0123_4567_89ab, 1'b1};
+  localparam logic [57:0] READ_COMMAND      = {6'd6, 5'd3, 46'h0fed_cba9_8765, 1'b0};
+
+  int    wrong_commands = 0;
+  string wrong_command  = "";
+
+  task automatic expect_command(logic [57:0] command);
+    logic [57:0] expected;
+    expected = (commands == 0) ? WRITEBACK_COMMAND : READ_COMMAND;
+    if (command !== expected || commands > 1) begin
+      if (wrong_commands == 0)
+        wrong_command = $sformatf("memory command %0d is %h, expected %h", commands, command, expected);
+      wrong_commands++;
+    end
+  endtask
 
   function automatic string summary();
     string names = "";
@@ -155,12 +174,14 @@ module four_state_slice;
     repeat (32) @(negedge clk);
 
     unknown_names = summary();
-    if (unknown == 0) begin
-      $display("FOUR STATE slice PASS: every control output known in %0d cycles (%0d completions, %0d memory commands)",
-               cycles, completions, commands);
-    end else begin
+    if (unknown != 0) begin
       $display("FOUR STATE slice FAIL: %s unknown after reset (%0d samples in %0d cycles)",
                unknown_names, unknown, cycles);
+    end else if (wrong_commands != 0 || commands != 2) begin
+      $display("FOUR STATE slice FAIL: %0d memory commands, %0d wrong, %s", commands, wrong_commands, wrong_command);
+    end else begin
+      $display("FOUR STATE slice PASS: every control output known in %0d cycles (%0d completions, %0d memory commands)",
+               cycles, completions, commands);
     end
     $finish;
   end
@@ -278,6 +299,7 @@ module four_state_top;
       expect_known(5, "mesh_mem_valid", 72'(mesh_mem_valid));
       if (mesh_cmp_valid === 1'b1) expect_known(6, "mesh_cmp_data", 72'(mesh_cmp_data));
       if (mesh_mem_valid === 1'b1) expect_known(7, "mesh_mem_data", 72'(mesh_mem_data));
+      if (mesh_mem_valid === 1'b1) expect_command(mesh_mem_data);
       completions += int'(mesh_cmp_valid === 1'b1);
       commands    += int'(mesh_mem_valid === 1'b1);
     end
@@ -357,6 +379,22 @@ module four_state_top;
   localparam logic [45:0] WRITEBACK_LINE = 46'h0123_4567_89ab;
   localparam logic [45:0] READ_LINE      = 46'h0fed_cba9_8765;
 
+  // The first message after reset is a writeback on an entry whose record is
+  // unknown, and its MEM_WR must carry its own line. The read's MEM_RD follows.
+  int    wrong_commands = 0;
+  string wrong_command  = "";
+
+  task automatic expect_command(logic [63:0] command);
+    logic [63:0] expected;
+    if (commands == 0) expected = {3'd0, home_slice(WRITEBACK_LINE), 6'd5, 5'd3, WRITEBACK_LINE, 1'b1};
+    else               expected = {3'd0, home_slice(READ_LINE), 6'd6, 5'd3, READ_LINE, 1'b0};
+    if (command !== expected || commands > 1) begin
+      if (wrong_commands == 0)
+        wrong_command = $sformatf("memory command %0d is %h, expected %h", commands, command, expected);
+      wrong_commands++;
+    end
+  endtask
+
   initial begin
     #24000;
     checking = 1'b1;
@@ -393,6 +431,8 @@ module four_state_top;
                unknown_names, unknown, cycles);
     end else if (lost_accesses != 0) begin
       $display("FOUR STATE top FAIL: %0d register accesses without an acknowledge", lost_accesses);
+    end else if (wrong_commands != 0 || commands != 2) begin
+      $display("FOUR STATE top FAIL: %0d memory commands, %0d wrong, %s", commands, wrong_commands, wrong_command);
     end else begin
       $display("FOUR STATE top PASS: every control output known in %0d core cycles (%0d completions, %0d memory commands)",
                cycles, completions, commands);
