@@ -509,9 +509,9 @@ the block returns no inbound credit, sends no message and takes none.
 ``STATUS.CORE_RESET`` reads 1 after a core reset.
 
 The register port sees a core reset through a flag in ``clk_reg``, which is
-set as soon as ``rst_core_n`` is asserted and cleared on the second
-``clk_reg`` rising edge after ``rst_core_n`` rises. No access is acknowledged
-while the flag is set. An access whose ``reg_req`` is 1 at a ``clk_reg`` edge
+set as soon as ``rst_core_n`` is asserted and cleared by the second
+``clk_reg`` rising edge after ``rst_core_n`` rises, so that edge still sees
+it set. No access is acknowledged while the flag is set. An access whose ``reg_req`` is 1 at a ``clk_reg`` edge
 at which the flag is set, and which has not been acknowledged, ends as
 follows once the flag has cleared:
 
