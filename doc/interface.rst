@@ -231,7 +231,8 @@ slice's ports. The top passes a request to its slice 2 cycles after the pins,
 and a response 2 cycles after the pins unless it meets a response of the other
 channel for the same slice, when its channel's queue can hold it up to 8
 cycles longer. Orders at the pins that the top may change in this way are
-free.
+free. Of a request and a response that reach a slice's ports in the same
+cycle, the request is taken first.
 
 Each slice has ``ENTRIES`` tracker entries. The requesters preallocate them:
 a requester sends a request with a tracker index of the home slice that it
@@ -394,7 +395,9 @@ ports, and the order between entries that became live in the same cycle is
 free. "Later entries of its chain" are those behind the target before it
 moves to the front. An entry keeps its request type after
 it retires, until its next request, so the acknowledgement of a retired
-writeback is answered as a writeback's.
+writeback is answered as a writeback's. The kept type serves only that
+answer. A response to an entry whose request has not arrived is judged as a
+response to a read, whatever the entry held before.
 
 =============================================  ==============================
 Case                                           Answer
@@ -453,8 +456,9 @@ Bit   Name                  Message dropped
 2     ``DUP_REQUEST``       request to an entry whose request is in
 3     ``DUP_RESPONSE``      response whose responder's received bit is set
 4     ``UNEXPECTED``        response from a node outside the expected set,
-                            response to a writeback, or a requester field
-                            that disagrees with the entry's requester
+                            response to an entry whose writeback request is
+                            in, or a requester field that disagrees with the
+                            entry's requester
 5     ``BAD_ACK``           ``ACK_CNFLT`` for a live entry not waiting for
                             one
 ====  ====================  ================================================
@@ -530,12 +534,22 @@ third ``clk_core`` edge after ``rst_core_n`` rises.
 
 While the core is in reset and after it, until software sets ``ENABLE`` again,
 the block returns no inbound credit, sends no message and takes none.
-``STATUS.CORE_RESET`` reads 1 after a core reset. A register access that is
-in flight when the core reset is asserted is not acknowledged while the core
-is in reset, nor until the reset has been synchronized into ``clk_reg``. If
-``reg_req`` is still 1 then, the access is made afresh and acknowledged once.
-A register access that starts in the first ``clk_reg`` cycle after the core
-reset ends is acknowledged once the reset flag has cleared.
+``STATUS.CORE_RESET`` reads 1 after a core reset.
+
+The register port sees a core reset through a flag in ``clk_reg``, which is
+set as soon as ``rst_core_n`` is asserted and cleared by the second
+``clk_reg`` rising edge after ``rst_core_n`` rises, so that edge still sees
+it set. No access is acknowledged while the flag is set. An access whose ``reg_req`` is 1 at a ``clk_reg`` edge
+at which the flag is set, and which has not been acknowledged, ends as
+follows once the flag has cleared:
+
+- A write is acknowledged without effect and is not made again. Any effect
+  that it had before the reset is undone by the reset, so a write of
+  ``ENABLE`` or a clear of ``CORE_RESET`` never acts after it.
+- A read is made again and returns the values after the reset.
+
+An access that starts after the flag has cleared, including one in the first
+``clk_reg`` cycle after that, is made normally.
 
 7.2 Register reset alone
 ------------------------
