@@ -109,13 +109,17 @@ Open, each with its figure in `signoff/pending`:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the
-functional sign-off groups (lock, design, bench, mutants) of both levels,
-the slice flow through placement with its flow guard, `signoff run --early`
-on the placed slice and the synthesized top, and the project's own checks
-with their self-tests (floorplan and cell list, the placed slice's chains
-flushed, the four-state reset run on both synthesized netlists). Other
-targets:
+The test command is `make ci`, which `.ci/run` calls once the Debian
+packages that the build uses are installed. It runs the functional sign-off
+groups of both levels (lock, design, bench, coverage and mutants), the slice
+flow through placement with its flow guard, `signoff run --early` on the
+placed slice and the synthesized top, and the project's own checks with their
+self-tests (floorplan and cell list, the placed slice's chains flushed, the
+four-state reset run on both synthesized netlists). Steps that do not depend
+on each other run side by side within `NUM_CORES` threads (8 by default), and
+each step starts once the steps whose results it reads have passed. The
+summary gives each step's result, threads, start and wall time, and its last
+line counts the passed and failed steps. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -125,10 +129,12 @@ targets:
 | `make check-flat` | flat timing of the top with all eight slices, from both levels' sign-off netlists and extractions |
 | `make check-scan-shift`, `make check-four-state` | scan flush of every chain, four-state reset run |
 | `make check-slice`, `make check-top`, `make check-final` | own floorplan, pin, layer, cell-list and SLVT checks |
-| `make check-selftest`, `make check-sim-selftest`, `make check-flat-selftest` | each own check fails on its bad inputs in `tests/cases/` |
+| `make check-selftest`, `make check-sim-selftest`, `make check-flat-selftest`, `make check-shift-domains-selftest` | each own check fails on its bad inputs in `tests/cases/` |
 | `make slice-eco` | ECO trial on the routed slice (its router step does not route clean yet, run R010) |
 | `make top-bumps` | writes the top's IR-drop feed points, `signoff/ha_top.bumps.toml` |
-| `make model` | both Murphi models with rumur (outside CI, about 6 minutes) |
+| `make slice-rc` | fits the slice's layer RC (`flow/ha_slice/layer_rc.tcl`) to its routed layout and sign-off extraction |
+| `make check-shift-domains` | shows that every path between the top's two domains in shift ends on a D input that `scan_en` deselects |
+| `make model` | both Murphi models with rumur (outside CI, about 7 minutes on 2 threads) |
 | `make pictures` | small layout pictures of both final databases |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
