@@ -86,10 +86,15 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/supplies.tcl
 # response steering path. Registers that no cluster takes hang on the trunk
 # nets at fewer levels, which left a request port register 84 ps early and
 # three skid flops at 121 ps of clock slew on a 115 um trunk net (run R013),
-# so the levels are balanced. Repair waits for the constraints to be read again
+# so the levels are balanced. Each slice's clock pin gets a leaf of its
+# own: with two slices to a leaf, the buffer sat in the channel and reached
+# the upper slice's pin over 80 um of wire, and the slow edge there raised
+# the view's hold time at the slice's inputs to a 108 ps miss at FF after
+# global routing (run R024). Repair waits for the constraints to be read again
 # against the built tree (clock_repair.tcl).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
                                 -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+                                -macro_clustering_size 1 \
                                 -root_buf BUFx12f_ASAP7_75t_L \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
