@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
-      "+test=conflict +seed=3",
+      "+test=conflict +seed=512",
       "+test=writeback +seed=4",
       "+test=early_rsp +seed=5",
       "+test=errors +seed=6",
