@@ -76,3 +76,35 @@ check-sim-selftest:
 	    FOUR_STATE_SLICE_NETLIST=$(SIM_SELFTEST)/missing.v tclsh scripts/check/four_state.tcl; \
 	if [ -n "$$missed" ]; then echo "SELFTEST FAIL: not caught:$$missed"; exit 1; fi; \
 	echo "SELFTEST PASS"
+
+# ---------------------------------------------------------------- kit cell models
+# The kit's Verilog flops race in a zero-delay run (run S001). The case fails
+# on them while they do, and must pass on the Liberty models.
+KIT_VERILOG    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_RACE_DIR   := $(SIM_DIR)/kit_flop_race
+KIT_RACE_CASE  := tests/cases/kit_flop_race.v tests/cases/kit_flop_race_tb.sv
+KIT_RACE_CELLS := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                  $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
+.PHONY: case-kit-flop-race
+
+case-kit-flop-race:
+	@rm -rf $(KIT_RACE_DIR)
+	@mkdir -p $(KIT_RACE_DIR)
+	@libraries=$$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(abspath flow/ha_slice/config.mk) WORK_HOME=$(abspath $(KIT_RACE_DIR))/orfs \
+	    print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: *//p'); \
+	test -n "$$libraries" || { echo "KIT FLOP RACE FAIL: no Liberty list"; exit 1; }; \
+	CELLS_LIBS="$$libraries" CELLS_OUT=$(KIT_RACE_DIR)/cells.v \
+	    yosys -q -c scripts/check/scan_shift.cells.tcl > $(KIT_RACE_DIR)/cells.log 2>&1
+	@iverilog -g2012 -o $(KIT_RACE_DIR)/liberty.vvp $(KIT_RACE_CASE) -l $(KIT_RACE_DIR)/cells.v
+	@iverilog -g2012 -o $(KIT_RACE_DIR)/kit.vvp $(KIT_RACE_CASE) $(addprefix -l ,$(KIT_RACE_CELLS)) \
+	    2> $(KIT_RACE_DIR)/kit.build.log
+	@liberty=$$(vvp -n $(KIT_RACE_DIR)/liberty.vvp | grep '^KIT FLOP RACE'); \
+	kit=$$(vvp -n $(KIT_RACE_DIR)/kit.vvp | grep '^KIT FLOP RACE'); \
+	echo "Liberty models: $${liberty:-no result}"; \
+	echo "kit models:     $${kit:-no result}"; \
+	case "$$liberty" in "KIT FLOP RACE PASS") ;; *) echo "KIT FLOP RACE FAIL: the case fails on the Liberty models"; exit 1;; esac; \
+	case "$$kit" in "KIT FLOP RACE PASS") echo "KIT FLOP RACE PASS: the kit models no longer race";; \
+	    *) echo "KIT FLOP RACE FAIL: the kit models race"; exit 1;; esac
