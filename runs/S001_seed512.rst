@@ -146,4 +146,5 @@ stopped. The replays run the netlists open-loop on the RTL's stimulus,
 which is exact only up to the first difference. The sign-off gate-level
 runs were not repeated after the bench change. With the bench fixed, the
 top's RTL coverage passed (3 of 3 items, nothing left uncovered), and the
-mutant draw was stopped unfinished after 8 of its mutants.
+mutant draw was stopped unfinished after 10 of its 50 mutants, 8 of them
+caught.
