@@ -131,35 +131,43 @@ slice-route: slice-grt
 	    -outputs "$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc" \
 	    -- $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ---------------------------------------------------------------- finish
-# Fill, the final database and netlist, and the GDS with the register files'
-# empty cells.
-slice-final: slice-route
-	@$(SLICE_STAGE) $(SLICE_STAMPS)/final.key \
-	    -inputs "$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc" \
-	    $(SLICE_DESIGN) "design corners" \
-	    -outputs "$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v" \
-	    -- bash -c '$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
-	                cp $(SLICE_RESULTS)/6_final.odb $(SLICE_DIR)/final.odb && \
-	                cp $(SLICE_RESULTS)/6_final.gds $(SLICE_DIR)/final.gds && \
-	                cp $(SLICE_RESULTS)/6_final.v $(SLICE_DIR)/final.v'
-
-# ---------------------------------------------------------------- ECO trial
-# Repair on the routed slice with extracted wires (flow/common/eco.tcl). It
-# is kept out of the finish until its router step routes clean (run R010).
+# ---------------------------------------------------------------- ECO
+# Setup, hold, slew and capacitance repaired on the routed slice with its
+# own extraction, in mode func, and only the changed nets routed again.
 SLICE_ECO_DIR := $(SLICE_DIR)/eco
 
 slice-eco: slice-route slice-settings
 	@mkdir -p $(SLICE_ECO_DIR)
-	ECO_SETTINGS=$(SLICE_SETTINGS) ECO_DONT_USE=$(SLICE_CELLS)/dont_use.txt \
-	ECO_DB=$(SLICE_RESULTS)/5_route.odb ECO_SDC=constraints/ha_slice.sdc \
-	ECO_OUT=$(SLICE_ECO_DIR)/eco.odb ECO_SPEF=$(SLICE_ECO_DIR)/wires.spef \
-	    $(SLICE_OPENROAD) flow/common/eco.tcl > $(SLICE_ECO_DIR)/eco.log 2>&1
+	@$(SLICE_STAGE) $(SLICE_STAMPS)/eco.key \
+	    -inputs "$(SLICE_RESULTS)/5_route.odb constraints/ha_slice.sdc $(SLICE_CELLS)/dont_use.txt \
+	             $(SLICE_SETTINGS) flow/common/eco.tcl" \
+	    $(SLICE_DESIGN) "design corners {detailed route} ECO" \
+	    -outputs "$(SLICE_ECO_DIR)/eco.odb $(SLICE_ECO_DIR)/eco.v" \
+	    -- bash -c 'ECO_SETTINGS=$(SLICE_SETTINGS) ECO_DONT_USE=$(SLICE_CELLS)/dont_use.txt \
+	                ECO_DB=$(SLICE_RESULTS)/5_route.odb ECO_SDC=constraints/ha_slice.sdc \
+	                ECO_MODE=func ECO_DIR=$(SLICE_ECO_DIR) \
+	                $(SLICE_OPENROAD) flow/common/eco.tcl > $(SLICE_ECO_DIR)/eco.log 2>&1'
+
+# ---------------------------------------------------------------- finish
+# The final database and netlist, and the GDS with the register files'
+# empty cells, from the ECO's database. It holds its fill already, which is
+# what the flow's fill step would copy.
+slice-final: slice-eco
+	@$(SLICE_STAGE) $(SLICE_STAMPS)/final.key \
+	    -inputs "$(SLICE_ECO_DIR)/eco.odb $(SLICE_RESULTS)/5_route.sdc" \
+	    $(SLICE_DESIGN) "design corners" \
+	    -outputs "$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v" \
+	    -- bash -c 'cp $(SLICE_ECO_DIR)/eco.odb $(SLICE_RESULTS)/6_1_fill.odb && \
+	                $(SLICE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	                cp $(SLICE_RESULTS)/6_final.odb $(SLICE_DIR)/final.odb && \
+	                cp $(SLICE_RESULTS)/6_final.gds $(SLICE_DIR)/final.gds && \
+	                cp $(SLICE_RESULTS)/6_final.v $(SLICE_DIR)/final.v'
 
 # ---------------------------------------------------------------- settings for the checks
 SLICE_SETTINGS := $(SLICE_DIR)/settings.tcl
 SLICE_SETTING_NAMES := PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS RCX_RULES FILL_CELLS \
-                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+                       SLEW_MARGIN CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 slice-settings: slice-cells
 	@$(SLICE_ORFS) $(addprefix print-,$(SLICE_SETTING_NAMES)) \

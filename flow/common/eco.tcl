@@ -1,17 +1,17 @@
 # ============================================================================
-# eco.tcl : repair on the routed database with extracted wires
+# eco.tcl : timing repair on the routed database with extracted wires
 # ============================================================================
 #
-# usage: ECO_SETTINGS=settings.tcl ECO_DONT_USE=dont_use.txt ECO_DB=in.odb
-#        ECO_SDC=level.sdc ECO_OUT=out.odb ECO_SPEF=scratch.spef
-#        openroad -exit eco.tcl
+# usage: ECO_SETTINGS=settings.tcl ECO_DONT_USE=dont_use.txt ECO_DB=routed.odb
+#        ECO_SDC=level.sdc ECO_MODE=func ECO_DIR=folder openroad -exit eco.tcl
 
-foreach name {ECO_SETTINGS ECO_DONT_USE ECO_DB ECO_SDC ECO_OUT ECO_SPEF} {
+foreach name {ECO_SETTINGS ECO_DONT_USE ECO_DB ECO_SDC ECO_MODE ECO_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "eco: $name is not set"
     }
 }
 source $::env(ECO_SETTINGS)
+set started [clock seconds]
 
 # ---------------------------------------------------------------- design
 define_corners slow fast
@@ -24,36 +24,66 @@ foreach path $setting(FAST_LIB_FILES) {
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
+set ::SIGNOFF_MODE $::env(ECO_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $setting(PLATFORM_DIR)/setRC.tcl
 set_dont_use [string trim [read [open $::env(ECO_DONT_USE)]]]
 
-set layers $setting(MIN_ROUTING_LAYER)-$setting(MAX_ROUTING_LAYER)
-set_routing_layers -signal $layers -clock $layers
-set_global_routing_layer_adjustment $layers 0.25
-
+# ---------------------------------------------------------------- figures
 # Both corners share the kit's one set of extraction rules
 define_process_corner -ext_model_index 0 X
-proc extract_wires {} {
+
+# Extraction rewrites every routed wire in its own order and drops the
+# detailed router's patches, after which the router reads hundreds of
+# thousands of violations (run R010). Each wire is therefore kept as its
+# net's global wire and put back afterwards. The timer keeps the SPEF, and
+# the database is written without parasitics, as the flow's stages write it.
+proc extract_wires {spef} {
+    foreach net [$::block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            [odb::dbWire_create $net 1] append [$net getWire]
+        }
+    }
     extract_parasitics -ext_model_file $::setting(RCX_RULES)
-    write_spef $::env(ECO_SPEF)
-    read_spef -corner slow $::env(ECO_SPEF)
-    read_spef -corner fast $::env(ECO_SPEF)
+    foreach net [$::block getNets] {
+        set kept [$net getGlobalWire]
+        if {$kept eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        [odb::dbWire_create $net 0] append $kept
+        odb::dbWire_destroy $kept
+        $net setWireOrdered 0
+        $net setWireAltered 1
+    }
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    $::block destroyParasitics [$::block getNets]
 }
 
-proc report_state {label} {
-    puts "eco $label:"
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
+proc report_figures {label} {
+    foreach corner {slow fast} {
+        set setup [get_property [find_timing_paths -path_delay max -corner $corner] slack]
+        set hold  [get_property [find_timing_paths -path_delay min -corner $corner] slack]
+        puts [format "eco %-7s %-5s setup %8.1f ps  hold %8.1f ps" $label $corner $setup $hold]
+    }
+    puts -nonewline "eco $label  "
     report_tns -digits 1
     report_check_types -max_slew -max_capacitance -violators -format end
 }
 
-# A net's pins and their instances' places, to find what the edits touched
-proc net_shapes {block} {
-    set shapes [dict create]
+extract_wires [file join $::env(ECO_DIR) before.spef]
+report_figures before
+
+# ---------------------------------------------------------------- repair
+# Fill leaves no free site, so it is taken out for the new cells and put
+# back after routing. The signature of every net (its pins, their cells,
+# places and masters) is kept to find the nets that the repair touched.
+remove_fillers
+
+proc net_signatures {block} {
+    set signatures [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set pins {}
@@ -62,75 +92,34 @@ proc net_shapes {block} {
             lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
                               [$inst getOrient] [[$inst getMaster] getName]]
         }
-        dict set shapes [$net getName] [lsort $pins]
+        dict set signatures [$net getName] [lsort $pins]
     }
-    return $shapes
+    return $signatures
 }
+set before [net_signatures $block]
 
-extract_wires
-report_state before
-
-# ---------------------------------------------------------------- edits
-remove_fillers
-set before [net_shapes $block]
-
-# A register file's clock pin and its wire load an ICGx1 beyond the kit's
-# 320 ps slew limit, so the gates in front of the register files are doubled.
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^ICGx1_ASAP7_75t_(R|L)$} $master -> flavour]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    set macro_loads 0
-    foreach iterm [$gated getITerms] {
-        if {[[$iterm getInst] isBlock]} { incr macro_loads }
-    }
-    if {$macro_loads} {
-        replace_cell [$inst getName] ICGx2_ASAP7_75t_$flavour
-        puts "eco: [$inst getName] doubled for its register file clock"
-    }
-}
-
-# Every switching port needs a buffer of its own. The scan outputs were
-# joined to their last flops after the port buffers were placed, so each
-# gets one beside its pin.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set index [string map {[ _ ] {}} [$bterm getName]]
-    set buffer [odb::dbInst_create $block $buffer_master eco_${index}_buffer]
-    set port_net [odb::dbNet_create $block eco_${index}_net]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-}
-
-# The resizer judges its moves with wires estimated from placement, which
-# read about 40 ps of setup and 15% of slew better than the extracted wires
-# did on the slice, so it gets margins that cover the difference. A fresh
-# global route of the whole slice is avoided: its trees failed the resizer
-# (RSZ-0074), and its new guides sent the router over every net.
+# The global router takes its routes from the guides kept in the database
+# and reroutes only the nets that the repair changes.
+set layers $setting(MIN_ROUTING_LAYER)-$setting(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $layers 0.25
+set_routing_layers -signal $layers -clock $setting(MIN_CLK_ROUTING_LAYER)-$setting(MAX_ROUTING_LAYER)
 global_route -start_incremental
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 50 -skip_pin_swap
-repair_timing -hold -hold_margin 10
 
-# ---------------------------------------------------------------- legal places and wires
+repair_design -slew_margin $setting(SLEW_MARGIN) -cap_margin $setting(CAP_MARGIN)
+repair_timing -setup -setup_margin $setting(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -setup_margin $setting(ECO_SETUP_MARGIN) -hold_margin $setting(ECO_HOLD_MARGIN)
+report_figures repaired
+
+# ---------------------------------------------------------------- placement
 detailed_placement
 check_placement
 global_connect
+global_route -end_incremental
 
-set after [net_shapes $block]
+# A touched net loses its old wire, which may end on a pin that has moved
+# or now belongs to another net. Every other net keeps its wire.
 set touched 0
-dict for {name pins} $after {
+dict for {name pins} [net_signatures $block] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -138,13 +127,43 @@ dict for {name pins} $after {
     }
     incr touched
 }
-puts "eco: $touched nets to route again"
+puts "eco: $touched nets to route"
 
-global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
+# ---------------------------------------------------------------- routing
+set route_args [list -droute_end_iter 64 -verbose 1 \
+                    -output_drc [file join $::env(ECO_DIR) route_drc.rpt]]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
+check_antennas
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations router violations"
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+
 filler_placement $setting(FILL_CELLS)
 global_connect
+check_placement
 
-extract_wires
-report_state after
-write_db $::env(ECO_OUT)
+# ---------------------------------------------------------------- results
+write_db [file join $::env(ECO_DIR) eco.odb]
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[get_lib_cells -quiet */[$master getName]] eq ""} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only [file join $::env(ECO_DIR) eco.v]
+
+extract_wires [file join $::env(ECO_DIR) after.spef]
+report_figures after
+puts "eco: done in [expr {([clock seconds] - $started) / 60}] min"
+
+# The database is kept for a look at the markers, but the stage fails
+if {$violations > 0} {
+    error "eco: $violations router violations remain"
+}

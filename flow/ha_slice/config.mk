@@ -103,3 +103,10 @@ export SKIP_REPORT_METRICS          = 1
 
 # ---------------------------------------------------------------- detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ---------------------------------------------------------------- ECO
+# The repair on the routed slice times the extracted wires, so its setup
+# margin covers only the nets that it routes again. The hold margin covers
+# the 1.6 ps by which sign-off reads hold worse than the repair's own timer.
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN  = 5
