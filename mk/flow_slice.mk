@@ -129,11 +129,13 @@ slice-route: slice-grt
 	    -inputs "$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_1_grt.sdc" \
 	    $(SLICE_DESIGN) "design corners {detailed route}" \
 	    -outputs "$(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc" \
-	    -- $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	    -- bash -c 'rm -f $(SLICE_ECO_DIR)/eco.odb && \
+	                $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
 # ---------------------------------------------------------------- ECO
 # Setup, hold, slew and capacitance repaired on the routed slice with its
-# own extraction, in mode func, and only the changed nets routed again.
+# own extraction, in mode func, and the touched nets routed again. The stage
+# writes its database only when it ends clean, and a new route removes it.
 SLICE_ECO_DIR := $(SLICE_DIR)/eco
 
 slice-eco: slice-route slice-settings
@@ -143,21 +145,26 @@ slice-eco: slice-route slice-settings
 	             $(SLICE_SETTINGS) flow/common/eco.tcl" \
 	    $(SLICE_DESIGN) "design corners {detailed route} ECO" \
 	    -outputs "$(SLICE_ECO_DIR)/eco.odb $(SLICE_ECO_DIR)/eco.v" \
-	    -- bash -c 'ECO_SETTINGS=$(SLICE_SETTINGS) ECO_DONT_USE=$(SLICE_CELLS)/dont_use.txt \
+	    -- bash -c 'rm -f $(SLICE_ECO_DIR)/eco.odb && \
+	                ECO_SETTINGS=$(SLICE_SETTINGS) ECO_DONT_USE=$(SLICE_CELLS)/dont_use.txt \
 	                ECO_DB=$(SLICE_RESULTS)/5_route.odb ECO_SDC=constraints/ha_slice.sdc \
 	                ECO_MODE=func ECO_DIR=$(SLICE_ECO_DIR) \
 	                $(SLICE_OPENROAD) flow/common/eco.tcl > $(SLICE_ECO_DIR)/eco.log 2>&1'
 
 # ---------------------------------------------------------------- finish
 # The final database and netlist, and the GDS with the register files'
-# empty cells, from the ECO's database. It holds its fill already, which is
-# what the flow's fill step would copy.
-slice-final: slice-eco
+# empty cells, from the ECO's database when the ECO has written one and
+# from the routed one otherwise. The name is read when the recipe runs, after
+# any ECO of the same make call. The slice takes no metal fill, so the flow's
+# fill step would only copy the database.
+SLICE_FINAL_DB = $(firstword $(wildcard $(SLICE_ECO_DIR)/eco.odb) $(SLICE_RESULTS)/5_route.odb)
+
+slice-final: slice-route
 	@$(SLICE_STAGE) $(SLICE_STAMPS)/final.key \
-	    -inputs "$(SLICE_ECO_DIR)/eco.odb $(SLICE_RESULTS)/5_route.sdc" \
+	    -inputs "$(SLICE_FINAL_DB) $(SLICE_RESULTS)/5_route.sdc" \
 	    $(SLICE_DESIGN) "design corners" \
 	    -outputs "$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v" \
-	    -- bash -c 'cp $(SLICE_ECO_DIR)/eco.odb $(SLICE_RESULTS)/6_1_fill.odb && \
+	    -- bash -c 'cp $(SLICE_FINAL_DB) $(SLICE_RESULTS)/6_1_fill.odb && \
 	                $(SLICE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	                cp $(SLICE_RESULTS)/6_final.odb $(SLICE_DIR)/final.odb && \
 	                cp $(SLICE_RESULTS)/6_final.gds $(SLICE_DIR)/final.gds && \

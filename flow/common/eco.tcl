@@ -66,10 +66,10 @@ proc report_figures {label} {
     foreach corner {slow fast} {
         set setup [get_property [find_timing_paths -path_delay max -corner $corner] slack]
         set hold  [get_property [find_timing_paths -path_delay min -corner $corner] slack]
-        puts [format "eco %-7s %-5s setup %8.1f ps  hold %8.1f ps" $label $corner $setup $hold]
+        puts [format "eco %-8s %-5s setup %8.1f ps  hold %8.1f ps" $label $corner $setup $hold]
     }
-    puts -nonewline "eco $label  "
-    report_tns -digits 1
+    set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
+    puts [format "eco %-8s tns   %8s ps" $label $tns]
     report_check_types -max_slew -max_capacitance -violators -format end
 }
 
@@ -139,8 +139,8 @@ if {[repair_antennas]} {
 check_antennas
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations router violations"
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
+if {$violations > 0 || ![design_is_routed]} {
+    error "eco: the route is not clean, see route_drc.rpt"
 }
 
 filler_placement $setting(FILL_CELLS)
@@ -148,7 +148,7 @@ global_connect
 check_placement
 
 # ---------------------------------------------------------------- results
-write_db [file join $::env(ECO_DIR) eco.odb]
+# The database comes last, so that it exists only when every step passed
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -161,9 +161,6 @@ write_verilog -remove_cells $physical_only [file join $::env(ECO_DIR) eco.v]
 
 extract_wires [file join $::env(ECO_DIR) after.spef]
 report_figures after
-puts "eco: done in [expr {([clock seconds] - $started) / 60}] min"
 
-# The database is kept for a look at the markers, but the stage fails
-if {$violations > 0} {
-    error "eco: $violations router violations remain"
-}
+write_db [file join $::env(ECO_DIR) eco.odb]
+puts "eco: done in [expr {([clock seconds] - $started) / 60}] min"
