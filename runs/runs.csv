@@ -24,3 +24,4 @@ R017,2026-12-20,aadbf59,ha_slice,sign-off (stopped),0.0087,0,-0.0196,0,0,4171,la
 R018,2026-12-20,fdefb5c,ha_slice,GDS,0.0454,0,0.0042,0,0,4186,67 kept hold buffers before the 33 port-retimed flops after the tree's repair; the global route's repair stopped on 79 port paths; 11990 router violations to 0 in 7 passes (42 min); 47.4% routed
 R019,2026-12-20,fdefb5c,ha_slice,sign-off,-0.0201,-0.2016,0.0069,0,0,4186,layout of R018; SIGNOFF OPEN: every check passes but setup func SS (18 endpoints, listed); IR 0.28%; power 15.7 mW; mutants 29 of 30 and 20 of 20
 R020,2026-12-20,54a8d35 (branch r020),ha_slice,global route (stopped),-0.0155,,0.0150,0,,,trial: port hold buffers after the global route's repair; repair clean at +70.5 ps; 99 buffers (3 per port flop) left the port paths at -15.5 ps setup by estimate; not landed
+R021,2026-12-20,cfdc080,ha_slice,ECO (route stopped),-0.0201,-0.2016,0.0085,,160,,own extraction before repair; setup +22.6 ps after repair by its own timer (1 VT swap and 11 buffers); router 859 then 169 then DRT-1231 in pass 3; R010's violations came from extraction rewriting the wires; no database

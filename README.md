@@ -105,7 +105,10 @@ Open, each with its figure in `signoff/pending`:
   top's figures are those of the previous slice.
 - Top hold in both modes, slew, port-register skew, IR drop on VSS, the
   gate-level errors run (a bench fault, fixed) and flat timing (run R013).
-- The slice's ECO stage does not route clean yet (run R010).
+- The slice's ECO stage now repairs on its own extraction (setup from
+  -20.1 ps to +22.6 ps at SS by its timer), but its route stopped in the
+  third pass on DRT-1231 at a flop's scan-enable pin. It writes no
+  database yet, and the finish takes the routed one (run R021).
 
 ## Building and testing
 
@@ -126,7 +129,7 @@ targets:
 | `make check-scan-shift`, `make check-four-state` | scan flush of every chain, four-state reset run |
 | `make check-slice`, `make check-top`, `make check-final` | own floorplan, pin, layer, cell-list and SLVT checks |
 | `make check-selftest`, `make check-sim-selftest`, `make check-flat-selftest` | each own check fails on its bad inputs in `tests/cases/` |
-| `make slice-eco` | ECO trial on the routed slice (its router step does not route clean yet, run R010) |
+| `make slice-eco` | ECO stage on the routed slice, with repair on extracted wires and a route of the touched nets. `make slice-final` takes its database when there is one (its route does not finish yet, run R021) |
 | `make top-bumps` | writes the top's IR-drop feed points, `signoff/ha_top.bumps.toml` |
 | `make model` | both Murphi models with rumur (outside CI, about 6 minutes) |
 | `make pictures` | small layout pictures of both final databases |
