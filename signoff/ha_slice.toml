@@ -23,16 +23,17 @@ sdc  = ["constraints/ha_slice.sdc"]
 # The top's steering and skid registers sit in its north band, up to about
 # 450 um of wire from a slice's pins, so each side gets half the period. The
 # reset and the participant mask are retimed by one flop at the pin and come
-# from the south band, so the top keeps 1 ns of their cycle.
+# from the south edge, so the top keeps 940 ps of their cycle and the slice
+# 310 ps (Specification 11.2).
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.0, 1.0]
+input_ns  = [0.0, 0.94]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "cfg_participants*"
-input_ns  = [0.0, 1.0]
+input_ns  = [0.0, 0.94]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
