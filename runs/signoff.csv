@@ -1,17 +1,17 @@
 name,figure,value
-ha_slice,bench_cycles,7284
-ha_slice,cell_area_um2,3685.43
+ha_slice,bench_cycles,7401
+ha_slice,cell_area_um2,3668.97
 ha_slice,core_area_um2,8836.76
 ha_slice,die_area_um2,9259.23
 ha_slice,excepted_endpoints,0
 ha_slice,exceptions,2
-ha_slice,hold_slack_ns,0.006857
+ha_slice,hold_slack_ns,0.01013
 ha_slice,period_ns,1.25
-ha_slice,power_mw,15.6972
-ha_slice,setup_slack_ns,-0.020087
+ha_slice,power_mw,15.4339
+ha_slice,setup_slack_ns,0.0261
 ha_slice,synth_cells,25255
 ha_slice,timed_endpoints,14938
-ha_slice,wire_length_um,253200
+ha_slice,wire_length_um,253659
 ha_top,bench_cycles,1513
 ha_top,bench_latency_cycles,10
 ha_top,bench_out_per_kcycle,1000
