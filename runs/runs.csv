@@ -24,4 +24,13 @@ R017,2026-12-20,aadbf59,ha_slice,sign-off (stopped),0.0087,0,-0.0196,0,0,4171,la
 R018,2026-12-20,fdefb5c,ha_slice,GDS,0.0454,0,0.0042,0,0,4186,67 kept hold buffers before the 33 port-retimed flops after the tree's repair; the global route's repair stopped on 79 port paths; 11990 router violations to 0 in 7 passes (42 min); 47.4% routed
 R019,2026-12-20,fdefb5c,ha_slice,sign-off,-0.0201,-0.2016,0.0069,0,0,4186,layout of R018; SIGNOFF OPEN: every check passes but setup func SS (18 endpoints, listed); IR 0.28%; power 15.7 mW; mutants 29 of 30 and 20 of 20
 R020,2026-12-20,54a8d35 (branch r020),ha_slice,global route (stopped),-0.0155,,0.0150,0,,,trial: port hold buffers after the global route's repair; repair clean at +70.5 ps; 99 buffers (3 per port flop) left the port paths at -15.5 ps setup by estimate; not landed
+R021,2026-12-20,eb287f0,ha_top,flat timing (sta only),-0.1460,-0.6428,-0.1002,,,,flat timing of R013 with the port reference of the top's sign-off; views with extracted wires and no driver move the top's own func FF hold from -26.7 to -73.4 ps against flat -100.2 ps
+R022,2026-12-20,c3b0dd7,ha_slice,GDS,0.0618,0,0.0150,0,0,4169,budget 940/310 ps for the reset and mask; layer RC fitted to R018's extraction; setup margin 60 ps; flow figures at global route; 12555 router violations to 0 in 7 passes (2 h on 6 threads); 47.2% routed
+R023,2026-12-20,4a8f564,ha_top,global route (stopped),0.0126,,0.0199,,,,repair margins 20%, test_mode repaired, balanced levels, straps past the halo-edge rails; hold margin 46 then 20 ps; stopped for the views' fault
+R024,2026-12-20,4873632,ha_top,global route (stopped),0.0105,,-0.1077,,,,views with extracted wires; hold -107.7 ps at u_slice2 inputs at FF, upper slices clocked over 80 um from the channel
+R025,2026-12-20,ddc3036,ha_top,global route (stopped),0.0110,,-0.1386,0,,,leaf per slice clock pin did not change the slices' clock nets; hold -138.6 ps at slice inputs at FF
+R026,2026-12-20,4e6952a,ha_slice,sign-off,0.0261,0,0.0101,0,0,4169,layout of R022; SIGNOFF PASS (28 groups); hold SS +32.2 TT +19.6 FF +10.1 ps; IR 0.28%/0.27%; power 15.43 mW; mutants 29 of 30 and 20 of 20
 R027,2026-12-20,cfdc080,ha_slice,ECO (route stopped),-0.0201,-0.2016,0.0085,,160,,own extraction before repair; setup +22.6 ps after repair by its own timer (1 VT swap and 11 buffers); router 859 then 169 then DRT-1231 in pass 3; R010's violations came from extraction rewriting the wires; no database
+M003,2026-12-20,0ea3265,models,rumur,,,,,,,2 threads; message cut to 4 requests together: 9.0M states 175 s; pipeline 4.7M states 227 s; no error; outside reader fails under all three holder rules (C7); narrower hold passes
+S001,2026-12-20,3ad74c9,ha_top,gate-level replay,,,,,,,seed 512 not reproduced; bench register-port race fixed; kit flop models race in zero-delay runs (make case-kit-flop-race)
+B004,2026-12-20,c3ac447,both,CI dry run,,,,,,,13 of 13 steps pass in 49.3 min at 6 threads on a loaded machine; coverage slice 100% and 99.1%, top 100% and 100%; mutants slice 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20
