@@ -10,105 +10,113 @@ their output. The design is SystemVerilog, implemented on ASAP7 at 800 MHz
 with a restricted cell list, with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-![ha_top routed](doc/images/ha_top.png)
+![ha_slice routed](doc/images/ha_slice.png)
 
-*The routed top (run R013): eight slices in two rows of four, steering and
-merge in the north band beside the mesh-stop pins, the register block in the
-south band, and clock, hold and repair buffers along the bands and channels.
-The routed slice of run R018 is in `doc/images/ha_slice.png`.*
+*The routed slice of run R022, signed off in run R026: the two register
+files against the west edge, the cell area shaded, with the mesh-stop pins
+on the north edge. The routed top of run R013 is in `doc/images/ha_top.png`.*
 
-**Status: not signed off.** Both levels are routed to GDS and have had a
-full sign-off run in both modes. The slice at its freeze outline (runs R014
-to R019) fails sign-off only on setup at the slow corner: -20.1 ps over 18
-endpoints in its latest run (R019), after +8.7 ps with hold short at 33
-port flops in run R017. Its sign-off verdict is SIGNOFF OPEN: everything
-else passes, and the miss is listed. The next change is the reset and
-participant-mask input budget, which leaves too little room for both the
-setup and the hold margin (run R018's record). The top was
-routed against the previous slice (run R013) and fails on hold in both
-modes, slew, port-register skew, IR drop on VSS and flat timing; each miss,
-its cause and the planned fix are in `signoff/pending` and the run records.
-The top has not yet been rebuilt against the slice at its freeze outline.
+**Status: the slice is signed off, the top is not.** The slice at its
+freeze outline gives SIGNOFF PASS (run R026, layout of run R022 at commit
+c3b0dd7): setup +26.1 ps and hold +32.2 ps at SS, hold +10.1 ps at FF, and
+every other group passes. The top has been rebuilt at its freeze outline
+only as far as global routing (runs R023 to R025). Its views now carry the
+slice's wires (run R021), and with them hold at the slices' inputs fails by
+up to 139 ps at FF after global routing, which no repair margin reaches
+(run R025). Its routed figures are still those of run R013, built with the
+slices of run R007. Every open item, with its figure and cause, is in
+`signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measurement, with the run (see `runs/`) and the commit of the layout behind
 it. Sign-off figures are the `signoff` command's, on extracted wires at every
-corner. Slice layouts: R007 at b3e9668 (126.9 x 79.38 um), R014 at 8ce3f14,
-R016 at aadbf59 and R018 at fdefb5c (121.608 x 76.14 um). The top of run
-R013 is the layout of commit 176a310 with the slices of run R007.
+corner. The slice of runs R022 and R026 is the layout of commit c3b0dd7 at
+121.608 x 76.14 um. The top of run R013 is the layout of commit 176a310
+at 570.24 x 285.12 um with the slices of run R007.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, slice, func | slack >= 0 at SS with 5% OCV | SS -20.1 ps (18 endpoints, TNS -201.6 ps), TT +98.2 ps, FF +123.5 ps; best SS +8.7 ps in R017 with hold short | R019 | fdefb5c |
-| Core clock setup, top, func | slack >= 0 | SS +16.2 ps, TT +250.0 ps, FF +320.1 ps | R013 | 176a310 |
-| Shift clock setup, 100 MHz | slack >= 0 | slice +8,729.9 ps at SS; top +4,994.3 ps | R019, R013 | fdefb5c, 176a310 |
-| Hold, slice, both modes | slack >= 0 at SS and FF | SS +25.5 ps, TT +14.1 ps, FF +6.9 ps | R019 | fdefb5c |
-| Hold, top, func | slack >= 0 | FF -26.7 ps (157 endpoints, steering to the slices' inputs), TT -7.0 ps, SS met | R013 | 176a310 |
-| Hold, top, shift | slack >= 0 | SS -401 ps, FF -274 ps between the two domains' trees; output hold -294 ps at `reg_rdata` | R013 | 176a310 |
-| Flat timing across the hierarchy | slack >= 0 | func slow: setup -218.5 ps, hold -27.1 ps; func fast: setup +84.8 ps, hold -100.2 ps (own script) | R013 | 176a310 |
-| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 | R013 | 9117985 |
-| Latency, last response to completion | at most 11 cycles | 10 | R013 | 9117985 |
-| Cells per slice | planned 22,000 (limit file 44,000) | 25,255 synthesized, 27,021 routed without fill and taps | R018 | fdefb5c |
-| Cells of the top's own | planned 12,000 (limit file 24,000) | 24,676 synthesized, 31,163 routed | R013 | 176a310 |
+| Core clock setup, slice, func | slack >= 0 at SS with 5% OCV | SS +26.1 ps, TT +140.9 ps, FF +175.5 ps | R026 | c3b0dd7 |
+| Core clock setup, top, func | slack >= 0 | SS +16.2 ps, TT +250.0 ps, FF +320.1 ps, with views that lacked the slice's wires | R013 | 176a310 |
+| Shift clock setup, 100 MHz | slack >= 0 | slice +8,776.1 ps at SS; top +4,994.3 ps | R026, R013 | c3b0dd7, 176a310 |
+| Hold, slice, both modes | slack >= 0 at SS and FF | SS +32.2 ps, TT +19.6 ps, FF +10.1 ps | R026 | c3b0dd7 |
+| Hold, top, func | slack >= 0 | FF -26.7 ps (157 endpoints, steering to the slices' inputs), TT -7.0 ps, SS met; -138.6 ps at the slices' inputs at FF by the flow's estimate at the freeze outline | R013, R025 | 176a310, ddc3036 |
+| Hold, top, shift | slack >= 0 | between the domains: SS +3.7 ps with the shift exceptions, each shown to end on a deselected D input (own check); inside the core domain the func paths, FF -26.7 ps, TT -7.0 ps; output hold +103.4 ps | R013 database, constraints of 6ee0ee7 | 176a310 |
+| Flat timing across the hierarchy | slack >= 0 | func slow: setup -146.0 ps, hold -27.1 ps; func fast: setup +153.6 ps, hold -100.2 ps (own script) | R013, R021 | 176a310 |
+| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 (top bench, 17 of 17) | top bench run | 8262455 |
+| Latency, last response to completion | at most 11 cycles | 10 | top bench run | 8262455 |
+| Cells per slice | planned 25,300; the specification's limit gives 44,000 | 25,255 synthesized, 27,061 routed without fill and taps | R022 | c3b0dd7 |
+| Cells of the top's own | planned 24,700; the specification's limit gives 24,000 | 24,676 synthesized (22,762 without buffers and ties, at most 36,000 by the sign-off size check), 31,163 routed | R005, R013 | 176a310 |
 | Tracker entries per slice | 24 to 48 | 24 | R001, R002 | 8dd8e4f |
-| Slice utilization | 48% | 47.4% routed (own check) | R018 | fdefb5c |
-| Slice outline | 1.6:1 | 121.608 x 76.14 um (1.597) | R014 | 8ce3f14 |
-| Top outline | 2:1, long edge north | 570.24 x 285.12 um with the slices of R007; 552.96 x 276.48 um by the outline script for R014's slice, not built | R013 | 176a310 |
-| Channels between slices | at most 12 um | 11.916 um widest | R011 | 176a310 |
-| SLVT share per level | at most 32% | slice 16.4% routed, top 12.8% at global route | R018, R011 | fdefb5c, 176a310 |
-| Cell list at every stage | no instance outside it | pass at every saved stage of both levels | R014, R011 | 8ce3f14, 176a310 |
+| Slice utilization | 48% | 47.2% routed (own check) | R022 | c3b0dd7 |
+| Outlines at RTL freeze | slice 121.608 x 76.14 um, top 552.96 x 276.48 um | slice built and signed off at its outline; top built to global routing only | R026, R025 | c3b0dd7, ddc3036 |
+| Channels between slices | at most 12 um | 11.448 um between columns and 10.26 um between rows at the freeze outline | R025 | ddc3036 |
+| SLVT share per level | at most 32% | slice 15.9% routed, top 12.8% at global route | R022, R011 | c3b0dd7, 176a310 |
+| Cell list at every stage | no instance outside it | pass at every saved stage of both levels | R022, R011 | c3b0dd7, 176a310 |
 | North-edge pin order | the stop's order | pass, 306 pins (own check) | R011 | 176a310 |
-| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (sign-off routing check) | R019, R013 | fdefb5c, 176a310 |
-| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD pass, VSS 6.64% | R019, R013 | fdefb5c, 176a310 |
-| Power | | slice 15.7 mW in the workload run (register files from their Liberty, an estimate); top 137.6 mW with each slice at its own run's 15.77 mW | R019, R013 | fdefb5c, 176a310 |
-| Clock latency and skew at port registers | within 5% of the period or 30 ps | slice 255 ps at SS, 4.7 ps; top 83.8 ps at one of 216 port registers | R019, R013 | fdefb5c, 176a310 |
-| Slew, capacitance | kit limits | slice pass; top 401 pins over 320 ps at SS, one output at 95.1 fF | R019, R013 | fdefb5c, 176a310 |
-| Router violations and overflow | none | slice 0 and 0; top 0 and 0 | R018, R013 | fdefb5c, 176a310 |
-| DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck); top pass (DRC on 337 of 1,682 windows, LVS traced) | R019, R013 | fdefb5c, 176a310 |
-| Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%, top 100% and 100% | R019, R013 | fdefb5c, 9117985 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20; top pass | R019, R013 | fdefb5c, 9117985 |
-| Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top; 892 or 893 flops per slice chain, 1,588 per top core chain, 83 in the register domain (own check) | R013, R018 | 176a310, fdefb5c |
-| Control outputs after reset | never unknown | routed slice pass; routed top fails with R007's slices (their `scan_out`), passes with R014's slice netlist (own four-state run) | R018, R013 | fdefb5c, 176a310 |
+| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (sign-off routing check) | R026, R013 | c3b0dd7, 176a310 |
+| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD pass, VSS 6.64% at the halo-edge rails, which the grid now reaches (763 vias per rail, not yet analysed) | R026, R013, R023 | c3b0dd7, 176a310 |
+| Power | | slice 15.43 mW in the workload run (register files from their Liberty, an estimate); top 137.6 mW with the slices of run R007 | R026, R013 | c3b0dd7, 176a310 |
+| Clock latency and skew at port registers | within 5% of the period or 30 ps | slice 244.8 ps mean at SS, 6.1 ps; top 83.8 ps at one of 216 port registers | R026, R013 | c3b0dd7, 176a310 |
+| Slew, capacitance | kit limits | slice pass (worst 270.5 ps, 19.3 fF); top 401 pins over 320 ps at SS, one output at 95.1 fF | R026, R013 | c3b0dd7, 176a310 |
+| Router violations and overflow | none | slice 0 and 0; top 0 and 0 (R013), overflow 0 at the freeze outline (R025) | R022, R013, R025 | c3b0dd7, 176a310, ddc3036 |
+| DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck); top pass (DRC on 337 of 1,682 windows, LVS traced) | R026, R013 | c3b0dd7, 176a310 |
+| Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%, top 100% and 100% | R026, B004 | c3b0dd7, c3ac447 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20; top 27 and 19 | R026, B004 | c3b0dd7, c3ac447 |
+| Scan chains | 4 per slice and 4 in the top, 36 ports | slice chains of 892 to 893 flops flush on the routed slice of R022; all 36 chains flush on the routed top of R013 (own check) | R022, R013 | c3b0dd7, 176a310 |
+| Control outputs after reset | never unknown | routed slice of R022 pass; routed top of R013 fails with R007's slices (their `scan_out`) and passes with a newer slice's netlist (own four-state run) | R022, R013 | c3b0dd7, 176a310 |
 
-Worst slack by mode and corner, in ps, from the sign-off runs (slice R019,
-top R013) and from the own flat timing of the top with its eight slices
-(R013, slow and fast corners only):
+Worst slack by mode and corner, in ps, from the sign-off runs (slice R026,
+top R013 with its constraints of the time) and from the own flat timing of
+the top of R013 with its eight slices (run R021, slow and fast corners only):
 
 | Level | Mode | SS setup | SS hold | TT setup | TT hold | FF setup | FF hold |
 |---|---|---|---|---|---|---|---|
-| slice | func | -20.1 | +25.5 | +98.2 | +14.1 | +123.5 | +6.9 |
-| slice | shift | +8,729.9 | +25.5 | +8,848.2 | +14.1 | +8,873.5 | +6.9 |
+| slice | func | +26.1 | +32.2 | +140.9 | +19.6 | +175.5 | +10.1 |
+| slice | shift | +8,776.1 | +32.2 | +8,890.9 | +19.6 | +8,925.6 | +10.1 |
 | top | func | +16.2 | +3.7 | +250.0 | -7.0 | +320.1 | -26.7 |
 | top | shift | +4,994.3 | -400.9 | +5,124.4 | -319.2 | +5,195.8 | -273.7 |
-| flat | func | -218.5 | -27.1 | | | +84.8 | -100.2 |
+| flat | func | -146.0 | -27.1 | | | +153.6 | -100.2 |
 | flat | shift | +1,194.9 | -400.9 | | | +1,222.2 | -273.7 |
+
+The top's shift hold between the domains reads +3.7 ps at SS, -7.0 ps at TT
+and -26.7 ps at FF with the shift exceptions of commit 6ee0ee7 on the same
+database, the last two inside the core domain (the func paths).
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (with the five
-protocol cases DR-18 to DR-22, each driven at the top's pins), the protocol
-models, the full-size RTL of both levels, both testbenches with coverage and
-mutants above their bars, the cell list, the constraints of both modes, both
-levels from synthesis to GDS with no router violation, a full sign-off run
-at both levels, and the project's own checks (floorplan, pins, layers, cell
-list, SLVT share, scan flush of all 36 chains, four-state reset run, flat
-timing) with self-tests that fail on bad inputs.
+Closed: the specification, interface and design review (rows DR-1 to DR-22
+and the review cases R1 to R5, each run at the top's pins), the protocol
+models (run M003), the full-size RTL of both levels, frozen with its
+outlines, both testbenches with coverage and mutants above their bars, the
+cell list, the constraints of both modes with the shift exceptions and their
+own proof, the slice from synthesis to a signed-off GDS (SIGNOFF PASS, run
+R026), and the project's own checks (floorplan, pins, layers, cell list,
+SLVT share, scan flush, four-state reset run, flat timing, shift domains)
+with self-tests that fail on bad inputs.
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice setup at SS, -20.1 ps over 18 endpoints (run R019). Three runs
-  (R015, R017, R019) missed it or hold, and a trial (R020) showed that the
-  33 port-retimed flops' 210 ps inside budget cannot hold both margins.
-- The top against the slice at its freeze outline: not yet built, so the
-  top's figures are those of the previous slice.
-- Top hold in both modes, slew, port-register skew, IR drop on VSS, the
-  gate-level errors run (a bench fault, fixed) and flat timing (run R013).
-- The slice's ECO stage now repairs on its own extraction (setup from
-  -20.1 ps to +22.6 ps at SS by its timer), but its route stopped in the
-  third pass on DRT-1231 at a flop's scan-enable pin. It writes no
-  database yet, and the finish takes the routed one (run R021).
+- The top at its freeze outline with the signed-off slice: built to global
+  routing only (runs R023 to R025). Hold at the slices' inputs fails at FF
+  by up to 139 ps once the views carry the slice's wires (run R025), so the
+  top's tree must balance the slices' clock pins at FF as well as SS.
+- The top's routed figures (hold, slew, port-register skew, IR drop on VSS,
+  flat timing) are still those of run R013. The fixes for each are in the
+  flow since runs R021 to R025 (slew and capacitance margins, the repaired
+  `test_mode` net, views with wires and a pin slew limit, balanced tree
+  levels, straps past the halo-edge rails) and are not yet routed.
+- The ECO stage repairs on its own extraction but its route stopped on
+  DRT-1231 (run R027); the slice meets timing without it.
+- The top bench's seed 512 under the kit's cell models is not reproduced
+  (run S001); CI takes 49 min against the 20 min aim (run B004).
+
+The flow's own IR-drop report does not run on the top, because the flow
+knows no feed points there and stops on PSM-0021 (run R013). The sign-off
+command's `ir` check, with the bump feed points of `signoff/ha_top.bumps.toml`,
+is the top's IR-drop analysis.
 
 ## Building and testing
 
