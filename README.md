@@ -45,8 +45,8 @@ at 570.24 x 285.12 um with the slices of run R007.
 | Hold, top, func | slack >= 0 | FF -26.7 ps (157 endpoints, steering to the slices' inputs), TT -7.0 ps, SS met; -138.6 ps at the slices' inputs at FF by the flow's estimate at the freeze outline | R013, R025 | 176a310, ddc3036 |
 | Hold, top, shift | slack >= 0 | between the domains: SS +3.7 ps with the shift exceptions, each shown to end on a deselected D input (own check); inside the core domain the func paths, FF -26.7 ps, TT -7.0 ps; output hold +103.4 ps | R013 database, constraints of 6ee0ee7 | 176a310 |
 | Flat timing across the hierarchy | slack >= 0 | func slow: setup -146.0 ps, hold -27.1 ps; func fast: setup +153.6 ps, hold -100.2 ps (own script) | R013, R021 | 176a310 |
-| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 (top bench, 17 of 17) | top bench run | 8262455 |
-| Latency, last response to completion | at most 11 cycles | 10 | top bench run | 8262455 |
+| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 (top bench, 17 of 17) | B005 | 8262455 |
+| Latency, last response to completion | at most 11 cycles | 10 | B005 | 8262455 |
 | Cells per slice | planned 25,300; the specification's limit gives 44,000 | 25,255 synthesized, 27,061 routed without fill and taps | R022 | c3b0dd7 |
 | Cells of the top's own | planned 24,700; the specification's limit gives 24,000 | 24,676 synthesized (22,762 without buffers and ties, at most 36,000 by the sign-off size check), 31,163 routed | R005, R013 | 176a310 |
 | Tracker entries per slice | 24 to 48 | 24 | R001, R002 | 8dd8e4f |
