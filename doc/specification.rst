@@ -908,6 +908,37 @@ are bounded in the same way. ``clk_scan`` is timed only in mode shift, where
 case analysis on ``test_mode`` selects it at both multiplexers, and the scan
 ports are timed against it with 4 ns each way.
 
+11.5 Repair margins
+-------------------
+
+The flow repairs timing on estimated wires, and sign-off times extracted
+ones, so every repair keeps a margin above the gap between the two. The
+slice's wires are estimated with layer values fitted to its own routed
+layout and sign-off extraction (``flow/ha_slice/layer_rc.tcl``, written by
+``make slice-rc``). The gap that remains, and the margins derived from it,
+are the following.
+
+=========  =====  =========================================  ==========
+Level      Check  Gap, estimate against extraction           Margin
+=========  =====  =========================================  ==========
+slice      setup  42 ps median, 50 ps at the 90th            60 ps
+                  percentile of the 100 worst endpoints
+                  (87 ps and 97 ps with the platform's
+                  values, run R022)
+slice      hold   4 to 6 ps read worse by flat timing than   15 ps
+                  by the slice alone, and 10 ps of
+                  uncertainty
+top        setup  met with 10 ps in run R013                 10 ps
+top        hold   within 11 ps at the 90th percentile of     20 ps
+                  the 500 worst FF endpoints (run R023)
+=========  =====  =========================================  ==========
+
+The slice's margin of 60 ps left +26.1 ps at sign-off (run R026). The rest of
+the gap comes from coupling and from the detailed route's detours, which no
+layer value can carry. The top still uses the platform's values. Its hold at
+the slices' inputs is not a question of margin: it fails at FF by more than
+any margin can buy without breaking setup at SS (run R025).
+
 12. Latency Budget
 ==================
 
