@@ -77,6 +77,31 @@ puts -nonewline $lib_file [join $lines \n]
 close $lib_file
 
 # ---------------------------------------------------------------- abstract
+# M9 holds nothing but the supply straps, which are the pins, so its
+# obstruction is dropped. Left in, it would cover the straps that the bumps
+# land on. M8 keeps its obstruction, because its straps are no pins.
 if {$corner eq "slow" && $mode eq "func"} {
-    write_abstract_lef -bloat_occupied_layers [file join $::env(VIEWS_DIR) ha_top.lef]
+    set lef_path [file join $::env(VIEWS_DIR) ha_top.lef]
+    write_abstract_lef -bloat_occupied_layers $lef_path
+
+    set lef_file [open $lef_path]
+    set lines {}
+    set obstruction 0
+    set dropped 0
+    foreach line [split [read $lef_file] \n] {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obstruction 1
+        } elseif {$obstruction && [regexp {^\s*END\s*$} $line]} {
+            set obstruction 0
+        }
+        if {$obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set dropped [expr {$layer eq "M9"}]
+        }
+        if {$obstruction && $dropped} continue
+        lappend lines $line
+    }
+    close $lef_file
+    set lef_file [open $lef_path w]
+    puts -nonewline $lef_file [join $lines \n]
+    close $lef_file
 }

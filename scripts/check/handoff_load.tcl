@@ -65,7 +65,9 @@ proc liberty_pins {path} {
     set pin ""
     set related ""
     foreach line [split [read_text $path] \n] {
-        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        if {[regexp {^\s*bus\s*\(} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
             set pin [string map {\\ ""} $pin]
         } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
             dict set pins $pin $direction
@@ -182,7 +184,7 @@ if {$::env(LOAD_PART) eq "views"} {
     set_input_delay 0 -clock [lindex $clocks 0] [all_inputs -no_clocks]
     set_output_delay 0 -clock [lindex $clocks 0] [all_outputs]
     foreach corner $corners {
-        set paths [find_timing_paths -corner $corner -path_delay min_max]
+        set paths [find_timing_paths -scenes $corner -path_delay min_max]
         if {[llength $paths] < 2} {
             fail "the $corner corner times no path through the block"
         }
@@ -237,9 +239,9 @@ if {$::env(LOAD_PART) eq "netlist"} {
     if {![llength $setup] || ![llength $hold]} {
         fail "no timed path in $mode at $corner"
     }
-    puts [format "LOAD PASS %s netlist %s %s: clocks %s, worst setup %.1f ps, hold %.1f ps" \
-              $name $mode $corner [lmap clock [all_clocks] {get_name $clock}] \
-              [expr {[[lindex $setup 0] slack] * 1e12}] [expr {[[lindex $hold 0] slack] * 1e12}]]
+    puts [format "LOAD PASS %s netlist %s %s: clocks %s, worst setup %.1f, hold %.1f" \
+              $name $mode $corner [lmap clock [all_clocks] {sta::get_name $clock}] \
+              [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
     exit 0
 }
 
