@@ -68,15 +68,17 @@ define handoff_common
 endef
 
 # ---------------------------------------------------------------- slice
-# LEF and Liberty as the top uses them, one session per corner
+# LEF and Liberty as the top uses them, one session per corner. The writer
+# leaves its own SDC and SPEF files behind under the names of the hand-off
+# files, so it works in a folder of its own.
 handoff-slice: handoff-inputs
 	$(call handoff_common,ha_slice,$(SLICE_CONFIG),,fakeregfile_64x64)
 	printf "%s\n" $(HANDOFF_CORNERS) | xargs -P $(HANDOFF_JOBS) -I {} bash -c \
 	    'VIEW_CORNER={} VIEW_SETTINGS=$(HANDOFF_DIR)/ha_slice/logs/settings.tcl \
-	     SLICE_DB=$(BUILD)/ha_slice/final.odb SLICE_SDC=constraints/ha_slice.sdc VIEWS_DIR=$(HANDOFF_DIR)/ha_slice \
+	     SLICE_DB=$(BUILD)/ha_slice/final.odb SLICE_SDC=constraints/ha_slice.sdc VIEWS_DIR=$(HANDOFF_DIR)/ha_slice/logs/views \
 	         $(HANDOFF_OPENROAD) flow/ha_top/write_views.tcl > $(HANDOFF_DIR)/ha_slice/logs/views_{}.log 2>&1 \
 	     || { tail -5 $(HANDOFF_DIR)/ha_slice/logs/views_{}.log; exit 1; }'
-	rm -f $(addprefix $(HANDOFF_DIR)/ha_slice/ha_slice_,$(addsuffix .sdc,$(HANDOFF_CORNERS)))
+	mv $(HANDOFF_DIR)/ha_slice/logs/views/ha_slice.lef $(HANDOFF_DIR)/ha_slice/logs/views/ha_slice_*.lib $(HANDOFF_DIR)/ha_slice/
 
 # ---------------------------------------------------------------- top
 # Liberty per corner and mode, because func and shift clock the registers

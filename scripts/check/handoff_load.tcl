@@ -39,7 +39,7 @@ proc read_text {path} {
 }
 
 # ---------------------------------------------------------------- LEF and Liberty pins
-# {pin direction} of the abstract's signal pins
+# {pin {direction use}} of every pin of the abstract
 proc lef_pins {path} {
     set pins {}
     set pin ""
@@ -48,10 +48,8 @@ proc lef_pins {path} {
             set direction ""
         } elseif {$pin ne "" && [regexp {^\s*DIRECTION\s+(\S+)} $line -> direction]} {
         } elseif {$pin ne "" && [regexp {^\s*USE\s+(\S+)} $line -> use]} {
-            if {$use ni {POWER GROUND}} {
-                dict set pins $pin [string tolower $direction]
-            }
-        } elseif {$pin ne "" && [regexp "^\\s*END\\s+\\Q$pin\\E\\s*$" $line]} {
+            dict set pins $pin [list [string tolower $direction] $use]
+        } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> ended] && $ended eq $pin} {
             set pin ""
         }
     }
@@ -91,7 +89,10 @@ proc liberty_pins {path} {
 if {$::env(LOAD_PART) eq "views"} {
     set lef [view .lef]
     set lef_pins [lef_pins $lef]
-    if {![dict size $lef_pins]} {
+    set signal_pins [dict filter $lef_pins script {pin shape} {
+        expr {[lindex $shape 1] ni {POWER GROUND}}
+    }]
+    if {![dict size $signal_pins]} {
         fail "the abstract has no signal pin"
     }
 
@@ -125,7 +126,8 @@ if {$::env(LOAD_PART) eq "views"} {
 
     # Parent netlist: the block with every pin on a port of the same name
     set buses {}
-    foreach {pin direction} $lef_pins {
+    foreach {pin shape} $signal_pins {
+        set direction [lindex $shape 0]
         if {[regexp {^(.*)\[([0-9]+)\]$} $pin -> bus bit]} {
             set width [expr {[dict exists $buses $bus] ? max([lindex [dict get $buses $bus] 1], $bit + 1) : $bit + 1}]
             dict set buses $bus [list $direction $width]
@@ -171,7 +173,7 @@ if {$::env(LOAD_PART) eq "views"} {
 
     # Every corner must time the block: clocks on its clock pins and each
     # corner's worst path through it.
-    set clocks [lmap pin [dict keys $lef_pins] {
+    set clocks [lmap pin [dict keys $signal_pins] {
         if {![regexp {^clk} $pin]} continue
         set pin
     }]
@@ -189,7 +191,7 @@ if {$::env(LOAD_PART) eq "views"} {
             fail "the $corner corner times no path through the block"
         }
     }
-    puts "LOAD PASS $name views: [dict size $lef_pins] pins in the abstract and in each of\
+    puts "LOAD PASS $name views: [dict size $signal_pins] signal pins in the abstract and in each of\
           [llength $corners] models, [llength $first_arcs] arcs each, linked under ${name}_parent"
     exit 0
 }
@@ -211,7 +213,7 @@ if {$::env(LOAD_PART) eq "netlist"} {
     set sdc     [view _$mode.sdc]
 
     # The kit's Liberty gives some output pins a timing group of their own
-    suppress_message STA 1212
+    suppress_msg 1212
     foreach path $::env(LOAD_LIBS) {
         read_liberty $path
     }
@@ -225,8 +227,8 @@ if {$::env(LOAD_PART) eq "netlist"} {
 
     # Every port of the abstract must be a port of the netlist
     if {[file readable [file join $dir $name.lef]]} {
-        foreach pin [dict keys [lef_pins [file join $dir $name.lef]]] {
-            if {[get_ports -quiet $pin] eq ""} {
+        dict for {pin shape} [lef_pins [file join $dir $name.lef]] {
+            if {[lindex $shape 1] ni {POWER GROUND} && [get_ports -quiet $pin] eq ""} {
                 fail "pin $pin of the abstract is missing in the netlist"
             }
         }
@@ -234,14 +236,18 @@ if {$::env(LOAD_PART) eq "netlist"} {
     if {![llength [all_clocks]]} {
         fail "$mode defines no clock"
     }
-    set setup [find_timing_paths -path_delay max]
-    set hold  [find_timing_paths -path_delay min]
-    if {![llength $setup] || ![llength $hold]} {
-        fail "no timed path in $mode at $corner"
+    # Each search frees the paths of the one before, so every slack is read
+    # at once.
+    set slacks {}
+    foreach side {max min} {
+        set path [lindex [find_timing_paths -path_delay $side] 0]
+        if {$path eq ""} {
+            fail "no timed path in $mode at $corner"
+        }
+        lappend slacks [get_property $path slack]
     }
     puts [format "LOAD PASS %s netlist %s %s: clocks %s, worst setup %.1f, hold %.1f" \
-              $name $mode $corner [lmap clock [all_clocks] {sta::get_name $clock}] \
-              [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+              $name $mode $corner [lmap clock [all_clocks] {sta::get_name $clock}] {*}$slacks]
     exit 0
 }
 
