@@ -156,7 +156,7 @@ handoff-selftest: slice-cells
 	    $(HANDOFF_OPENROAD) scripts/check/cell_report.tcl > $(HANDOFF_DIR)/selftest/outside.log 2>&1 \
 	    && { echo "SELFTEST FAIL: the cell report passed a withdrawn flop"; exit 1; } || true
 	tail -n 1 $(HANDOFF_DIR)/selftest/outside.log | grep -q "^CELLS FAIL ha_slice: outside the list: SDFHx1_ASAP7_75t_SL"
-	grep -q "^1 instances lie outside the approved list" $(HANDOFF_DIR)/selftest/outside.cells.txt
+	grep -q "^1 instance lies outside the approved list: SDFHx1_ASAP7_75t_SL (1)" $(HANDOFF_DIR)/selftest/outside.cells.txt
 	rm -f $(HANDOFF_DIR)/selftest/outside.odb
 	REPORT_DB=$(HANDOFF_DIR)/selftest/missing.odb REPORT_APPROVED=$(SLICE_CELLS)/approved.txt \
 	REPORT_OUT=$(HANDOFF_DIR)/selftest/missing.cells.txt \

@@ -83,7 +83,9 @@ puts $report [format "SLVT share: %d of %d logic instances (%.1f%%, limit %.0f%%
                   $slvt $logic $share $slvt_limit_pct]
 if {[dict size $outside]} {
     set names [lmap {name count} $outside {format "%s (%d)" $name $count}]
-    puts $report "[tcl::mathop::+ {*}[dict values $outside]] instances lie outside the approved list: [join $names {, }]"
+    set count [tcl::mathop::+ {*}[dict values $outside]]
+    puts $report "$count [expr {$count == 1 ? "instance lies" : "instances lie"}] outside the approved list:\
+                  [join $names {, }]"
 } else {
     puts $report "No instance lies outside the approved list."
 }
