@@ -338,12 +338,12 @@ Block    Mode    SS setup    SS hold    FF setup    FF hold    Run
 =======  ======  ==========  =========  ==========  =========  =======
 top      func    +16.2       +3.7       +320.1      -26.7      R013
 top      shift   +4,994.3    -400.9     +5,195.8    -273.7     R013
-slice    func    -20.1       +25.5      +123.5      +6.9       R019
-slice    shift   +8,729.9    +25.5      +8,873.5    +6.9       R019
+slice    func    +26.1       +32.2      +175.5      +10.1      R026
+slice    shift   +8,776.1    +32.2      +8,925.6    +10.1      R026
 =======  ======  ==========  =========  ==========  =========  =======
 
-The slice's setup at SS was brought to +26.1 ps on the layout of run R022 by
-its sign-off run R026, whose record is not yet in the run table.
+The slice's figures are those of its sign-off run R026 (SIGNOFF PASS) on
+the layout of run R022.
 
 11. Estimates
 =============
@@ -360,9 +360,9 @@ rest on it and are estimates:
 12. Not Signed Off
 ==================
 
-The design is not signed off. The top has not yet been rebuilt against the
-slice at its freeze outline, so its views come from run R013, which failed
-sign-off with the slices of run R007. Its layout therefore holds a slice that
+The slice is signed off (run R026). The top is not. It has not yet been
+routed against the slice at its freeze outline, so its views come from run
+R013, which failed sign-off with the slices of run R007. Its layout therefore holds a slice that
 differs from the one delivered beside it, and its timing models use that
 slice's views. The open items stand in
 ``signoff/pending`` with their figures:

@@ -13,8 +13,8 @@ Tcl hooks.
 ![ha_slice routed](doc/images/ha_slice.png)
 
 *The routed slice of run R022, signed off in run R026: the two register
-files against the west edge, the cell area shaded, with the mesh-stop pins
-on the north edge. The routed top of run R013 is in `doc/images/ha_top.png`.*
+files against the west edge and the placed cells. The routed top of run
+R013 is in `doc/images/ha_top.png`.*
 
 **Status: the slice is signed off, the top is not.** The slice at its
 freeze outline gives SIGNOFF PASS (run R026, layout of run R022 at commit
@@ -146,6 +146,8 @@ line counts the passed and failed steps. Other targets:
 | `make slice-rc` | fits the slice's layer RC (`flow/ha_slice/layer_rc.tcl`) to its routed layout and sign-off extraction |
 | `make check-shift-domains` | shows that every path between the top's two domains in shift ends on a D input that `scan_en` deselects |
 | `make model` | both Murphi models with rumur (outside CI, about 7 minutes on 2 threads) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and cell-list report of both levels from the signed layouts and extractions, in `build/handoff/`, each view loaded by the tool that uses it |
+| `make handoff-selftest` | the cell report fails on a withdrawn flop and a missing layout, the load check on a model without a pin (`tests/cases/`) |
 | `make pictures` | small layout pictures of both final databases |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
@@ -173,6 +175,6 @@ The project needs these tools on the machine:
 | `flow/` | flow settings and Tcl hooks, `common/` shared by both levels |
 | `scripts/` | own checks, CI steps, layout pictures |
 | `signoff/` | sign-off configurations and the open items (`pending`); the `*.limits.toml` files are the specification's limits, unchanged |
-| `doc/` | specification, interface, design review, models |
+| `doc/` | specification, interface, design review, models, integration notes |
 | `runs/` | run table, sign-off figures and run records |
 | `tests/cases/` | bad inputs for the own checks |
