@@ -36,3 +36,4 @@ S001,2026-12-20,3ad74c9,ha_top,gate-level replay,,,,,,,seed 512 not reproduced; 
 B004,2026-12-20,c3ac447,both,CI dry run,,,,,,,13 of 13 steps pass in 49.3 min at 6 threads on a loaded machine; coverage slice 100% and 99.1%, top 100% and 100%; mutants slice 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20
 B005,2026-12-20,8262455,both,bench,,,,,,,top 17 of 17 with the review cases R1 to R5 and seed 512 (1000/2000/1000 per kcycle, latency 10, runs 40 s in all); slice 11 of 11 at 4bf506b
 B006,2026-12-20,cbd88e6,both,hand-off views,,,,,,,HANDOFF PASS: slice (layout of R022, extraction of R026) and top (R013); every load passes, cell lists pass (SLVT 15.9% and 12.8%), self-test passes
+B007,2026-12-21,c0fcd76,both,CI dry run,,,,,,,13 of 13 steps pass in 37.7 min at 10 threads on a clean clone with an empty HOME; the top's function run (coverage and mutants) takes 2261 s, the slice flow to placement 1032 s

@@ -111,7 +111,7 @@ Open, each with its figure in `signoff/pending`:
 - The ECO stage repairs on its own extraction but its route stopped on
   DRT-1231 (run R027); the slice meets timing without it.
 - The top bench's seed 512 under the kit's cell models is not reproduced
-  (run S001); CI takes 49 min against the 20 min aim (run B004).
+  (run S001); CI takes 37.7 min at 10 threads against the 20 min aim (run B007).
 
 The flow's own IR-drop report does not run on the top, because the flow
 knows no feed points there and stops on PSM-0021 (run R013). The sign-off
