@@ -37,3 +37,4 @@ B004,2026-12-20,c3ac447,both,CI dry run,,,,,,,13 of 13 steps pass in 49.3 min at
 B005,2026-12-20,8262455,both,bench,,,,,,,top 17 of 17 with the review cases R1 to R5 and seed 512 (1000/2000/1000 per kcycle, latency 10, runs 40 s in all); slice 11 of 11 at 4bf506b
 B006,2026-12-20,cbd88e6,both,hand-off views,,,,,,,HANDOFF PASS: slice (layout of R022, extraction of R026) and top (R013); every load passes, cell lists pass (SLVT 15.9% and 12.8%), self-test passes
 B007,2026-12-21,c0fcd76,both,CI dry run,,,,,,,13 of 13 steps pass in 37.7 min at 10 threads on a clean clone with an empty HOME; the top's function run (coverage and mutants) takes 2261 s, the slice flow to placement 1032 s
+R028,2026-12-21,77e6cfa (branch t_pinbuf),ha_top,global route (stopped),0.0127,,-0.1381,,,,trial: a BUFx16f beside each slice clock pin, views of the signed slice R022; hold at the slices' inputs unchanged at FF (-138.1 ps); not landed
