@@ -100,9 +100,10 @@ with self-tests that fail on bad inputs.
 Open, each with its figure in `signoff/pending`:
 
 - The top at its freeze outline with the signed-off slice: built to global
-  routing only (runs R023 to R025). Hold at the slices' inputs fails at FF
-  by up to 139 ps once the views carry the slice's wires (run R025), so the
-  top's tree must balance the slices' clock pins at FF as well as SS.
+  routing only (runs R023 to R025, trial R028). Hold at the slices' inputs
+  fails at FF by up to 139 ps once the views carry the slice's wires, with
+  or without a buffer beside each slice clock pin, so the top's tree must
+  balance the slices' clock at FF as well as at SS.
 - The top's routed figures (hold, slew, port-register skew, IR drop on VSS,
   flat timing) are still those of run R013. The fixes for each are in the
   flow since runs R021 to R025 (slew and capacitance margins, the repaired
