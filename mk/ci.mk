@@ -34,12 +34,13 @@ CI_SLICE = \
 
 # ---------------------------------------------------------------- top
 # The top is synthesized with the slice as a black box, and its views come
-# from the placed slice.
+# from the placed slice. The early run reads those views, so it waits for
+# them as well as for the netlist.
 CI_TOP = \
     "top-synth=$(CI_MAKE) top-synth NUM_CORES=1" \
-    "top-early after top-synth threads 2=signoff run signoff/ha_top.toml -j 2 \
-        --early $(BUILD)/ha_top/synth.v --out $(CI_OUT)/top_early" \
-    "top-views after slice-place=$(CI_MAKE) top-views TOP_SLICE_DB=$(BUILD)/ha_slice/placed.odb NUM_CORES=1"
+    "top-views after slice-place=$(CI_MAKE) top-views TOP_SLICE_DB=$(BUILD)/ha_slice/placed.odb NUM_CORES=1" \
+    "top-early after top-synth top-views threads 2=signoff run signoff/ha_top.toml -j 2 \
+        --early $(BUILD)/ha_top/synth.v --out $(CI_OUT)/top_early"
 
 # ---------------------------------------------------------------- own checks
 # Floorplan and cell list, the placed slice's chains flushed and the
