@@ -2,6 +2,7 @@
 # clock_tree.tcl : clock wire model ahead of the top tree
 # ============================================================================
 
-# The trunks run on M5 to M7 across the die, so the builder gets M5's RC in
-# place of the platform's lowest-layer estimate.
-set_wire_rc -clock -layer M5
+# Clock nets are routed on M6 and M7 alone (global route section of
+# config.mk), so the builder gets the mean of their RC in place of the
+# platform's lowest-layer estimate.
+set_wire_rc -clock -resistance 0.01220 -capacitance 0.1616

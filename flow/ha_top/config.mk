@@ -78,20 +78,17 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/supplies.tcl
 
 # ---------------------------------------------------------------- clock tree
-# An LVT buffer tree on M5's wire model. The slices' clock pins form a macro
-# tree, and their views carry each slice's own insertion, so the register
-# tree is delayed to meet the slices' registers. Clusters of at most 20
-# registers within 30 um keep the leaves of the dense north band short: the
-# default clusters left one leaf at 268 ps and 354 ps of skew on the
-# response steering path. Registers that no cluster takes hang on the trunk
-# nets at fewer levels, which left a request port register 84 ps early and
-# three skid flops at 121 ps of clock slew on a 115 um trunk net (run R013),
-# so the levels are balanced. Each slice's clock pin gets a leaf of its
-# own: with two slices to a leaf, the buffer sat in the channel and reached
-# the upper slice's pin over 80 um of wire, and the slow edge there raised
-# the view's hold time at the slice's inputs to a 108 ps miss at FF after
-# global routing (run R024). Repair waits for the constraints to be read again
-# against the built tree (clock_repair.tcl).
+# An LVT buffer tree on the wire model of M6 and M7. The slices' clock pins
+# form a macro tree, and their views carry each slice's own insertion, so the
+# register tree is delayed to meet the slices' registers. Clusters of at most
+# 20 registers within 30 um keep the leaves of the dense north band short: the
+# default clusters left one leaf at 268 ps and 354 ps of skew on the response
+# steering path. Registers that no cluster takes hang on the trunk nets at
+# fewer levels, which left a request port register 84 ps early and three skid
+# flops at 121 ps of clock slew on a 115 um trunk net (run R013), so the
+# levels are balanced. Each slice's clock pin is a macro cluster of its own.
+# Repair waits for the constraints to be read again against the built tree
+# (clock_repair.tcl).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
                                 -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
                                 -macro_clustering_size 1 \
@@ -115,6 +112,13 @@ export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 
 # ---------------------------------------------------------------- global route
+# Clock nets take M6 and M7 only. On M4 to M7 the router took the wires from
+# the channel between the slice rows to the upper slices' clock pins round
+# through the vertical channels on M4 and M5 (200 to 300 um, 40 to 51 fF),
+# 109 ps later at FF than the tree had planned, and hold at those slices'
+# inputs read -96 ps at FF before repair; on M6 and M7 it read -5 to -21 ps
+# (run R029).
+export MIN_CLK_ROUTING_LAYER        = M6
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS          = 1
 
