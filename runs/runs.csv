@@ -38,3 +38,4 @@ B005,2026-12-20,8262455,both,bench,,,,,,,top 17 of 17 with the review cases R1 t
 B006,2026-12-20,cbd88e6,both,hand-off views,,,,,,,HANDOFF PASS: slice (layout of R022, extraction of R026) and top (R013); every load passes, cell lists pass (SLVT 15.9% and 12.8%), self-test passes
 B007,2026-12-21,c0fcd76,both,CI dry run,,,,,,,13 of 13 steps pass in 37.7 min at 10 threads on a clean clone with an empty HOME; the top's function run (coverage and mutants) takes 2261 s, the slice flow to placement 1032 s
 R028,2026-12-21,77e6cfa (branch t_pinbuf),ha_top,global route (stopped),0.0127,,-0.1381,,,,trial: a BUFx16f beside each slice clock pin, views of the signed slice R022; hold at the slices' inputs unchanged at FF (-138.1 ps); not landed
+R029,2026-12-21,77e6cfa (database of R028),ha_top,global route probes,,,-0.0962,0,,,outside the flow: upper slices' clock nets routed round the slices through the vertical channels on M4 and M5 (40 to 51 fF), slice 1's clock pin 109 ps later at FF than planned; with clock nets on M6 and M7 the slices' inputs read -5 to -21 ps before repair
