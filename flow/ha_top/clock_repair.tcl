@@ -13,6 +13,69 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 
+# ---------------------------------------------------------------- upper slices' clock feed
+# The tree reaches an upper slice's clock pin, on its north edge, from a
+# buffer in the channel between the rows, and its wire model runs straight
+# over the slice. The router takes that wire round through a vertical
+# channel instead, unbuffered, which left the pin 109 to 196 ps late at FF
+# with up to 591 ps of transition (run R029). The wire is given that path
+# with a buffer at each corner: in the row channel at the foot of the
+# nearest vertical channel, at its head in the north band, and beside the
+# pin. Repair below then sees the delay that routing will give.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ha_slice"} {
+        lappend slices $inst
+    }
+}
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set upper {}
+set gaps {}
+foreach inst $slices {
+    set box [$inst getBBox]
+    if {[$box yMin] > $middle} {
+        lappend upper $inst
+        lappend gaps [list [$box xMin] [$box xMax]]
+    }
+}
+set gaps [lsort -integer -index 0 $gaps]
+set edges [list [$core xMin]]
+foreach gap $gaps {
+    lappend edges {*}$gap
+}
+lappend edges [$core xMax]
+set channels {}
+foreach {left right} $edges {
+    lappend channels [expr {($left + $right) / 2000.0}]
+}
+
+set feed_cell BUFx16f_ASAP7_75t_L
+foreach inst $upper {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+    set channel [lindex $channels 0]
+    foreach x $channels {
+        if {abs($x - $pin_x) < abs($channel - $pin_x)} {
+            set channel $x
+        }
+    }
+    set north [expr {[$box yMax] / 1000.0}]
+    set foot [expr {[$box yMin] / 1000.0 - 5.0}]
+    insert_buffer -buffer_cell $feed_cell -load_pins [get_pins $name/clk] \
+        -location [list $pin_x [expr {$north + 1.5}]] -buffer_name clock_pin_$name
+    insert_buffer -buffer_cell $feed_cell -load_pins [get_pins clock_pin_$name/A] \
+        -location [list $channel [expr {$north + 3.0}]] -buffer_name clock_head_$name
+    insert_buffer -buffer_cell $feed_cell -load_pins [get_pins clock_head_$name/A] \
+        -location [list $channel $foot] -buffer_name clock_foot_$name
+    puts "clock feed: $name pin x $pin_x, channel x $channel"
+}
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency
+
 # ---------------------------------------------------------------- test mode
 # test_mode is a constant in every timed mode, so repair passes over its net
 # and the clock multiplexers' selects behind it (716 ps of slew in run R013).
