@@ -35,7 +35,7 @@ set upper {}
 set gaps {}
 foreach inst $slices {
     set box [$inst getBBox]
-    if {[$box yMin] > $middle} {
+    if {[$box yMin] + [$box yMax] > 2 * $middle} {
         lappend upper $inst
         lappend gaps [list [$box xMin] [$box xMax]]
     }
@@ -65,12 +65,14 @@ foreach inst $upper {
     }
     set north [expr {[$box yMax] / 1000.0}]
     set foot [expr {[$box yMin] / 1000.0 - 5.0}]
-    insert_buffer -buffer_cell $feed_cell -load_pins [get_pins $name/clk] \
-        -location [list $pin_x [expr {$north + 1.5}]] -buffer_name clock_pin_$name
-    insert_buffer -buffer_cell $feed_cell -load_pins [get_pins clock_pin_$name/A] \
-        -location [list $channel [expr {$north + 3.0}]] -buffer_name clock_head_$name
-    insert_buffer -buffer_cell $feed_cell -load_pins [get_pins clock_head_$name/A] \
-        -location [list $channel $foot] -buffer_name clock_foot_$name
+    set load [get_pins $name/clk]
+    foreach {stage x y} [list pin $pin_x [expr {$north + 1.5}] head $channel [expr {$north + 3.0}] \
+                             foot $channel $foot] {
+        insert_buffer -buffer_cell $feed_cell -load_pins $load -location [list $x $y] \
+            -buffer_name clock_${stage}_$name
+        set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        set load [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    }
     puts "clock feed: $name pin x $pin_x, channel x $channel"
 }
 estimate_parasitics -placement
