@@ -57,4 +57,4 @@ the same path was +1,056.5 ps, so hold repair had room but not the pace
 After the tree, each upper slice's clock now runs through three buffers
 along the path that the router takes: at the foot of the nearest vertical
 channel in the row channel, at its head in the north band, and beside the
-pin (commit e82e793, run R031). The repair after the tree sees their delay.
+pin (commits e82e793 and ef1252d, run R031). The repair after the tree sees their delay.
