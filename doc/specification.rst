@@ -723,6 +723,15 @@ which the slice's timing model carries, and the remaining skew between a top
 register and a slice register is charged to the slice port budgets
 (section 11.2).
 
+Every slice has its clock pin on its north edge. A lower slice's pin faces
+the row channel, where the tree's buffer for it sits. An upper slice's pin
+faces the north band, and the router does not take a wire across a slice,
+so its clock runs from the row channel up the nearest vertical channel and
+along the north band, through a buffer at the foot and at the head of that
+channel and one beside the pin. The repair after the tree sees their delay
+(runs R029 to R031). Clock nets are routed on M6 and M7 alone, and the tree
+is built on the mean resistance and capacitance of those two layers.
+
 Inside a slice the tree is rooted at ``clk``. The CAM entries and both SRAM
 clocks are gated by ``ICGx1`` and ``ICGx2`` cells (section 7). The registers
 on port paths (cycles 1 and 10 in the top, cycles 3 and 7 in a slice) must
