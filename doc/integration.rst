@@ -34,9 +34,8 @@ slice      121.608 x 76.14 um      1.597:1      R0 inside the top, two rows of
 
 The top is placed R0, so that its north edge faces the mesh stop with its
 pins in the stop's order (section 2). The origin of both abstracts is the
-lower-left corner of the outline. The routed top of run R013, the newest top, predates the freeze and
-measures 570.24 x 285.12 um with the slices of run R007 (126.9 x 79.38 um).
-Its views show that outline until the top is rebuilt.
+lower-left corner of the outline. The routed top of run R031 is built at
+this outline with eight copies of the slice of run R022.
 
 2. Pins
 =======
@@ -130,13 +129,13 @@ their drops add. The shares and the measured drops are as follows.
 =========  ======  =======  ===========================================  ======
 Level      Share   Drop     Measured                                     Run
 =========  ======  =======  ===========================================  ======
-top        2.5%    17.5 mV  VDD within its share, VSS 6.64% (46.4 mV)    R013
-slice      0.5%    3.5 mV   VDD 0.28%, VSS 0.27%                         R019
+top        2.5%    17.5 mV  VDD 1.74% (12.2 mV), VSS 1.79% (12.5 mV)     R032
+slice      0.5%    3.5 mV   VDD 0.28%, VSS 0.27%                         R026
 =========  ======  =======  ===========================================  ======
 
-The top's VSS drop came from the rows' rails at the slices' halo edges, which
-met no strap. The grid has been changed since (run R023), but the change has
-not been routed or analysed.
+The top's drop is analysed from the bump feed points of its sign-off
+configuration, 240 on VDD and 210 on VSS, along the M9 straps under the
+pads.
 
 The power in the workload run of the top's testbench (1,000 requests, 2,000
 responses and 1,000 completions per 1,000 cycles) is given below. Both
@@ -147,8 +146,8 @@ the figure that the IR-drop analysis uses.
 =========  =========  ==============================================  ======
 Level      Power      Basis                                           Run
 =========  =========  ==============================================  ======
-slice      15.7 mW    its own sign-off power run                      R019
-top        137.6 mW   the top with each slice at 15.77 mW             R013
+slice      15.43 mW   its own sign-off power run                      R026
+top        135.4 mW   the top with each slice at 15.43 mW             R032
 =========  =========  ==============================================  ======
 
 5. Clocks
@@ -255,11 +254,11 @@ Chains      Owner                  Domain     Flops            Run
 ==========  =====================  =========  ===============  ======
 0 to 31     slice ``k``: 4k to     core       892 or 893       R018
             4k+3                              each
-32 to 34    top                    core       1,588 each       R013
-35          top                    register   83               R013
+32 to 34    top                    core       1,588 or 1,589   R031
+35          top                    register   84               R031
 ==========  =====================  =========  ===============  ======
 
-All 36 chains flush on the routed top of run R013. The longest chain loads in
+All 36 chains flush on the routed top of run R031. The longest chain loads in
 about 16 us at 100 MHz.
 
 9. Views
@@ -321,7 +320,7 @@ Block      Layout      Instances    Masters     SLVT share     Outside
                                                                the list
 =========  ==========  ===========  ==========  =============  ========
 slice      run R022    67,333       159         15.9%          none
-top        run R013    296,616      169         12.8%          none
+top        run R031    291,486      170         11.6%          none
 =========  ==========  ===========  ==========  =============  ========
 
 The top's count holds its own cells and the eight slice instances, whose
@@ -336,8 +335,8 @@ sign-off are these.
 =======  ======  ==========  =========  ==========  =========  =======
 Block    Mode    SS setup    SS hold    FF setup    FF hold    Run
 =======  ======  ==========  =========  ==========  =========  =======
-top      func    +16.2       +3.7       +320.1      -26.7      R013
-top      shift   +4,994.3    -400.9     +5,195.8    -273.7     R013
+top      func    -63.8       +37.3      +428.3      +3.4       R032
+top      shift   +1,193.9    +31.0      +1,222.6    +3.4       R032
 slice    func    +26.1       +32.2      +175.5      +10.1      R026
 slice    shift   +8,776.1    +32.2      +8,925.6    +10.1      R026
 =======  ======  ==========  =========  ==========  =========  =======
@@ -360,25 +359,23 @@ rest on it and are estimates:
 12. Not Signed Off
 ==================
 
-The slice is signed off (run R026). The top is not. It has not yet been
-routed against the slice at its freeze outline, so its views come from run
-R013, which failed sign-off with the slices of run R007. Its layout therefore holds a slice that
-differs from the one delivered beside it, and its timing models use that
-slice's views. The open items stand in
-``signoff/pending`` with their figures:
+The slice is signed off (run R026). The top is not. It is routed at its
+freeze outline with the delivered slice inside (run R031), and its sign-off
+run (run R032) leaves these items open, each in ``signoff/pending`` with its
+figure:
 
-- the top's hold in both modes (-26.7 ps at FF in func, from the steering
-  registers to the slices' inputs) and between neighbouring flops of the
-  register block's chain (-7.0 ps at TT),
-- the top's slew (401 pins over 320 ps at SS) and one output at 95.1 fF
-  against 92.16 fF,
-- port-register skew at the top (83.8 ps at SS against 62.5 ps),
-- the top's IR drop on VSS (6.64% against 2.5%),
-- flat timing of the top with its eight slices (func slow setup -146.0 ps
-  and func fast hold -100.2 ps),
-- the four-state reset run on the routed top, which fails with the slices of
-  run R007 and passes with a slice at the freeze outline.
+- setup at SS, -63.8 ps on 45 endpoints of the memory-channel merge,
+- output hold at FF at ``scan_out[35]``, -0.6 ps in func and -5.6 ps in
+  shift, whose port is timed against the core tree although the register
+  domain's chain ends there,
+- slew: 40 pins over 320 ps at SS, the worst on the net that carries the
+  core reset to the slices (449 ps), and no port buffer on ``scan_in[35]``,
+- clock slew at TT: 276.8 ps at one register of the register block that
+  the tree hung on the slices' clock net,
+- flat timing of the top with its eight slices: the same setup miss, and
+  hold at FF -2.7 ps inside slice 2 and -5.6 ps at ``scan_out[35]``.
 
-The hand-off views of the top must therefore not be used for the chip's
-sign-off until the top has been rebuilt against the slice at its freeze
-outline and signed off.
+Hold in the top, port-register skew, IR drop, LVS, the scan flush and the
+four-state reset run pass on this layout. The hand-off views of the top are
+those of run R031 and must not be used for the chip's sign-off until the
+items above are closed.

@@ -43,3 +43,103 @@ Own checks on the global-routed database: channels 11.448 um, 306 north
 pins in order, 162 south pins, slices R0 and fixed, layers as planned, every
 one of 47,279 instances on the approved list, SLVT 11.6% of logic
 instances.
+
+3. Detailed route and finish
+============================
+
+The router converged in 6 passes and 1 h 16 min on 13 threads, against
+8 passes and 1 h 42 min on 10 threads for run R013.
+
+=====  ===========
+Pass   Violations
+=====  ===========
+0      14,484
+1      2,144
+2      1,435
+3      66
+4      1
+5      0
+=====  ===========
+
+The routed wire is 512.7 mm, of which 8.3 mm on M7, with 387,244 vias.
+Fill and the GDS merge with the slice's layout took 3 min.
+
+4. Sign-off (run R032)
+======================
+
+``signoff run signoff/ha_top.toml`` ran from commit 5db7681, whose flow
+inputs equal those of the layout: once with the layout's groups alone
+(``--only``, 5 threads) for early figures, and once in full with
+``--record`` (9 threads). Hold now passes in the top at every corner of
+both modes, and the four pending rows for it were removed, as the command
+asked::
+
+    fail pending/hold/func/FF: nothing fails under the pending row
+        ha_top:slack:hold/func/FF: remove the row
+
+The port registers meet the skew rule at every corner. The table compares
+the items that failed in either run.
+
+=================================  ====================  ====================
+Item                               R013                  R031 / R032
+=================================  ====================  ====================
+setup, func, SS                    +16.2 ps              -63.8 ps (45
+                                                         endpoints)
+hold, func, FF                     -26.7 ps              +3.4 ps
+hold, func, TT                     -7.0 ps               +18.9 ps
+output hold, FF (``scan_out[35]``) met                   -0.6 ps func,
+                                                         -5.6 ps shift
+slew over 320 ps, SS               401 pins              40 pins
+port-register skew                 83.8 ps               passes
+clock slew at TT                   121 ps                276.8 ps (2 pins)
+=================================  ====================  ====================
+
+The setup miss runs from ``u_merge_mem``'s skid write pointers to
+``merged_data``, across the north band through five repeaters, with the
+launching leaf 150 ps later than the capturing one::
+
+    0.6623 ^ u_merge_mem.g_skid[7].u_skid.write_pointer[1]$_SDFFE_PN0P_/CLK
+    1.8083 ^ u_merge_mem.merged_data[51]$_DFFE_PP_/D
+    1.7627 ^ u_merge_mem.merged_data[51]$_DFFE_PP_/CLK
+                       -0.0638   slack (VIOLATED)
+
+The flow's global route read +10.6 ps on these paths with the platform's
+layer RC, which the top has not fitted to its own extraction as the slice
+has (run R022).
+
+The output hold miss at ``scan_out[35]`` comes from the constraints. The
+register domain's chain ends there, but the port is timed against the core
+tree's mean arrival, 240 ps later at FF than the register tree's leaves, so
+the flow strung six hold buffers on it and still missed by 0.6 ps.
+
+The clock slew miss is a register of the register block
+(``u_regs.busy_seen[6]``) that the tree hung on the slices' clock net from
+the row channel (``wire2941``, at y = 122 um), 87 um away in the south
+band. The slew misses are on the net that carries the synchronized core
+reset to the slices (``wire1219``, ``u_slice2/rst_n``, 449 ps).
+
+5. Own checks on the routed top
+===============================
+
+All 36 chains flush (slice chains of 892 and 893 flops, the core chains of
+1,588 and 1,589, the register chain of 84). The four-state run knows every
+control output of the routed top after 253 core cycles, with the routed
+slices inside. The 151 paths between the two domains in shift each end on a
+scan flop's D input that ``scan_en`` deselects. The floorplan, pin and layer
+checks pass on the final database.
+
+Flat timing (``make check-flat``) of the top with its eight slices:
+
+=======  ======  ==========  ==========
+Mode     Corner  Setup       Hold
+=======  ======  ==========  ==========
+func     slow    -63.8 ps    +37.3 ps
+func     fast    +428.4 ps   -2.7 ps
+shift    slow    +1,193.9 ps +31.0 ps
+shift    fast    +1,222.6 ps -5.6 ps
+=======  ======  ==========  ==========
+
+The flat figures now equal the top's own, except hold at FF, which is -2.7
+ps inside slice 2 (``u_intake.link_node[3]``, from its request inputs)
+where the slice's view reads the pin at or above zero. In run R021 the two
+differed by up to 128 ps.

@@ -41,3 +41,5 @@ R028,2026-12-21,77e6cfa (branch t_pinbuf),ha_top,global route (stopped),0.0127,,
 R029,2026-12-21,77e6cfa (database of R028),ha_top,global route probes,,,-0.0962,0,,,outside the flow: upper slices' clock nets routed round the slices through the vertical channels on M4 and M5 (40 to 51 fF), slice 1's clock pin 109 ps later at FF than planned; with clock nets on M6 and M7 the slices' inputs read -5 to -21 ps before repair
 R030,2026-12-21,389101f,ha_top,global route (stopped),,,-0.1828,0,,,clock nets on M6 and M7 and the tree on their RC; port registers within 51.8 ps of their mean at the tree; upper slices' clock still detoured unbuffered (slice 3: 196 ps and a 591 ps edge at FF); hold -182.8 ps at u_slice3 inputs
 B008,2026-12-21,f45a8ba,both,CI dry run,,,,,,,13 of 13 steps pass in 55.6 min at 6 threads on a clean clone with an empty HOME; top-early now waits for top-views (the landing's CI had started it while the views were being rewritten and failed in 1 s)
+R031,2026-12-21,ef1252d,ha_top,GDS,0.0106,,0.0200,0,0,,global route setup +10.6 ps and hold +20.0 ps (flow estimate); upper slices' clock fed through three buffers along the router's path; route 0 violations after 6 passes in 1 h 16 min at 13 threads; 36 chains flush; four-state pass; flat func slow -63.8 ps and fast hold -2.7 ps
+B009,2026-12-21,5db7681,both,hand-off views,,,,,,,HANDOFF PASS: slice (layout of R022, extraction of R026) and top (layout of R031, extraction of R032); cell lists pass (SLVT 15.9% and 11.6%; top 291,486 instances)

@@ -10,22 +10,23 @@ their output. The design is SystemVerilog, implemented on ASAP7 at 800 MHz
 with a restricted cell list, with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-![ha_slice routed](doc/images/ha_slice.png)
+![ha_top routed](doc/images/ha_top.png)
 
-*The routed slice of run R022, signed off in run R026: the two register
-files against the west edge and the placed cells. The routed top of run
-R013 is in `doc/images/ha_top.png`.*
+*The routed top of run R031 at its freeze outline (552.96 x 276.48 um): the
+eight slices in two rows of four, the north band with the steering and
+merge logic beside the mesh-stop pins, and the register block in the south
+band. The routed slice of run R022 is in `doc/images/ha_slice.png`.*
 
 **Status: the slice is signed off, the top is not.** The slice at its
 freeze outline gives SIGNOFF PASS (run R026, layout of run R022 at commit
-c3b0dd7): setup +26.1 ps and hold +32.2 ps at SS, hold +10.1 ps at FF, and
-every other group passes. The top has been rebuilt at its freeze outline
-only as far as global routing (runs R023 to R025). Its views now carry the
-slice's wires (run R021), and with them hold at the slices' inputs fails by
-up to 139 ps at FF after global routing, which no repair margin reaches
-(run R025). Its routed figures are still those of run R013, built with the
-slices of run R007. Every open item, with its figure and cause, is in
-`signoff/pending`.
+c3b0dd7). The top at its freeze outline, built on the signed slice, is
+routed with no violation (run R031, layout of commit ef1252d), and its
+sign-off run (run R032) fails on four items: setup -63.8 ps at SS on 45 of
+the merge logic's endpoints, output hold -0.6 ps (func) and -5.6 ps (shift)
+at FF on `scan_out[35]`, 40 pins over the slew limit, and 277 ps of clock
+slew at one register. Hold in the top, which failed by up to 183 ps at the
+slices' inputs in runs R024 to R030, now passes at every corner in both
+modes. Every open item, with its figure and cause, is in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,57 +34,59 @@ The table gives each target of the specification against the latest
 measurement, with the run (see `runs/`) and the commit of the layout behind
 it. Sign-off figures are the `signoff` command's, on extracted wires at every
 corner. The slice of runs R022 and R026 is the layout of commit c3b0dd7 at
-121.608 x 76.14 um. The top of run R013 is the layout of commit 176a310
-at 570.24 x 285.12 um with the slices of run R007.
+121.608 x 76.14 um. The top of runs R031 and R032 is the layout of commit
+ef1252d at 552.96 x 276.48 um with eight copies of that slice.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock setup, slice, func | slack >= 0 at SS with 5% OCV | SS +26.1 ps, TT +140.9 ps, FF +175.5 ps | R026 | c3b0dd7 |
-| Core clock setup, top, func | slack >= 0 | SS +16.2 ps, TT +250.0 ps, FF +320.1 ps, with views that lacked the slice's wires | R013 | 176a310 |
-| Shift clock setup, 100 MHz | slack >= 0 | slice +8,776.1 ps at SS; top +4,994.3 ps | R026, R013 | c3b0dd7, 176a310 |
+| Core clock setup, top, func | slack >= 0 | SS -63.8 ps (45 endpoints in the memory-channel merge, TNS -1,088 ps), TT +266.9 ps, FF +428.3 ps | R032 | ef1252d |
+| Shift clock setup, 100 MHz | slack >= 0 | slice +8,776.1 ps at SS; top +1,193.9 ps | R026, R032 | c3b0dd7, ef1252d |
 | Hold, slice, both modes | slack >= 0 at SS and FF | SS +32.2 ps, TT +19.6 ps, FF +10.1 ps | R026 | c3b0dd7 |
-| Hold, top, func | slack >= 0 | FF -26.7 ps (157 endpoints, steering to the slices' inputs), TT -7.0 ps, SS met; -138.6 ps at the slices' inputs at FF by the flow's estimate at the freeze outline | R013, R025 | 176a310, ddc3036 |
-| Hold, top, shift | slack >= 0 | between the domains: SS +3.7 ps with the shift exceptions, each shown to end on a deselected D input (own check); inside the core domain the func paths, FF -26.7 ps, TT -7.0 ps; output hold +103.4 ps | R013 database, constraints of 6ee0ee7 | 176a310 |
-| Flat timing across the hierarchy | slack >= 0 | func slow: setup -146.0 ps, hold -27.1 ps; func fast: setup +153.6 ps, hold -100.2 ps (own script) | R013, R021 | 176a310 |
+| Hold, top, func | slack >= 0 | SS +37.3 ps, TT +18.9 ps, FF +3.4 ps; output hold at FF -0.6 ps at `scan_out[35]` | R032 | ef1252d |
+| Hold, top, shift | slack >= 0 | SS +31.0 ps, TT +18.9 ps, FF +3.4 ps; output hold at FF -5.6 ps at `scan_out[35]`; the paths between the domains, cut for hold in shift, each end on a D input that `scan_en` deselects (own check, 151 endpoints) | R032, R031 | ef1252d |
+| Flat timing across the hierarchy | slack >= 0 | func slow: setup -63.8 ps, hold +37.3 ps; func fast: setup +428.4 ps, hold -2.7 ps inside slice 2; shift slow pass; shift fast hold -5.6 ps at `scan_out[35]` (own script) | R031 | ef1252d |
 | Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 (top bench, 17 of 17) | B005 | 8262455 |
 | Latency, last response to completion | at most 11 cycles | 10 | B005 | 8262455 |
 | Cells per slice | planned 25,300; the specification's limit gives 44,000 | 25,255 synthesized, 27,061 routed without fill and taps | R022 | c3b0dd7 |
-| Cells of the top's own | planned 24,700; the specification's limit gives 24,000 | 24,676 synthesized (22,762 without buffers and ties, at most 36,000 by the sign-off size check), 31,163 routed | R005, R013 | 176a310 |
+| Cells of the top's own | planned 24,700; the specification's limit gives 24,000 | 24,676 synthesized (22,762 without buffers and ties, at most 36,000 by the sign-off size check), 36,002 logic instances routed | R005, R031 | ef1252d |
 | Tracker entries per slice | 24 to 48 | 24 | R001, R002 | 8dd8e4f |
 | Slice utilization | 48% | 47.2% routed (own check) | R022 | c3b0dd7 |
-| Outlines at RTL freeze | slice 121.608 x 76.14 um, top 552.96 x 276.48 um | slice built and signed off at its outline; top built to global routing only | R026, R025 | c3b0dd7, ddc3036 |
-| Channels between slices | at most 12 um | 11.448 um between columns and 10.26 um between rows at the freeze outline | R025 | ddc3036 |
-| SLVT share per level | at most 32% | slice 15.9% routed, top 12.8% at global route | R022, R011 | c3b0dd7, 176a310 |
-| Cell list at every stage | no instance outside it | pass at every saved stage of both levels | R022, R011 | c3b0dd7, 176a310 |
-| North-edge pin order | the stop's order | pass, 306 pins (own check) | R011 | 176a310 |
-| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (sign-off routing check) | R026, R013 | c3b0dd7, 176a310 |
-| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD pass, VSS 6.64% at the halo-edge rails, which the grid now reaches (763 vias per rail, not yet analysed) | R026, R013, R023 | c3b0dd7, 176a310 |
-| Power | | slice 15.43 mW in the workload run (register files from their Liberty, an estimate); top 137.6 mW with the slices of run R007 | R026, R013 | c3b0dd7, 176a310 |
-| Clock latency and skew at port registers | within 5% of the period or 30 ps | slice 244.8 ps mean at SS, 6.1 ps; top 83.8 ps at one of 216 port registers | R026, R013 | c3b0dd7, 176a310 |
-| Slew, capacitance | kit limits | slice pass (worst 270.5 ps, 19.3 fF); top 401 pins over 320 ps at SS, one output at 95.1 fF | R026, R013 | c3b0dd7, 176a310 |
-| Router violations and overflow | none | slice 0 and 0; top 0 and 0 (R013), overflow 0 at the freeze outline (R025) | R022, R013, R025 | c3b0dd7, 176a310, ddc3036 |
-| DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck); top pass (DRC on 337 of 1,682 windows, LVS traced) | R026, R013 | c3b0dd7, 176a310 |
+| Outlines at RTL freeze | slice 121.608 x 76.14 um, top 552.96 x 276.48 um | both levels built and routed at their outlines (sign-off size and goals checks) | R026, R032 | c3b0dd7, ef1252d |
+| Channels between slices | at most 12 um | 11.448 um between columns and 10.26 um between rows (own check) | R031 | ef1252d |
+| SLVT share per level | at most 32% | slice 15.9% routed, top 11.6% routed (hand-off cell report) | R022, R031 | c3b0dd7, ef1252d |
+| Cell list at every stage | no instance outside it | pass at every saved stage of the slice, on the top's global-routed database and in both hand-off cell reports (top 291,486 instances) | R022, R031 | c3b0dd7, ef1252d |
+| North-edge pin order | the stop's order | pass, 306 pins (own check) | R031 | ef1252d |
+| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (own check and sign-off routing check) | R026, R031 | c3b0dd7, ef1252d |
+| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD 1.74% (12.2 mV), VSS 1.79% (12.5 mV), with the bump feed points | R026, R032 | c3b0dd7, ef1252d |
+| Power | | slice 15.43 mW in the workload run (register files from their Liberty, an estimate); top 135.4 mW in the same run, each slice counted at its 15.43 mW (an estimate) | R026, R032 | c3b0dd7, ef1252d |
+| Clock latency and skew at port registers | within 5% of the period or 30 ps | slice 244.8 ps mean at SS, 6.1 ps; top passes at every corner (216 core port registers within 51.8 ps of their mean at the tree's estimate) | R026, R032 | c3b0dd7, ef1252d |
+| Clock slew | 60 ps at TT | slice pass; top 276.8 ps at `u_regs.busy_seen[6]` and one other pin, hung on the slices' clock net | R026, R032 | c3b0dd7, ef1252d |
+| Slew, capacitance | kit limits | slice pass (worst 270.5 ps, 19.3 fF); top 40 pins over 320 ps at SS (worst 449 ps on the slices' reset net), capacitance passes; `scan_in[35]` has no port buffer | R026, R032 | c3b0dd7, ef1252d |
+| Router violations and overflow | none | slice 0 and 0; top 0 after 6 passes (1 h 16 min on 13 threads) and 0 | R022, R031 | c3b0dd7, ef1252d |
+| DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck); top DRCFIG, LVS pass (traced) | R026, R032 | c3b0dd7, ef1252d |
 | Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%, top 100% and 100% | R026, B004 | c3b0dd7, c3ac447 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20; top 27 and 19 | R026, B004 | c3b0dd7, c3ac447 |
-| Scan chains | 4 per slice and 4 in the top, 36 ports | slice chains of 892 to 893 flops flush on the routed slice of R022; all 36 chains flush on the routed top of R013 (own check) | R022, R013 | c3b0dd7, 176a310 |
-| Control outputs after reset | never unknown | routed slice of R022 pass; routed top of R013 fails with R007's slices (their `scan_out`) and passes with a newer slice's netlist (own four-state run) | R022, R013 | c3b0dd7, 176a310 |
+| Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top of R031 (slice chains 892 and 893 flops, top core chains 1,588 and 1,589, register chain 84); own check | R031 | ef1252d |
+| Control outputs after reset | never unknown | routed slice and routed top pass (own four-state run, 253 core cycles at the top) | R022, R031 | c3b0dd7, ef1252d |
 
 Worst slack by mode and corner, in ps, from the sign-off runs (slice R026,
-top R013 with its constraints of the time) and from the own flat timing of
-the top of R013 with its eight slices (run R021, slow and fast corners only):
+top R032) and from the own flat timing of the top with its eight slices
+(run R031, slow and fast corners only):
 
 | Level | Mode | SS setup | SS hold | TT setup | TT hold | FF setup | FF hold |
 |---|---|---|---|---|---|---|---|
 | slice | func | +26.1 | +32.2 | +140.9 | +19.6 | +175.5 | +10.1 |
 | slice | shift | +8,776.1 | +32.2 | +8,890.9 | +19.6 | +8,925.6 | +10.1 |
-| top | func | +16.2 | +3.7 | +250.0 | -7.0 | +320.1 | -26.7 |
-| top | shift | +4,994.3 | -400.9 | +5,124.4 | -319.2 | +5,195.8 | -273.7 |
-| flat | func | -146.0 | -27.1 | | | +153.6 | -100.2 |
-| flat | shift | +1,194.9 | -400.9 | | | +1,222.2 | -273.7 |
+| top | func | -63.8 | +37.3 | +266.9 | +18.9 | +428.3 | +3.4 |
+| top | shift | +1,193.9 | +31.0 | +1,211.7 | +18.9 | +1,222.6 | +3.4 |
+| flat | func | -63.8 | +37.3 | | | +428.4 | -2.7 |
+| flat | shift | +1,193.9 | +31.0 | | | +1,222.6 | -5.6 |
 
-The top's shift hold between the domains reads +3.7 ps at SS, -7.0 ps at TT
-and -26.7 ps at FF with the shift exceptions of commit 6ee0ee7 on the same
-database, the last two inside the core domain (the func paths).
+The top's hold columns count register endpoints. Its output hold at
+`scan_out[35]` reads -0.6 ps (func) and -5.6 ps (shift) at FF, because the
+register domain's chain end is timed against the core tree (see
+`signoff/pending`).
 
 ## What is closed and what is open
 
@@ -93,26 +96,29 @@ models (run M003), the full-size RTL of both levels, frozen with its
 outlines, both testbenches with coverage and mutants above their bars, the
 cell list, the constraints of both modes with the shift exceptions and their
 own proof, the slice from synthesis to a signed-off GDS (SIGNOFF PASS, run
-R026), and the project's own checks (floorplan, pins, layers, cell list,
-SLVT share, scan flush, four-state reset run, flat timing, shift domains)
-with self-tests that fail on bad inputs.
+R026), the top routed at its freeze outline on the signed slice with hold
+met at every corner in both modes and the port registers within the skew
+rule (runs R031 and R032), and the project's own checks (floorplan, pins,
+layers, cell list, SLVT share, scan flush, four-state reset run, flat timing,
+shift domains) with self-tests that fail on bad inputs.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top at its freeze outline with the signed-off slice: built to global
-  routing only (runs R023 to R025, trial R028). Hold at the slices' inputs
-  fails at FF by up to 139 ps once the views carry the slice's wires, with
-  or without a buffer beside each slice clock pin, so the top's tree must
-  balance the slices' clock at FF as well as at SS.
-- The top's routed figures (hold, slew, port-register skew, IR drop on VSS,
-  flat timing) are still those of run R013. The fixes for each are in the
-  flow since runs R021 to R025 (slew and capacitance margins, the repaired
-  `test_mode` net, views with wires and a pin slew limit, balanced tree
-  levels, straps past the halo-edge rails) and are not yet routed.
+- Top setup at SS: -63.8 ps on 45 endpoints of the memory-channel merge
+  (run R032), where the global route's estimate read +10.6 ps with the
+  platform's layer RC, which the top has not fitted to its own extraction
+  as the slice has.
+- Top output hold at `scan_out[35]`: -0.6 ps and -5.6 ps at FF. The register
+  domain's chain end is timed against the core tree; its port belongs on
+  the register domain's clock, as the register port is.
+- Top slew: 40 pins over 320 ps at SS, the worst on the slices' reset net,
+  and no port buffer on `scan_in[35]`. Top clock slew: one register hung on
+  the slices' clock net (277 ps).
 - The ECO stage repairs on its own extraction but its route stopped on
   DRT-1231 (run R027); the slice meets timing without it.
 - The top bench's seed 512 under the kit's cell models is not reproduced
-  (run S001); CI takes 37.7 min at 10 threads against the 20 min aim (run B007).
+  (run S001); CI takes 37.7 min at 10 threads against the 20 min aim (run
+  B007, 55.6 min at 6 threads in run B008).
 
 The flow's own IR-drop report does not run on the top, because the flow
 knows no feed points there and stops on PSM-0021 (run R013). The sign-off
