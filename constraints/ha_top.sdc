@@ -70,6 +70,9 @@ if {[llength $register_files]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The register domain's scan chain is the last of the 36
+set reg_chain 35
+
 # Port delays count from the mean clock arrival at the registers. The script
 # that finds it belongs to the sign-off installation and lies beside the
 # signoff command. Without it the budgets would count from the wrong edge, so
@@ -100,13 +103,25 @@ if {$mode ne "shift"} {
     set_output_delay {*}$core_reference -min 0   $mesh_outputs
 
     # ------------------------------------------------------------ scan ports
-    # Nothing outside drives or samples them in this mode. They are timed
-    # against clk_core with a nominal tenth of the period outside.
-    set scan_inputs [get_ports scan_in*]
+    # Nothing outside drives or samples them in this mode. Each is timed
+    # against its chain's clock with a nominal tenth of the period outside.
+    # The last chain runs on the register domain's tree: against clk_core
+    # its output hold counted from a tree 240 ps later at FF (run R032).
+    set scan_inputs  {}
+    set scan_outputs {}
+    foreach port [get_ports {scan_in* scan_out*}] {
+        set name [get_full_name $port]
+        if {$name eq "scan_in\[$reg_chain\]" || $name eq "scan_out\[$reg_chain\]"} continue
+        if {[string match scan_in* $name]} {
+            lappend scan_inputs $port
+        } else {
+            lappend scan_outputs $port
+        }
+    }
     set_input_delay  {*}$core_reference -max 125 $scan_inputs
     set_input_delay  {*}$core_reference -min 0   $scan_inputs
-    set_output_delay {*}$core_reference -max 125 [get_ports scan_out*]
-    set_output_delay {*}$core_reference -min 0   [get_ports scan_out*]
+    set_output_delay {*}$core_reference -max 125 $scan_outputs
+    set_output_delay {*}$core_reference -min 0   $scan_outputs
 
     # The flow leaves scan_en free, so that its net is buffered and the
     # shift paths get hold repair. The tester changes it only while the
@@ -132,14 +147,30 @@ if {$mode ne "shift"} {
     set_output_delay {*}$reg_reference -max 4000 $reg_outputs
     set_output_delay {*}$reg_reference -min 0    $reg_outputs
 
+    set reg_chain_input  [get_ports "scan_in\[$reg_chain\]"]
+    set reg_chain_output [get_ports "scan_out\[$reg_chain\]"]
+    set_input_delay  {*}$reg_reference -max 1000 $reg_chain_input
+    set_input_delay  {*}$reg_reference -min 0    $reg_chain_input
+    set_output_delay {*}$reg_reference -max 1000 $reg_chain_output
+    set_output_delay {*}$reg_reference -min 0    $reg_chain_output
+
 } else {
 
     # ------------------------------------------------------------ mesh stop and scan
     # While the chains shift, every data port is timed against clk_scan with
     # the register port's budget.
     set scan_reference [at_mean_arrival clk_scan]
-    set data_inputs    [get_ports -filter "direction == input" {mesh_* scan_in*}]
-    set data_outputs   [get_ports -filter "direction == output" {mesh_* scan_out*}]
+    set data_inputs    {}
+    set data_outputs   {}
+    foreach port [get_ports {mesh_* scan_in* scan_out*}] {
+        set name [get_full_name $port]
+        if {$name eq "scan_in\[$reg_chain\]" || $name eq "scan_out\[$reg_chain\]"} continue
+        if {[get_property $port direction] eq "input"} {
+            lappend data_inputs $port
+        } else {
+            lappend data_outputs $port
+        }
+    }
 
     set_input_delay  {*}$scan_reference -max 4000 $data_inputs
     set_input_delay  {*}$scan_reference -min 0    $data_inputs
@@ -158,6 +189,12 @@ if {$mode ne "shift"} {
     set_input_delay  {*}$reg_reference -min 0    $reg_inputs
     set_output_delay {*}$reg_reference -max 4000 $reg_outputs
     set_output_delay {*}$reg_reference -min 0    $reg_outputs
+
+    # The register domain's chain shifts on the same tree
+    set_input_delay  {*}$reg_reference -max 4000 [get_ports "scan_in\[$reg_chain\]"]
+    set_input_delay  {*}$reg_reference -min 0    [get_ports "scan_in\[$reg_chain\]"]
+    set_output_delay {*}$reg_reference -max 4000 [get_ports "scan_out\[$reg_chain\]"]
+    set_output_delay {*}$reg_reference -min 0    [get_ports "scan_out\[$reg_chain\]"]
 }
 
 # ============================================================================

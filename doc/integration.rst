@@ -365,9 +365,9 @@ run (run R032) leaves these items open, each in ``signoff/pending`` with its
 figure:
 
 - setup at SS, -63.8 ps on 45 endpoints of the memory-channel merge,
-- output hold at FF at ``scan_out[35]``, -0.6 ps in func and -5.6 ps in
-  shift, whose port is timed against the core tree although the register
-  domain's chain ends there,
+- hold at the flop behind ``scan_in[35]``, up to -6.3 ps, since that port
+  is timed against the register domain's tree and the layout was repaired
+  against the core tree (run R033),
 - slew: 40 pins over 320 ps at SS, the worst on the net that carries the
   core reset to the slices (449 ps), and no port buffer on ``scan_in[35]``,
 - clock slew at TT: 276.8 ps at one register of the register block that

@@ -143,3 +143,24 @@ The flat figures now equal the top's own, except hold at FF, which is -2.7
 ps inside slice 2 (``u_intake.link_node[3]``, from its request inputs)
 where the slice's view reads the pin at or above zero. In run R021 the two
 differed by up to 128 ps.
+
+6. Register chain's port on its own tree (run R033)
+===================================================
+
+The constraints now time ``scan_in[35]`` and ``scan_out[35]``, the ends of
+the register domain's chain, against that domain's tree: ``clk_reg`` in
+func with a tenth of its period outside, ``clk_scan_reg`` in shift with the
+register port's budget. ``signoff run --only slack,sdc,constrained,
+exceptions`` on this layout then met output hold at ``scan_out[35]``, and
+the constraint groups passed. The flop behind ``scan_in[35]``
+(``u_reg_cdc.access_wdata[2]``, SI) misses hold by 6.1 ps at SS, 4.8 ps at
+TT and 6.3 ps at FF in func and 1.3 ps at FF in shift, because the port
+reaches it with no buffer and the layout was repaired against the later
+core tree. The next route repairs it against these constraints.
+
+7. Not checked
+==============
+
+The full sign-off run (R032) was still in its DRC, mutant and gate-level
+groups when this record was written; its report stays in
+``build/signoff/ha_top``. Nothing was changed on the routed database.

@@ -21,12 +21,13 @@ band. The routed slice of run R022 is in `doc/images/ha_slice.png`.*
 freeze outline gives SIGNOFF PASS (run R026, layout of run R022 at commit
 c3b0dd7). The top at its freeze outline, built on the signed slice, is
 routed with no violation (run R031, layout of commit ef1252d), and its
-sign-off run (run R032) fails on four items: setup -63.8 ps at SS on 45 of
-the merge logic's endpoints, output hold -0.6 ps (func) and -5.6 ps (shift)
-at FF on `scan_out[35]`, 40 pins over the slew limit, and 277 ps of clock
-slew at one register. Hold in the top, which failed by up to 183 ps at the
-slices' inputs in runs R024 to R030, now passes at every corner in both
-modes. Every open item, with its figure and cause, is in `signoff/pending`.
+sign-off run (run R032) fails on setup (-63.8 ps at SS on 45 of the merge
+logic's endpoints), slew (40 pins) and clock slew (277 ps at one register).
+Hold in the top, which failed by up to 183 ps at the slices' inputs in runs
+R024 to R030, passes there at every corner in both modes. The register
+domain's scan port is now timed against its own tree (run R033), which
+leaves a hold miss of up to 6.3 ps at the flop behind `scan_in[35]` until
+the next route repairs it. Every open item, with its figure and cause, is in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,8 +44,8 @@ ef1252d at 552.96 x 276.48 um with eight copies of that slice.
 | Core clock setup, top, func | slack >= 0 | SS -63.8 ps (45 endpoints in the memory-channel merge, TNS -1,088 ps), TT +266.9 ps, FF +428.3 ps | R032 | ef1252d |
 | Shift clock setup, 100 MHz | slack >= 0 | slice +8,776.1 ps at SS; top +1,193.9 ps | R026, R032 | c3b0dd7, ef1252d |
 | Hold, slice, both modes | slack >= 0 at SS and FF | SS +32.2 ps, TT +19.6 ps, FF +10.1 ps | R026 | c3b0dd7 |
-| Hold, top, func | slack >= 0 | SS +37.3 ps, TT +18.9 ps, FF +3.4 ps; output hold at FF -0.6 ps at `scan_out[35]` | R032 | ef1252d |
-| Hold, top, shift | slack >= 0 | SS +31.0 ps, TT +18.9 ps, FF +3.4 ps; output hold at FF -5.6 ps at `scan_out[35]`; the paths between the domains, cut for hold in shift, each end on a D input that `scan_en` deselects (own check, 151 endpoints) | R032, R031 | ef1252d |
+| Hold, top, func | slack >= 0 | SS +37.3 ps, TT +18.9 ps, FF +3.4 ps with the constraints of R032; with the register chain's port on its own tree, -6.1, -4.8 and -6.3 ps at the flop behind `scan_in[35]`, and output hold met | R032, R033 | ef1252d |
+| Hold, top, shift | slack >= 0 | SS +31.0 ps, TT +18.9 ps, FF +3.4 ps; with the register chain's port on its own tree, FF -1.3 ps behind `scan_in[35]`; the paths between the domains, cut for hold in shift, each end on a D input that `scan_en` deselects (own check, 151 endpoints) | R032, R033, R031 | ef1252d |
 | Flat timing across the hierarchy | slack >= 0 | func slow: setup -63.8 ps, hold +37.3 ps; func fast: setup +428.4 ps, hold -2.7 ps inside slice 2; shift slow pass; shift fast hold -5.6 ps at `scan_out[35]` (own script) | R031 | ef1252d |
 | Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 (top bench, 17 of 17) | B005 | 8262455 |
 | Latency, last response to completion | at most 11 cycles | 10 | B005 | 8262455 |
@@ -83,10 +84,12 @@ top R032) and from the own flat timing of the top with its eight slices
 | flat | func | -63.8 | +37.3 | | | +428.4 | -2.7 |
 | flat | shift | +1,193.9 | +31.0 | | | +1,222.6 | -5.6 |
 
-The top's hold columns count register endpoints. Its output hold at
-`scan_out[35]` reads -0.6 ps (func) and -5.6 ps (shift) at FF, because the
-register domain's chain end is timed against the core tree (see
-`signoff/pending`).
+The top's rows are those of run R032, whose constraints timed the register
+domain's scan port against the core tree. Its hold columns count register
+endpoints, and its output hold at `scan_out[35]` read -0.6 ps (func) and
+-5.6 ps (shift) at FF. With that port on its own tree (run R033), output
+hold is met and the flop behind `scan_in[35]` misses hold by up to 6.3 ps
+on this layout.
 
 ## What is closed and what is open
 
@@ -108,9 +111,10 @@ Open, each with its figure in `signoff/pending`:
   (run R032), where the global route's estimate read +10.6 ps with the
   platform's layer RC, which the top has not fitted to its own extraction
   as the slice has.
-- Top output hold at `scan_out[35]`: -0.6 ps and -5.6 ps at FF. The register
-  domain's chain end is timed against the core tree; its port belongs on
-  the register domain's clock, as the register port is.
+- Top hold at the flop behind `scan_in[35]`: up to -6.3 ps (run R033). The
+  register domain's scan port is now timed against its own tree, as the
+  register port is, but the layout of run R031 was repaired against the core
+  tree, and the port has no input buffer. The next route repairs it.
 - Top slew: 40 pins over 320 ps at SS, the worst on the slices' reset net,
   and no port buffer on `scan_in[35]`. Top clock slew: one register hung on
   the slices' clock net (277 ps).
