@@ -43,4 +43,4 @@ R030,2026-12-21,389101f,ha_top,global route (stopped),,,-0.1828,0,,,clock nets o
 B008,2026-12-21,f45a8ba,both,CI dry run,,,,,,,13 of 13 steps pass in 55.6 min at 6 threads on a clean clone with an empty HOME; top-early now waits for top-views (the landing's CI had started it while the views were being rewritten and failed in 1 s)
 R031,2026-12-21,ef1252d,ha_top,GDS,0.0106,,0.0200,0,0,,global route setup +10.6 ps and hold +20.0 ps (flow estimate); upper slices' clock fed through three buffers along the router's path; route 0 violations after 6 passes in 1 h 16 min at 13 threads; 36 chains flush; four-state pass; flat func slow -63.8 ps and fast hold -2.7 ps
 B009,2026-12-21,5db7681,both,hand-off views,,,,,,,HANDOFF PASS: slice (layout of R022, extraction of R026) and top (layout of R031, extraction of R032); cell lists pass (SLVT 15.9% and 11.6%; top 291,486 instances)
-R033,2026-12-21,e1b56a4 (constraints edited),ha_top,sign-off (slack and constraints),-0.0638,-1.088,-0.0063,,,,layout of R031 with scan_in[35] and scan_out[35] timed against the register domain's tree: output hold at scan_out[35] met; hold at scan_in[35]'s flop -6.3 ps at FF (no port buffer; layout repaired against the old constraint); sdc, constrained and exceptions pass
+R033,2026-12-21,05f997d (layout of ef1252d),ha_top,sign-off (slack and constraints),-0.0638,-1.088,-0.0063,,,,layout of R031 with scan_in[35] and scan_out[35] timed against the register domain's tree: output hold at scan_out[35] met; hold at scan_in[35]'s flop -6.3 ps at FF (no port buffer; layout repaired against the old constraint); sdc, constrained and exceptions pass
