@@ -27,7 +27,8 @@ Hold in the top, which failed by up to 183 ps at the slices' inputs in runs
 R024 to R030, passes there at every corner in both modes. The register
 domain's scan port is now timed against its own tree (run R033), which
 leaves a hold miss of up to 6.3 ps at the flop behind `scan_in[35]` until
-the next route repairs it. Every open item, with its figure and cause, is in `signoff/pending`.
+the next route repairs it. Every open item, with its figure and cause, is
+in `signoff/pending`.
 
 ## Targets and results
 
