@@ -161,6 +161,7 @@ core tree. The next route repairs it against these constraints.
 7. Not checked
 ==============
 
-The full sign-off run (R032) was still in its DRC, mutant and gate-level
-groups when this record was written; its report stays in
-``build/signoff/ha_top``. Nothing was changed on the routed database.
+The full sign-off run (R032) passed its mutant (27 of 30 and 19 of 20),
+gate-level (24 of 24), bench, coverage, routing and LVS groups, but was
+still in its DRC group when this record was written, so its verdict is not
+given here. Nothing was changed on the routed database.

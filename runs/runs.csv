@@ -44,3 +44,4 @@ B008,2026-12-21,f45a8ba,both,CI dry run,,,,,,,13 of 13 steps pass in 55.6 min at
 R031,2026-12-21,ef1252d,ha_top,GDS,0.0106,,0.0200,0,0,,global route setup +10.6 ps and hold +20.0 ps (flow estimate); upper slices' clock fed through three buffers along the router's path; route 0 violations after 6 passes in 1 h 16 min at 13 threads; 36 chains flush; four-state pass; flat func slow -63.8 ps and fast hold -2.7 ps
 B009,2026-12-21,5db7681,both,hand-off views,,,,,,,HANDOFF PASS: slice (layout of R022, extraction of R026) and top (layout of R031, extraction of R032); cell lists pass (SLVT 15.9% and 11.6%; top 291,486 instances)
 R033,2026-12-21,05f997d (layout of ef1252d),ha_top,sign-off (slack and constraints),-0.0638,-1.088,-0.0063,,,,layout of R031 with scan_in[35] and scan_out[35] timed against the register domain's tree: output hold at scan_out[35] met; hold at scan_in[35]'s flop -6.3 ps at FF (no port buffer; layout repaired against the old constraint); sdc, constrained and exceptions pass
+R032,2026-12-21,5db7681 (layout of ef1252d),ha_top,sign-off,-0.0638,-1.088,0.0034,0,,152882,hold met at every corner (FF +3.4 ps); setup func SS -63.8 ps on 45 merge endpoints; output hold -0.6/-5.6 ps at scan_out[35]; 40 slew pins; clock slew 276.8 ps at one pin; port skew, IR (1.74%/1.79%), levels, LVS, gatesim 24/24, mutants 27/30 and 19/20 pass; power 135.4 mW; DRC not finished at landing

@@ -66,7 +66,7 @@ ef1252d at 552.96 x 276.48 um with eight copies of that slice.
 | Clock slew | 60 ps at TT | slice pass; top 276.8 ps at `u_regs.busy_seen[6]` and one other pin, hung on the slices' clock net | R026, R032 | c3b0dd7, ef1252d |
 | Slew, capacitance | kit limits | slice pass (worst 270.5 ps, 19.3 fF); top 40 pins over 320 ps at SS (worst 449 ps on the slices' reset net), capacitance passes; `scan_in[35]` has no port buffer | R026, R032 | c3b0dd7, ef1252d |
 | Router violations and overflow | none | slice 0 and 0; top 0 after 6 passes (1 h 16 min on 13 threads) and 0 | R022, R031 | c3b0dd7, ef1252d |
-| DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck); top DRCFIG, LVS pass (traced) | R026, R032 | c3b0dd7, ef1252d |
+| DRC, LVS | no class beyond a stock block's | slice pass (LVS traced, no kit deck); top LVS pass (traced); the top's DRC group had not finished when this was written (run R032) | R026, R032 | c3b0dd7, ef1252d |
 | Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%; top 100% and 100% (B004), passing again in R032 | R026, B004, R032 | c3b0dd7, c3ac447, 5db7681 |
 | Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20; top 27 and 19 | R026, R032 | c3b0dd7, 5db7681 |
 | Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top of R031 (slice chains 892 and 893 flops, top core chains 1,588 and 1,589, register chain 84); own check | R031 | ef1252d |
