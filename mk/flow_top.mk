@@ -12,6 +12,7 @@ TOP_SLICE_DB  ?= $(BUILD)/ha_slice/final.odb
 TOP_PLATFORM   = $(FLOW_HOME)/platforms/asap7
 
 TOP_STAGE      = tclsh flow/common/stage.tcl
+TOP_RC         = flow/ha_top/layer_rc.tcl
 
 # Read when a recipe runs, after top-cells has written the list. It goes on
 # make's command line because the platform's config.mk overwrites it.
@@ -28,7 +29,7 @@ TOP_VIEW_FILES = $(TOP_VIEWS)/ha_slice.lef $(TOP_VIEWS)/ha_slice_slow.lib \
                  $(TOP_VIEWS)/ha_slice_typical.lib $(TOP_VIEWS)/ha_slice_fast.lib
 
 .PHONY: top-cells top-views top-synth top-floorplan top-macros top-taps top-grid \
-        top-global top-resize top-place top-cts top-grt top-route top-final top-settings top-guard top-early check-top
+        top-global top-resize top-place top-cts top-grt top-route top-final top-rc top-settings top-guard top-early check-top
 
 # ---------------------------------------------------------------- cell list
 top-cells:
@@ -87,7 +88,7 @@ top-synth: top-cells
 # ---------------------------------------------------------------- floorplan
 top-floorplan: top-synth top-views
 	$(TOP_STAGE) $(TOP_STAMPS)/floorplan.key \
-	    -inputs "$(TOP_RESULTS)/1_2_yosys.v constraints/ha_top.sdc $(TOP_VIEW_FILES) \
+	    -inputs "$(TOP_RC) $(TOP_RESULTS)/1_2_yosys.v constraints/ha_top.sdc $(TOP_VIEW_FILES) \
 	             flow/ha_top/outline.tcl flow/ha_top/place_pins.tcl flow/ha_top/pin_order.txt \
 	             flow/ha_top/scan_swap.tcl $(TOP_SCAN)" \
 	    $(TOP_DESIGN) "design corners floorplan" \
@@ -96,7 +97,7 @@ top-floorplan: top-synth top-views
 
 top-macros: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/macros.key \
-	    -inputs "$(TOP_RESULTS)/2_1_floorplan.odb flow/ha_top/place_slices.tcl flow/ha_top/outline.tcl \
+	    -inputs "$(TOP_RC) $(TOP_RESULTS)/2_1_floorplan.odb flow/ha_top/place_slices.tcl flow/ha_top/outline.tcl \
 	             flow/ha_top/channels.tcl" \
 	    $(TOP_DESIGN) "design corners floorplan" \
 	    -outputs "$(TOP_RESULTS)/2_2_floorplan_macro.odb" \
@@ -104,14 +105,14 @@ top-macros: top-floorplan
 
 top-taps: top-macros
 	$(TOP_STAGE) $(TOP_STAMPS)/taps.key \
-	    -inputs "$(TOP_RESULTS)/2_2_floorplan_macro.odb" \
+	    -inputs "$(TOP_RC) $(TOP_RESULTS)/2_2_floorplan_macro.odb" \
 	    $(TOP_DESIGN) "design corners floorplan" \
 	    -outputs "$(TOP_RESULTS)/2_3_floorplan_tapcell.odb" \
 	    -- $(TOP_ORFS) do-2_3_floorplan_tapcell
 
 top-grid: top-taps
 	$(TOP_STAGE) $(TOP_STAMPS)/grid.key \
-	    -inputs "$(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_RESULTS)/2_1_floorplan.sdc flow/ha_top/pdn.tcl" \
+	    -inputs "$(TOP_RC) $(TOP_RESULTS)/2_3_floorplan_tapcell.odb $(TOP_RESULTS)/2_1_floorplan.sdc flow/ha_top/pdn.tcl" \
 	    $(TOP_DESIGN) "design corners floorplan" \
 	    -outputs "$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc" \
 	    -- $(TOP_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -119,7 +120,7 @@ top-grid: top-taps
 # ---------------------------------------------------------------- placement
 top-global: top-grid
 	$(TOP_STAGE) $(TOP_STAMPS)/global.key \
-	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	    -inputs "$(TOP_RC) $(TOP_VIEW_FILES) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
 	             flow/ha_top/bands.tcl flow/ha_top/global_place.tcl flow/ha_top/scan_stitch.tcl \
 	             $(TOP_SCAN)" \
 	    $(TOP_DESIGN) "design corners placement" \
@@ -131,14 +132,14 @@ top-global: top-grid
 # trace every supply pin to the grid.
 top-resize: top-global
 	$(TOP_STAGE) $(TOP_STAMPS)/resize.key \
-	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc" \
+	    -inputs "$(TOP_RC) $(TOP_VIEW_FILES) $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc" \
 	    $(TOP_DESIGN) "design corners placement" \
 	    -outputs "$(TOP_RESULTS)/3_4_place_resized.odb" \
 	    -- $(TOP_ORFS) do-3_4_place_resized
 
 top-place: top-resize
 	$(TOP_STAGE) $(TOP_STAMPS)/detail.key \
-	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/3_4_place_resized.odb $(TOP_RESULTS)/2_floorplan.sdc flow/ha_top/supplies.tcl" \
+	    -inputs "$(TOP_RC) $(TOP_VIEW_FILES) $(TOP_RESULTS)/3_4_place_resized.odb $(TOP_RESULTS)/2_floorplan.sdc flow/ha_top/supplies.tcl" \
 	    $(TOP_DESIGN) "design corners placement" \
 	    -outputs "$(TOP_DIR)/placed.odb" \
 	    -- bash -c '$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc && \
@@ -147,7 +148,7 @@ top-place: top-resize
 # ---------------------------------------------------------------- clock tree
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/cts.key \
-	    -inputs "$(TOP_VIEW_FILES) $(TOP_DIR)/placed.odb $(TOP_RESULTS)/3_place.sdc constraints/ha_top.sdc \
+	    -inputs "$(TOP_RC) $(TOP_VIEW_FILES) $(TOP_DIR)/placed.odb $(TOP_RESULTS)/3_place.sdc constraints/ha_top.sdc \
 	             flow/ha_top/clock_tree.tcl flow/ha_top/clock_repair.tcl" \
 	    $(TOP_DESIGN) "design corners {clock tree}" \
 	    -outputs "$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc" \
@@ -156,14 +157,15 @@ top-cts: top-place
 # ---------------------------------------------------------------- routing
 top-grt: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/grt.key \
-	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc" \
+	    -inputs "$(TOP_RC) $(TOP_VIEW_FILES) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
+	             flow/ha_top/global_route.tcl" \
 	    $(TOP_DESIGN) "design corners {clock tree} {global route}" \
 	    -outputs "$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc" \
 	    -- $(TOP_ORFS) do-5_1_grt
 
 top-route: top-grt
 	$(TOP_STAGE) $(TOP_STAMPS)/route.key \
-	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc" \
+	    -inputs "$(TOP_RC) $(TOP_VIEW_FILES) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc" \
 	    $(TOP_DESIGN) "design corners {detailed route}" \
 	    -outputs "$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc" \
 	    -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -180,6 +182,18 @@ top-final: top-route
 	                cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb && \
 	                cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds && \
 	                cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v'
+
+# ---------------------------------------------------------------- layer RC
+# Fits the layer values of layer_rc.tcl to the routed top and its sign-off
+# extraction at SS, as slice-rc does for the slice. The result is committed.
+TOP_RC_SPEF  ?= $(BUILD)/signoff/ha_top/parasitics/SS.spef
+TOP_RC_RUN   ?= the routed top and its sign-off extraction at SS
+
+top-rc: top-final top-settings
+	NET_RC_SETTINGS=$(TOP_SETTINGS) NET_RC_DB=$(TOP_DIR)/final.odb NET_RC_SDC=constraints/ha_top.sdc \
+	NET_RC_SPEF=$(TOP_RC_SPEF) NET_RC_CSV=$(TOP_DIR)/net_rc.csv \
+	    $(TOP_OPENROAD) flow/common/net_rc.tcl > $(TOP_DIR)/net_rc.log 2>&1
+	python3 scripts/correlate_rc.py $(TOP_DIR)/net_rc.csv "$(TOP_RC_RUN)" $(TOP_RC)
 
 # ---------------------------------------------------------------- settings for the checks
 TOP_SETTINGS      := $(TOP_DIR)/settings.tcl

@@ -13,6 +13,70 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 
+# ---------------------------------------------------------------- registers on trunk nets
+# The builder hangs a register that no cluster took on a trunk net, at fewer
+# levels than its neighbours. A south-band register on the trunk from the row
+# channel (87 um) saw 277 ps of clock slew at TT (run R032). Each such sink is
+# moved to the nearest leaf below that trunk.
+proc clock_buffer_loads {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+            && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+
+proc clock_sink_loads {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc nearest_inst {insts x y} {
+    set best ""
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set buffers [clock_buffer_loads $net]
+    if {![llength $buffers]} {
+        continue
+    }
+    foreach sink [clock_sink_loads $net] {
+        lassign [[$sink getInst] getLocation] x y
+        set leaf [nearest_inst $buffers $x $y]
+        set leaf_net [[$leaf findITerm Y] getNet]
+        while {[llength [set below [clock_buffer_loads $leaf_net]]]} {
+            set leaf [nearest_inst $below $x $y]
+            set leaf_net [[$leaf findITerm Y] getNet]
+        }
+        $sink disconnect
+        $sink connect $leaf_net
+        lassign [$leaf getLocation] leaf_x leaf_y
+        puts [format "clock sink moved: %s from %s to %s, %.1f um away" [[$sink getInst] getName] \
+            [$net getName] [$leaf getName] \
+            [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / 1000.0}]]
+    }
+}
+estimate_parasitics -placement
+
 # ---------------------------------------------------------------- upper slices' clock feed
 # The tree reaches an upper slice's clock pin, on its north edge, from a
 # buffer in the channel between the rows, and its wire model runs straight
@@ -22,7 +86,6 @@ report_clock_latency -include_internal_latency
 # with a buffer at each corner: in the row channel at the foot of the
 # nearest vertical channel, at its head in the north band, and beside the
 # pin. Repair below then sees the delay that routing will give.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set slices {}
 foreach inst [$block getInsts] {

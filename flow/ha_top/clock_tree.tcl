@@ -3,6 +3,6 @@
 # ============================================================================
 
 # Clock nets are routed on M6 and M7 alone (global route section of
-# config.mk), so the builder gets the mean of their RC in place of the
-# platform's lowest-layer estimate.
-set_wire_rc -clock -resistance 0.01220 -capacitance 0.1616
+# config.mk), so the builder gets the mean of their fitted RC (layer_rc.tcl)
+# in place of the platform's lowest-layer estimate.
+set_wire_rc -clock -resistance 0.011834 -capacitance 0.18468

@@ -63,6 +63,13 @@ export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 
+# Every stage from here estimates wires with layer values fitted to the
+# routed top's extraction (layer_rc.tcl, from make top-rc). Over the 36,620
+# signal nets of run R031 they give resistance within 0.3% and capacitance
+# within 3.2% in total, where the platform's values put M5 and M6
+# capacitance 10% and 19% low.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+
 # ---------------------------------------------------------------- placement
 # Global placement runs inside the band fences (bands.tcl) and by wire length
 # alone. Buffers that a timing-driven pass adds belong to no fence and would
@@ -98,7 +105,13 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(PROJECT_DIR)/constraints/ha_top.sdc
-export SETUP_SLACK_MARGIN     = 10
+
+# On the 100 worst setup endpoints at SS of run R031's layout, the
+# global-route estimate read setup 29 ps better than sign-off extraction
+# (run R032) at the median and 64 ps at the 90th percentile, with the fitted
+# layer values as with the platform's. Long wires and the slews they give
+# make up the gap, so setup is repaired to 65 ps.
+export SETUP_SLACK_MARGIN     = 65
 
 # On the 500 worst hold endpoints at FF of run R013's layout, with the
 # slice's freeze-outline views, the global-route estimate read hold up to
@@ -107,8 +120,11 @@ export SETUP_SLACK_MARGIN     = 10
 # came with the earlier slice's views.
 export HOLD_SLACK_MARGIN      = 20
 
-# Extraction reads slews above the estimate, as in the slice
-export SLEW_MARGIN            = 20
+# Extraction read the 40 pins over the slew limit in run R032 at 1.35 times
+# the fitted estimate on average and up to 1.63 times (the inputs of the
+# resizer's long-wire buffers), so slew is repaired to 60% of the limit.
+# Capacitance fits within 3% in total.
+export SLEW_MARGIN            = 40
 export CAP_MARGIN             = 20
 
 # ---------------------------------------------------------------- global route
@@ -119,6 +135,7 @@ export CAP_MARGIN             = 20
 # inputs read -96 ps at FF before repair; on M6 and M7 it read -5 to -21 ps
 # (run R029).
 export MIN_CLK_ROUTING_LAYER        = M6
+export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS          = 1
 

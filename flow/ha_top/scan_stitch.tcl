@@ -29,6 +29,29 @@ proc scan_ports {block bus bits} {
     lmap bit $bits {$block findBTerm "$bus\[$bit\]"}
 }
 
+# The top's own chain inputs have no load before stitching, so the flow's
+# port buffering passed over them and scan_in[35] met its first flop with no
+# buffer between (run R032). Each gets a buffer beside its pin here, and the
+# stitch then starts from the buffer's output.
+proc buffer_scan_input {block bterm} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set name   [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    [$buffer findITerm A] connect [$bterm getNet]
+    [$buffer findITerm Y] connect [odb::dbNet_create $block ${name}_chain]
+
+    set pin  [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+foreach bterm [scan_ports $block scan_in {32 33 34 35}] {
+    buffer_scan_input $block $bterm
+}
+
 # Slice chains use ports 0 to 31. No chain ends on a synchronizer's first
 # stage, whose output may still be metastable when it reaches the port. Each
 # ends on a flop with an active-low synchronous reset (Yosys names them
