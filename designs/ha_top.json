@@ -69,7 +69,7 @@
       "+test=conflict +seed=512 +cases=forward_ahead",
       "+test=writeback +seed=4 +also=uncached_reader",
       "+test=early_rsp +seed=5 +cases=request_sweep,kept_type",
-      "+test=errors +seed=6",
+      "+test=errors +seed=6 +cases=stray_ack",
       "+test=regs +seed=7 +cases=write_at_core_reset",
       "+test=core_reset +seed=8 +cases=writeback_after_reset",
       "+test=reg_reset +seed=9",
