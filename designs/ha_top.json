@@ -67,7 +67,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2 +also=forward_hold",
       "+test=conflict +seed=512 +cases=forward_ahead",
-      "+test=writeback +seed=4 +also=uncached_reader",
+      "+test=writeback +seed=4 +also=uncached_reader +cases=writeback_pair",
       "+test=early_rsp +seed=5 +cases=request_sweep,kept_type",
       "+test=errors +seed=6 +cases=stray_ack",
       "+test=regs +seed=7 +cases=write_at_core_reset",
