@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2 +also=forward_hold",
-      "+test=conflict +seed=512 +cases=forward_ahead",
+      "+test=conflict +seed=512 +cases=forward_ahead,waiter_follows_target",
       "+test=writeback +seed=4 +also=uncached_reader +cases=writeback_pair",
       "+test=early_rsp +seed=5 +cases=request_sweep,kept_type",
       "+test=errors +seed=6 +cases=stray_ack",
