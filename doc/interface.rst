@@ -62,6 +62,14 @@ The chains use ``SDFHx1`` flops, whose output is inverted, so a chain may
 invert the data shifted through it. Chain lengths are given in the
 specification after scan insertion.
 
+While ``test_mode`` is 1 both domains run on ``clk_scan``, and every reset
+synchronizer holds its output released whatever ``rst_core_n`` and
+``rst_reg_n`` do. The core-in-reset flag of section 7.1 is held clear in the
+same way, so in test mode with ``scan_en`` at 0 the block runs its functional
+logic on ``clk_scan``, and a register access is acknowledged even while
+``rst_core_n`` is held low. Section 7 describes resets with
+``test_mode`` at 0.
+
 2.2 Mesh-stop channels
 ----------------------
 

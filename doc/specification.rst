@@ -125,6 +125,10 @@ asynchronous reset (``DFFASRHQNx1``) and are kept off the scan chains. Every
 other flop has a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one.
 
+Each synchronizer's output is held released while ``test_mode`` is 1, so that
+no synchronous reset blocks a shift or a capture whatever the reset ports do.
+This holds for the core-in-reset flag in ``clk_reg`` as well.
+
 The synchronized core reset drives the top's core flops and the ``rst_n`` pin
 of every slice. Its synchronizer is placed at the centre of the slice array
 (section 8.4), so that the reset reaches every slice pin within a cycle.
@@ -921,11 +925,11 @@ ports are timed against it with 4 ns each way.
 -------------------
 
 The flow repairs timing on estimated wires, and sign-off times extracted
-ones, so every repair keeps a margin above the gap between the two. The
-slice's wires are estimated with layer values fitted to its own routed
-layout and sign-off extraction (``flow/ha_slice/layer_rc.tcl``, written by
-``make slice-rc``). The gap that remains, and the margins derived from it,
-are the following.
+ones, so every repair keeps a margin above the gap between the two. Each
+level's wires are estimated with layer values fitted to its own routed
+layout and sign-off extraction (``layer_rc.tcl`` in each level's flow folder,
+written by ``make slice-rc`` and ``make top-rc``). The gap that remains, and
+the margins derived from it, are the following.
 
 =========  =====  =========================================  ==========
 Level      Check  Gap, estimate against extraction           Margin
@@ -937,16 +941,26 @@ slice      setup  42 ps median, 50 ps at the 90th            60 ps
 slice      hold   4 to 6 ps read worse by flat timing than   15 ps
                   by the slice alone, and 10 ps of
                   uncertainty
-top        setup  met with 10 ps in run R013                 10 ps
+top        setup  29 ps median, 64 ps at the 90th            65 ps
+                  percentile of the 100 worst endpoints,
+                  the same with the platform's values
+                  (runs R031 and R032)
 top        hold   within 11 ps at the 90th percentile of     20 ps
                   the 500 worst FF endpoints (run R023)
+top        slew   extraction 1.35 times the estimate on      40%
+                  average over the 40 pins over the limit,
+                  1.63 times at most (run R032)
 =========  =====  =========================================  ==========
 
 The slice's margin of 60 ps left +26.1 ps at sign-off (run R026). The rest of
 the gap comes from coupling and from the detailed route's detours, which no
-layer value can carry. The top still uses the platform's values. Its hold at
-the slices' inputs is not a question of margin: it fails at FF by more than
-any margin can buy without breaking setup at SS (run R025).
+layer value can carry. At the top the fit corrects the platform's M5 and M6
+capacitance (10% and 19% low) but leaves the gap on the worst paths as it
+was, because those paths run through long repeated wires in the north band
+whose extracted slews exceed the estimate. The slew margin keeps those wires
+short enough that extraction stays inside the limit, and design and hold
+repair run once more at the end of global routing on the routes as they
+stand.
 
 12. Latency Budget
 ==================
