@@ -45,3 +45,4 @@ R031,2026-12-21,ef1252d,ha_top,GDS,0.0106,,0.0200,0,0,,global route setup +10.6 
 B009,2026-12-21,5db7681,both,hand-off views,,,,,,,HANDOFF PASS: slice (layout of R022, extraction of R026) and top (layout of R031, extraction of R032); cell lists pass (SLVT 15.9% and 11.6%; top 291,486 instances)
 R033,2026-12-21,05f997d (layout of ef1252d),ha_top,sign-off (slack and constraints),-0.0638,-1.088,-0.0063,,,,layout of R031 with scan_in[35] and scan_out[35] timed against the register domain's tree: output hold at scan_out[35] met; hold at scan_in[35]'s flop -6.3 ps at FF (no port buffer; layout repaired against the old constraint); sdc, constrained and exceptions pass
 R032,2026-12-21,5db7681 (layout of ef1252d),ha_top,sign-off,-0.0638,-1.088,0.0034,0,,152882,hold met at every corner (FF +3.4 ps); setup func SS -63.8 ps on 45 merge endpoints; output hold -0.6/-5.6 ps at scan_out[35]; 40 slew pins; clock slew 276.8 ps at one pin; port skew, IR (1.74%/1.79%), levels, LVS, gatesim 24/24, mutants 27/30 and 19/20 pass; power 135.4 mW; DRC not finished at landing
+R035,2026-12-21,34fd81d (layout of R022),ha_slice,release sign-off,0.0261,,0.0101,0,0,9259,SIGNOFF PASS with --release (nothing open): same figures as R026; 36 min at 3 threads
