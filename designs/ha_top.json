@@ -70,7 +70,7 @@
       "+test=writeback +seed=4 +also=uncached_reader +cases=writeback_pair",
       "+test=early_rsp +seed=5 +cases=request_sweep,kept_type",
       "+test=errors +seed=6 +cases=stray_ack",
-      "+test=regs +seed=7 +cases=write_at_core_reset",
+      "+test=regs +seed=7 +cases=test_mode_access,write_at_core_reset",
       "+test=core_reset +seed=8 +cases=writeback_after_reset",
       "+test=reg_reset +seed=9",
       "+test=random +seed=11",
