@@ -105,15 +105,6 @@ from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
 
-# The register domain's chain ends on the request flop, and its scan output
-# is read only in shift.
-[[crossing]]
-scheme = "static"
-from   = ["u_reg_cdc.request"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "scan_out[35] is a test output, read only while the scan clock drives both domains"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_cdc.request"]
