@@ -12,21 +12,21 @@ ha_slice,setup_slack_ns,0.0261
 ha_slice,synth_cells,25255
 ha_slice,timed_endpoints,14938
 ha_slice,wire_length_um,253659
-ha_top,bench_cycles,1513
+ha_top,bench_cycles,1493
 ha_top,bench_latency_cycles,10
 ha_top,bench_out_per_kcycle,1000
 ha_top,bench_req_per_kcycle,1000
 ha_top,bench_rsp_per_kcycle,2000
-ha_top,cell_area_um2,4391.53
-ha_top,core_area_um2,158910
-ha_top,die_area_um2,162587
-ha_top,excepted_endpoints,326
-ha_top,exceptions,16
-ha_top,hold_slack_ns,-0.400923
+ha_top,cell_area_um2,4948.52
+ha_top,core_area_um2,149318
+ha_top,die_area_um2,152882
+ha_top,excepted_endpoints,477
+ha_top,exceptions,18
+ha_top,hold_slack_ns,0.00067
 ha_top,max_delays_ns,1.25
 ha_top,period_ns,1.25
-ha_top,power_mw,137.613
-ha_top,setup_slack_ns,0.016232
-ha_top,synth_cells,24678
-ha_top,timed_endpoints,21724
-ha_top,wire_length_um,542666
+ha_top,power_mw,135.538
+ha_top,setup_slack_ns,0.0139
+ha_top,synth_cells,24336
+ha_top,timed_endpoints,21731
+ha_top,wire_length_um,520037
