@@ -34,7 +34,7 @@ slice      121.608 x 76.14 um      1.597:1      R0 inside the top, two rows of
 
 The top is placed R0, so that its north edge faces the mesh stop with its
 pins in the stop's order (section 2). The origin of both abstracts is the
-lower-left corner of the outline. The routed top of run R031 is built at
+lower-left corner of the outline. The routed top of run R034 is built at
 this outline with eight copies of the slice of run R022.
 
 2. Pins
@@ -129,8 +129,8 @@ their drops add. The shares and the measured drops are as follows.
 =========  ======  =======  ===========================================  ======
 Level      Share   Drop     Measured                                     Run
 =========  ======  =======  ===========================================  ======
-top        2.5%    17.5 mV  VDD 1.74% (12.2 mV), VSS 1.79% (12.5 mV)     R032
-slice      0.5%    3.5 mV   VDD 0.28%, VSS 0.27%                         R026
+top        2.5%    17.5 mV  VDD 1.74% (12.2 mV), VSS 1.79% (12.5 mV)     R034
+slice      0.5%    3.5 mV   VDD 0.28%, VSS 0.27%                         R035
 =========  ======  =======  ===========================================  ======
 
 The top's drop is analysed from the bump feed points of its sign-off
@@ -146,8 +146,8 @@ the figure that the IR-drop analysis uses.
 =========  =========  ==============================================  ======
 Level      Power      Basis                                           Run
 =========  =========  ==============================================  ======
-slice      15.43 mW   its own sign-off power run                      R026
-top        135.4 mW   the top with each slice at 15.43 mW             R032
+slice      15.43 mW   its own sign-off power run                      R035
+top        135.5 mW   the top with each slice at 15.43 mW             R034
 =========  =========  ==============================================  ======
 
 5. Clocks
@@ -254,11 +254,11 @@ Chains      Owner                  Domain     Flops            Run
 ==========  =====================  =========  ===============  ======
 0 to 31     slice ``k``: 4k to     core       892 or 893       R018
             4k+3                              each
-32 to 34    top                    core       1,588 or 1,589   R031
-35          top                    register   84               R031
+32 to 34    top                    core       1,588 or 1,589   R034
+35          top                    register   84               R034
 ==========  =====================  =========  ===============  ======
 
-All 36 chains flush on the routed top of run R031. The longest chain loads in
+All 36 chains flush on the routed top of run R034. The longest chain loads in
 about 16 us at 100 MHz.
 
 9. Views
@@ -335,14 +335,16 @@ sign-off are these.
 =======  ======  ==========  =========  ==========  =========  =======
 Block    Mode    SS setup    SS hold    FF setup    FF hold    Run
 =======  ======  ==========  =========  ==========  =========  =======
-top      func    -63.8       +37.3      +428.3      +3.4       R032
-top      shift   +1,193.9    +31.0      +1,222.6    +3.4       R032
-slice    func    +26.1       +32.2      +175.5      +10.1      R026
-slice    shift   +8,776.1    +32.2      +8,925.6    +10.1      R026
+top      func    +13.9       +20.3      +473.7      +4.2       R034
+top      shift   +1,190.7    +16.9      +1,220.8    +0.7       R034
+slice    func    +26.1       +32.2      +175.5      +10.1      R035
+slice    shift   +8,776.1    +32.2      +8,925.6    +10.1      R035
 =======  ======  ==========  =========  ==========  =========  =======
 
-The slice's figures are those of its sign-off run R026 (SIGNOFF PASS) on
-the layout of run R022.
+The slice's figures are those of its release run R035 (SIGNOFF PASS) on
+the layout of run R022, and the top's those of run R034 on the layout of
+commit 34fd81d. Flat timing of the top with its eight slices agrees, with
+func setup at FF +361.2 ps at a slice's chain output port (run R034).
 
 11. Estimates
 =============
