@@ -320,7 +320,7 @@ Block      Layout      Instances    Masters     SLVT share     Outside
                                                                the list
 =========  ==========  ===========  ==========  =============  ========
 slice      run R022    67,333       159         15.9%          none
-top        run R031    291,486      170         11.6%          none
+top        run R034    292,324      177         11.0%          none
 =========  ==========  ===========  ==========  =============  ========
 
 The top's count holds its own cells and the eight slice instances, whose
@@ -361,23 +361,20 @@ rest on it and are estimates:
 12. Not Signed Off
 ==================
 
-The slice is signed off (run R026). The top is not. It is routed at its
-freeze outline with the delivered slice inside (run R031), and its sign-off
-run (run R032) leaves these items open, each in ``signoff/pending`` with its
-figure:
+The slice is signed off (release run R035, nothing open). The top is not.
+Its layout of run R034 meets every check that its sign-off run read there:
+setup and hold at every corner in both modes, slew and capacitance, clock
+slew, port-register skew, IR drop and power, and the project's own checks
+(scan flush, four-state reset run, flat timing, floorplan, pins and layers).
+Its DRC and LVS, gate-level runs and mutants on that layout were not read,
+because the run that held them (R036) was cut off. Each open item stands in
+``signoff/pending`` with its figure:
 
-- setup at SS, -63.8 ps on 45 endpoints of the memory-channel merge,
-- hold at the flop behind ``scan_in[35]``, up to -6.3 ps, since that port
-  is timed against the register domain's tree and the layout was repaired
-  against the core tree (run R033),
-- slew: 40 pins over 320 ps at SS, the worst on the net that carries the
-  core reset to the slices (449 ps), and no port buffer on ``scan_in[35]``,
-- clock slew at TT: 276.8 ps at one register of the register block that
-  the tree hung on the slices' clock net,
-- flat timing of the top with its eight slices: the same setup miss, and
-  hold at FF -2.7 ps inside slice 2 and -5.6 ps at ``scan_out[35]``.
+- DRC of the top at its freeze outline has not finished in any run,
+- the slices' chain outputs run unbuffered from the slices' north pins to
+  the south edge, with a 1,280 ps edge at ``scan_out[2]`` at FF in the flat
+  run (timing passes, but the ports carry no transition limit).
 
-Hold in the top, port-register skew, IR drop, LVS, the scan flush and the
-four-state reset run pass on this layout. The hand-off views of the top are
-those of run R031 and must not be used for the chip's sign-off until the
-items above are closed.
+The hand-off views of the top come from the layout that ``make signoff``
+builds and must not be used for the chip's sign-off until the top's
+sign-off run gives SIGNOFF PASS.

@@ -47,3 +47,5 @@ R033,2026-12-21,05f997d (layout of ef1252d),ha_top,sign-off (slack and constrain
 R032,2026-12-21,5db7681 (layout of ef1252d),ha_top,sign-off,-0.0638,-1.088,0.0034,0,,152882,hold met at every corner (FF +3.4 ps); setup func SS -63.8 ps on 45 merge endpoints; output hold -0.6/-5.6 ps at scan_out[35]; 40 slew pins; clock slew 276.8 ps at one pin; port skew, IR (1.74%/1.79%), levels, LVS, gatesim 24/24, mutants 27/30 and 19/20 pass; power 135.4 mW; DRC not finished at landing
 R035,2026-12-21,34fd81d (layout of R022),ha_slice,release sign-off,0.0261,,0.0101,0,0,9259,SIGNOFF PASS with --release (nothing open): same figures as R026; 36 min at 3 threads
 R034,2026-12-21,34fd81d,ha_top,GDS and sign-off (all but function and physical verification),0.0139,0,0.0007,0,0,152882,fitted layer RC; setup margin 65 ps and slew margin 40% from the gap to extraction; repair again at the end of global route; trunk sinks to leaves; chain input buffers; global route +65.4 ps / +20.0 ps; route 0 violations after 7 passes in 1 h 10 min at 13 threads; slack electrical clocks pass; flat timing passes; 36 chains flush; four-state pass
+B010,2026-12-21,34fd81d,both,hand-off views,,,,,,,HANDOFF PASS: slice (layout of R022, extraction of R035) and top (layout of R034, extraction of the release run R036); cell lists pass (SLVT 15.9% and 11.0%; top 292,324 instances and 177 masters, none outside the list)
+R036,2026-12-21,34fd81d (layout of R034),ha_top,release sign-off (cut off),,,,,,,16 groups pass in the first 18 min (slack, electrical, equiv, crossings among them); DRC bench coverage gatesim mutants routing power ir and lvs were running when the machine was shut down; no verdict
