@@ -70,6 +70,10 @@ if {[llength $register_files]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The slices' chain outputs cross the whole top to the south edge. Without a
+# limit at the ports, repair would leave those wires unbuffered.
+set_max_transition 320 [all_outputs]
+
 # The register domain's scan chain is the last of the 36
 set reg_chain 35
 
