@@ -109,7 +109,8 @@ flow through placement with its flow guard, `signoff run --early` on the
 placed slice and the synthesized top, and the project's own checks with their
 self-tests (floorplan and cell list, the placed slice's chains flushed, the
 four-state reset run on both synthesized netlists). Steps that do not depend
-on each other run side by side within `NUM_CORES` threads (8 by default), and
+on each other run side by side within `NUM_CORES` threads (`.ci/run` gives
+every core of the machine; `make` alone takes 8), and
 each step starts once the steps whose results it reads have passed. The
 summary gives each step's result, threads, start and wall time, and its last
 line counts the passed and failed steps. Other targets:
