@@ -236,7 +236,8 @@ every data port             scan     4 ns        4 ns        shift
 ==========================  =======  ==========  ==========  ============
 
 Every hold budget is 0 ps. Inputs are driven by a ``BUFx2`` and outputs
-load 5 fF. The reset ports are asynchronous, and their assertion must reach
+load 5 fF, and every output of the top is held to the kit's 320 ps
+transition at that load. The reset ports are asynchronous, and their assertion must reach
 the block within one core period. Inside the top, each slice input and
 output gets 625 ps, and ``rst_n`` and ``cfg_participants`` get 940 ps outside
 the slice.
