@@ -29,6 +29,16 @@ proc scan_ports {block bus bits} {
     lmap bit $bits {$block findBTerm "$bus\[$bit\]"}
 }
 
+proc place_at_pin {block inst bterm} {
+    set master [$inst getMaster]
+    set pin    [[lindex [$bterm getBPins] 0] getBBox]
+    set core   [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 # The top's own chain inputs have no load before stitching, so the flow's
 # port buffering passed over them and scan_in[35] met its first flop with no
 # buffer between (run R032). Each gets a buffer beside its pin here, and the
@@ -39,17 +49,29 @@ proc buffer_scan_input {block bterm} {
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     [$buffer findITerm A] connect [$bterm getNet]
     [$buffer findITerm Y] connect [odb::dbNet_create $block ${name}_chain]
-
-    set pin  [[lindex [$bterm getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_at_pin $block $buffer $bterm
 }
 
 foreach bterm [scan_ports $block scan_in {32 33 34 35}] {
     buffer_scan_input $block $bterm
+}
+
+# The slices' chain outputs cross the die to the south edge. Placement left
+# their port buffers beside the slices, and design repair never buffers a
+# net that ends at a port, so the wire to the pin stayed bare (a 1,280 ps
+# edge at scan_out[2], run R034). The port buffer goes beside its pin here,
+# and repair then buffers the long wire in front of it.
+set slice_chains {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    lappend slice_chains $bit
+}
+foreach bterm [scan_ports $block scan_out $slice_chains] {
+    foreach iterm [[$bterm getNet] getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![[$driver getMaster] isBlock]} {
+            place_at_pin $block $driver $bterm
+        }
+    }
 }
 
 # Slice chains use ports 0 to 31. No chain ends on a synchronizer's first
