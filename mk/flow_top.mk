@@ -28,7 +28,7 @@ TOP_SCAN       = flow/common/scan.tcl flow/common/helpers.tcl
 TOP_VIEW_FILES = $(TOP_VIEWS)/ha_slice.lef $(TOP_VIEWS)/ha_slice_slow.lib \
                  $(TOP_VIEWS)/ha_slice_typical.lib $(TOP_VIEWS)/ha_slice_fast.lib
 
-.PHONY: top-cells top-views top-synth top-floorplan top-macros top-taps top-grid \
+.PHONY: top-eco top-cells top-views top-synth top-floorplan top-macros top-taps top-grid \
         top-global top-resize top-place top-cts top-grt top-route top-final top-rc top-settings top-guard top-early check-top
 
 # ---------------------------------------------------------------- cell list
@@ -170,15 +170,38 @@ top-route: top-grt
 	    -outputs "$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc" \
 	    -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ---------------------------------------------------------------- ECO
+# Setup, hold, slew and capacitance repaired on the routed top with its own
+# extraction, in mode func, and the touched nets routed again, as for the
+# slice. The stage writes its database only when it ends clean.
+TOP_ECO_DIR := $(TOP_DIR)/eco
+
+top-eco: top-route top-settings
+	@mkdir -p $(TOP_ECO_DIR)
+	$(TOP_STAGE) $(TOP_STAMPS)/eco.key \
+	    -inputs "$(TOP_VIEW_FILES) $(TOP_RESULTS)/5_route.odb constraints/ha_top.sdc \
+	             $(TOP_CELLS)/dont_use.txt $(TOP_SETTINGS) flow/common/eco.tcl" \
+	    $(TOP_DESIGN) "design corners {detailed route} ECO" \
+	    -outputs "$(TOP_ECO_DIR)/eco.odb $(TOP_ECO_DIR)/eco.v" \
+	    -- bash -c 'rm -f $(TOP_ECO_DIR)/eco.odb && \
+	                ECO_SETTINGS=$(TOP_SETTINGS) ECO_DONT_USE=$(TOP_CELLS)/dont_use.txt \
+	                ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_SDC=constraints/ha_top.sdc \
+	                ECO_MODE=func ECO_DIR=$(TOP_ECO_DIR) \
+	                $(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_ECO_DIR)/eco.log 2>&1'
+
 # ---------------------------------------------------------------- finish
 # Fill, the final database and netlist, and the GDS with the slices' layout
-# merged in.
+# merged in, from the ECO's database when the ECO has written one. The kit
+# has no density fill, so the fill step would only copy the database.
+TOP_FINAL_DB = $(firstword $(wildcard $(TOP_ECO_DIR)/eco.odb) $(TOP_RESULTS)/5_route.odb)
+
 top-final: top-route
 	$(TOP_STAGE) $(TOP_STAMPS)/final.key \
-	    -inputs "$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(BUILD)/ha_slice/final.gds" \
+	    -inputs "$(TOP_FINAL_DB) $(TOP_RESULTS)/5_route.sdc $(BUILD)/ha_slice/final.gds" \
 	    $(TOP_DESIGN) "design corners finish" \
 	    -outputs "$(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v" \
-	    -- bash -c '$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	    -- bash -c 'cp $(TOP_FINAL_DB) $(TOP_RESULTS)/6_1_fill.odb && \
+	                $(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	                cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb && \
 	                cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds && \
 	                cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final.v'
@@ -197,8 +220,9 @@ top-rc: top-final top-settings
 
 # ---------------------------------------------------------------- settings for the checks
 TOP_SETTINGS      := $(TOP_DIR)/settings.tcl
-TOP_SETTING_NAMES := PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS \
-                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+TOP_SETTING_NAMES := PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS RCX_RULES FILL_CELLS \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+                     ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN
 
 top-settings: top-cells
 	$(TOP_ORFS) $(addprefix print-,$(TOP_SETTING_NAMES)) \

@@ -64,8 +64,8 @@ proc extract_wires {spef} {
 
 proc report_figures {label} {
     foreach corner {slow fast} {
-        set setup [get_property [find_timing_paths -path_delay max -corner $corner] slack]
-        set hold  [get_property [find_timing_paths -path_delay min -corner $corner] slack]
+        set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]
+        set hold  [get_property [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0] slack]
         puts [format "eco %-8s %-5s setup %8.1f ps  hold %8.1f ps" $label $corner $setup $hold]
     }
     set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
@@ -105,10 +105,57 @@ set_global_routing_layer_adjustment $layers 0.25
 set_routing_layers -signal $layers -clock $setting(MIN_CLK_ROUTING_LAYER)-$setting(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-repair_design -slew_margin $setting(SLEW_MARGIN) -cap_margin $setting(CAP_MARGIN)
+repair_design -slew_margin $setting(ECO_SLEW_MARGIN) -cap_margin $setting(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $setting(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -setup_margin $setting(ECO_SETUP_MARGIN) -hold_margin $setting(ECO_HOLD_MARGIN)
 report_figures repaired
+
+# Repair judges a wire by its Steiner length, so a load at the end of a
+# routed detour can still read over the slew limit on the extraction (an
+# 80 um connection routed as 38 fF, 334 ps at its flop). Each such load
+# gets a buffer halfway along its net, and both halves are routed again.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -format end
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set split 0
+foreach name [slew_violators] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+        error "eco: the slew violator $name is not one pin"
+    }
+    set load [sta::sta_to_db_pin $pin]
+    if {$load eq "NULL" || ![$load isInputSignal]} continue
+    set net [$load getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    set buffer [odb::dbInst_create $block $buffer_master eco_slew_buffer_$split]
+    set half [odb::dbNet_create $block eco_slew_net_$split]
+    $load disconnect
+    $load connect $half
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $half
+    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name split at a buffer halfway from [[$driver getInst] getName]"
+    incr split
+}
+puts "eco: $split loads split for slew"
 
 # ---------------------------------------------------------------- placement
 detailed_placement

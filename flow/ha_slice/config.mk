@@ -116,3 +116,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # the 1.6 ps by which sign-off reads hold worse than the repair's own timer.
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN  = 5
+ECO_SLEW_MARGIN  = 20
+ECO_CAP_MARGIN   = 20

@@ -151,3 +151,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # knows no feed points. The bump points live in the sign-off configuration.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# ---------------------------------------------------------------- ECO
+# The repair on the routed top times the same extraction as sign-off, so its
+# margins cover only the nets that it routes again. Hold was met at sign-off
+# before the ECO, so hold is repaired only where the ECO itself breaks it.
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN  = 0
+ECO_SLEW_MARGIN  = 10
+ECO_CAP_MARGIN   = 10
