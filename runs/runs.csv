@@ -50,3 +50,4 @@ R034,2026-12-21,34fd81d,ha_top,GDS and sign-off (all but function and physical v
 B010,2026-12-21,34fd81d,both,hand-off views,,,,,,,HANDOFF PASS: slice (layout of R022, extraction of R035) and top (layout of R034, extraction of the release run R036); cell lists pass (SLVT 15.9% and 11.0%; top 292,324 instances and 177 masters, none outside the list)
 R036,2026-12-21,34fd81d (layout of R034),ha_top,release sign-off (cut off),,,,,,,16 groups pass in the first 18 min (slack, electrical, equiv, crossings among them); DRC bench coverage gatesim mutants routing power ir and lvs were running when the machine was shut down; no verdict
 R037,2026-12-21,b297ccf (slice inputs of c3b0dd7),ha_slice,GDS and release sign-off,0.0261,,0.0101,0,0,9259,rebuilt from an empty build folder on 10 threads: identical to R022 (12555 router violations to 0 in 7 passes; 253659 um; 375796 vias); release run SIGNOFF PASS (29 passed) in 20 min on 3 threads
+R038,2026-12-21,f915e8d,ha_top,GDS and release sign-off,-0.0024,-0.0038,0.0045,0,0,152882,slices chain-output port buffers at their south pins; global route +66.0/+20.0 ps; route 0 after 8 passes in 41 min on 13 threads; release run FAIL on setup func SS -2.4 ps (3 endpoints) and one slew pin (334 ps); DRC (first at the freeze outline) LVS gatesim mutants 30/30 and 20/20 pass
