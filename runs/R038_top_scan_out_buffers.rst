@@ -67,9 +67,9 @@ the ECO stage (run R039).
 
 Everything else passed, among it the first DRC of the top at its freeze
 outline (314 windows, done 48 min into the run, nothing beyond a stock
-block's rules), LVS,
-equivalence, gate-level runs (24 of 24), and the mutants with the four new
-bench cases: 30 of 30 and 20 of 20 caught (R032: 27 and 19).
+block's rules), LVS, equivalence, gate-level runs (24 of 24), and the
+mutants with the four new bench cases: 30 of 30 and 20 of 20 caught (R032:
+27 and 19).
 
 =================================  ====================
 Item                               R038
