@@ -191,11 +191,12 @@ top-eco: top-route top-settings
 
 # ---------------------------------------------------------------- finish
 # Fill, the final database and netlist, and the GDS with the slices' layout
-# merged in, from the ECO's database when the ECO has written one. The kit
-# has no density fill, so the fill step would only copy the database.
+# merged in, from the ECO's database. The name is read when the recipe
+# runs, after the ECO of the same make call. The kit has no density fill, so
+# the fill step would only copy the database.
 TOP_FINAL_DB = $(firstword $(wildcard $(TOP_ECO_DIR)/eco.odb) $(TOP_RESULTS)/5_route.odb)
 
-top-final: top-route
+top-final: top-eco
 	$(TOP_STAGE) $(TOP_STAMPS)/final.key \
 	    -inputs "$(TOP_FINAL_DB) $(TOP_RESULTS)/5_route.sdc $(BUILD)/ha_slice/final.gds" \
 	    $(TOP_DESIGN) "design corners finish" \

@@ -118,13 +118,14 @@ line counts the passed and failed steps. Other targets:
 | Target | What it does |
 |---|---|
 | `make slice-final` | slice flow from synthesis to GDS, in `build/ha_slice/` |
-| `make top-final` | top flow to GDS against views of the routed slice, in `build/ha_top/` |
+| `make top-final` | top flow to GDS against views of the routed slice, ECO included, in `build/ha_top/` |
 | `make signoff` | both levels to GDS, the sign-off command at both levels, flat timing and every own check on the final databases (hours) |
 | `make check-flat` | flat timing of the top with all eight slices, from both levels' sign-off netlists and extractions |
 | `make check-scan-shift`, `make check-four-state` | scan flush of every chain, four-state reset run |
 | `make check-slice`, `make check-top`, `make check-final` | own floorplan, pin, layer, cell-list and SLVT checks |
 | `make check-selftest`, `make check-sim-selftest`, `make check-flat-selftest`, `make check-shift-domains-selftest` | each own check fails on its bad inputs in `tests/cases/` |
-| `make slice-eco` | ECO stage on the routed slice, with repair on extracted wires and a route of the touched nets. `make slice-final` takes its database when there is one (its route does not finish yet, run R027) |
+| `make top-eco` | ECO stage on the routed top: repair on its own extraction, a buffer halfway along any net that extraction still reads over the slew limit, and a route of the touched nets (run R039). `make top-final` runs it and takes its database |
+| `make slice-eco` | the same stage on the routed slice. `make slice-final` takes its database when there is one (its route stopped on DRT-1231 in run R027, and the slice meets timing without it) |
 | `make top-bumps` | writes the top's IR-drop feed points, `signoff/ha_top.bumps.toml` |
 | `make slice-rc` | fits the slice's layer RC (`flow/ha_slice/layer_rc.tcl`) to its routed layout and sign-off extraction |
 | `make check-shift-domains` | shows that every path between the top's two domains in shift ends on a D input that `scan_en` deselects |
