@@ -34,8 +34,8 @@ slice      121.608 x 76.14 um      1.597:1      R0 inside the top, two rows of
 
 The top is placed R0, so that its north edge faces the mesh stop with its
 pins in the stop's order (section 2). The origin of both abstracts is the
-lower-left corner of the outline. The routed top of run R034 is built at
-this outline with eight copies of the slice of run R022.
+lower-left corner of the outline. The routed top of run R039 is built at
+this outline with eight copies of the slice of run R037.
 
 2. Pins
 =======
@@ -129,8 +129,8 @@ their drops add. The shares and the measured drops are as follows.
 =========  ======  =======  ===========================================  ======
 Level      Share   Drop     Measured                                     Run
 =========  ======  =======  ===========================================  ======
-top        2.5%    17.5 mV  VDD 1.74% (12.2 mV), VSS 1.79% (12.5 mV)     R034
-slice      0.5%    3.5 mV   VDD 0.28%, VSS 0.27%                         R035
+top        2.5%    17.5 mV  VDD 1.74% (12.2 mV), VSS 1.79% (12.5 mV)     R039
+slice      0.5%    3.5 mV   VDD 0.28%, VSS 0.27%                         R037
 =========  ======  =======  ===========================================  ======
 
 The top's drop is analysed from the bump feed points of its sign-off
@@ -146,8 +146,8 @@ the figure that the IR-drop analysis uses.
 =========  =========  ==============================================  ======
 Level      Power      Basis                                           Run
 =========  =========  ==============================================  ======
-slice      15.43 mW   its own sign-off power run                      R035
-top        135.5 mW   the top with each slice at 15.43 mW             R034
+slice      15.43 mW   its own sign-off power run                      R037
+top        135.5 mW   the top with each slice at 15.43 mW             R039
 =========  =========  ==============================================  ======
 
 5. Clocks
@@ -255,11 +255,11 @@ Chains      Owner                  Domain     Flops            Run
 ==========  =====================  =========  ===============  ======
 0 to 31     slice ``k``: 4k to     core       892 or 893       R018
             4k+3                              each
-32 to 34    top                    core       1,588 or 1,589   R034
-35          top                    register   84               R034
+32 to 34    top                    core       1,588 or 1,589   R039
+35          top                    register   84               R039
 ==========  =====================  =========  ===============  ======
 
-All 36 chains flush on the routed top of run R034. The longest chain loads in
+All 36 chains flush on the routed top of run R039. The longest chain loads in
 about 16 us at 100 MHz.
 
 9. Views
@@ -320,8 +320,8 @@ read as follows.
 Block      Layout      Instances    Masters     SLVT share     Outside
                                                                the list
 =========  ==========  ===========  ==========  =============  ========
-slice      run R022    67,333       159         15.9%          none
-top        run R034    292,324      177         11.0%          none
+slice      run R037    67,333       159         15.9%          none
+top        run R039    292,548      176         11.0%          none
 =========  ==========  ===========  ==========  =============  ========
 
 The top's count holds its own cells and the eight slice instances, whose
@@ -336,16 +336,16 @@ sign-off are these.
 =======  ======  ==========  =========  ==========  =========  =======
 Block    Mode    SS setup    SS hold    FF setup    FF hold    Run
 =======  ======  ==========  =========  ==========  =========  =======
-top      func    +13.9       +20.3      +473.7      +4.2       R034
-top      shift   +1,190.7    +16.9      +1,220.8    +0.7       R034
-slice    func    +26.1       +32.2      +175.5      +10.1      R035
-slice    shift   +8,776.1    +32.2      +8,925.6    +10.1      R035
+top      func    +11.5       +24.2      +464.3      +4.2       R039
+top      shift   +1,195.3    +17.7      +1,224.0    +4.2       R039
+slice    func    +26.1       +32.2      +175.5      +10.1      R037
+slice    shift   +8,776.1    +32.2      +8,925.6    +10.1      R037
 =======  ======  ==========  =========  ==========  =========  =======
 
-The slice's figures are those of its release run R035 (SIGNOFF PASS) on
-the layout of run R022, and the top's those of run R034 on the layout of
-commit 34fd81d. Flat timing of the top with its eight slices agrees, with
-func setup at FF +361.2 ps at a slice's chain output port (run R034).
+Both figures come from release runs that gave SIGNOFF PASS, the slice's
+R037 and the top's R039. Flat timing of the top with its eight slices
+agrees, with hold at FF +3.0 ps in both modes against the +4.2 ps that the
+top's run reads through the slice's fast model (run R039).
 
 11. Estimates
 =============
@@ -359,23 +359,11 @@ rest on it and are estimates:
 - the power of the slice and of the top (section 4.2),
 - the IR drop, whose current includes the register files' power.
 
-12. Not Signed Off
-==================
+12. Sign-off Status
+===================
 
-The slice is signed off (release run R035, nothing open). The top is not.
-Its layout of run R034 meets every check that its sign-off run read there:
-setup and hold at every corner in both modes, slew and capacitance, clock
-slew, port-register skew, IR drop and power, and the project's own checks
-(scan flush, four-state reset run, flat timing, floorplan, pins and layers).
-Its DRC and LVS, gate-level runs and mutants on that layout were not read,
-because the run that held them (R036) was cut off. Each open item stands in
-``signoff/pending`` with its figure:
-
-- DRC of the top at its freeze outline has not finished in any run,
-- the slices' chain outputs run unbuffered from the slices' north pins to
-  the south edge, with a 1,280 ps edge at ``scan_out[2]`` at FF in the flat
-  run (timing passes, but the ports carry no transition limit).
-
-The hand-off views of the top come from the layout that ``make signoff``
-builds and must not be used for the chip's sign-off until the top's
-sign-off run gives SIGNOFF PASS.
+Both levels are signed off in release 1.0: the slice by its release run
+R037 and the top with its eight slices by its release run R039, each SIGNOFF
+PASS with nothing open, and the project's own checks on the same databases.
+The hand-off views of section 9 come from those databases and extractions
+(run B011).

@@ -51,3 +51,5 @@ B010,2026-12-21,34fd81d,both,hand-off views,,,,,,,HANDOFF PASS: slice (layout of
 R036,2026-12-21,34fd81d (layout of R034),ha_top,release sign-off (cut off),,,,,,,16 groups pass in the first 18 min (slack, electrical, equiv, crossings among them); DRC bench coverage gatesim mutants routing power ir and lvs were running when the machine was shut down; no verdict
 R037,2026-12-21,b297ccf (slice inputs of c3b0dd7),ha_slice,GDS and release sign-off,0.0261,,0.0101,0,0,9259,rebuilt from an empty build folder on 10 threads: identical to R022 (12555 router violations to 0 in 7 passes; 253659 um; 375796 vias); release run SIGNOFF PASS (29 passed) in 20 min on 3 threads
 R038,2026-12-21,f915e8d,ha_top,GDS and release sign-off,-0.0024,-0.0038,0.0045,0,0,152882,slices chain-output port buffers at their south pins; global route +66.0/+20.0 ps; route 0 after 8 passes in 41 min on 13 threads; release run FAIL on setup func SS -2.4 ps (3 endpoints) and one slew pin (334 ps); DRC (first at the freeze outline) LVS gatesim mutants 30/30 and 20/20 pass
+R039,2026-12-21,a0eb480 (layout of f915e8d),ha_top,ECO and release sign-off,0.0115,0,0.0042,0,0,152882,ECO on the routed top: 8 cells resized and one net split for slew; 25 nets routed again (265 to 0 violations in 6 passes); release run SIGNOFF PASS (30 passed) in 46 min on 15 threads; worst slew 317.9 ps
+B011,2026-12-21,a0eb480,both,hand-off views,,,,,,,HANDOFF PASS from an empty build folder after the release runs: slice (layout and extraction of R037) and top (layout and extraction of R039); 15 loads pass; cell lists pass (SLVT 15.9% and 11.0%; top 292548 instances of 176 masters, none outside the list)
