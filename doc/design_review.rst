@@ -284,3 +284,81 @@ the documents.
 |        |          | request arrives, about 47 cycles     | logic in the merge and pick stages | last response. Message model with  |
 |        |          | after its last response against 11.  | (Interface 5.9, Specification 12). | ``NARROW_HOLD`` (run M003).        |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+
+3. Review of ECO 1
+==================
+
+The outside-mask ECO of release 1.1 was reviewed before its patch was
+written, by a reader with no part in the change, who had only the
+requirements, the changed interface and the ECO's plan. Its faults are the
+rows E1 to E9 below. E1 held on the netlist as built, and the others changed
+the plan, its edit script or its bench.
+
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| Id     | Severity | Failing case                         | Fix                                | Test or run                        |
++========+==========+======================================+====================================+====================================+
+| E1     | serious  | A core reset falls in the core cycle | None needed. The read data         | Edit stage's guard on the three    |
+|        |          | of an ID read. If the read data      | register loads on access_valid and | registers; equiv of the ECO's      |
+|        |          | register had a synchronous reset,    | has no reset (its cell is an       | sign-off.                          |
+|        |          | the edit's term (access_valid and    | enabled flop without one), so its  |                                    |
+|        |          | hit_id) would set bit 9 where the    | D holds no reset term. The edit    |                                    |
+|        |          | reference resets it, and equiv would | script refuses any other kind of   |                                    |
+|        |          | fail.                                | register.                          |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| E2     | serious  | The plan named every new cell        | The flag takes the reference       | Edit stage's name check; equiv of  |
+|        |          | eco1_*, the flag included. Equiv     | netlist's register name, read from | the ECO's sign-off.                |
+|        |          | pairs registers by name, so the new  | that netlist. Only the gates and   |                                    |
+|        |          | register would stay unmatched and    | nets carry the prefix.             |                                    |
+|        |          | core_rdata[3] unproved.              |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| E3     | serious  | The flag takes its scan              | The edit script traces the leaf to | Edit stage's clock trace; bench    |
+|        |          | predecessor's clock leaf. Were that  | clk_core_root through buffers and  | case with the port idle (walking   |
+|        |          | leaf behind a clock gate enabled     | inverters alone, and stops on      | zero) on the patched RTL and in    |
+|        |          | only by register accesses, a request | anything else. The top has no      | sign-off's gate-level runs.        |
+|        |          | from outside the mask with the port  | clock gate on that tree.           |                                    |
+|        |          | idle would find no edge, and the bit |                                    |                                    |
+|        |          | would stay 0.                        |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| E4     | serious  | Receivers in the south band hung 235 | A sender buffer beside each of the | ECO sign-off with [frozen]         |
+|        |          | um of unbuffered wire on 8 start     | 8 registers takes one short branch | placement and its goals; flat      |
+|        |          | nets of the request pin register,    | of its net, and a receiver in the  | timing at SS on both paths.        |
+|        |          | which also feeds the steering        | south band fans out. Start cells   |                                    |
+|        |          | registers. Repair could then resize  | stay locked through the edit and   |                                    |
+|        |          | start cells, and a grown start cell  | the repair stage, so only new      |                                    |
+|        |          | moved by legalization breaks frozen  | cells move. The goals are derived  |                                    |
+|        |          | placement and the goals.             | from the full count of new cells   |                                    |
+|        |          |                                      | (77).                              |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| E5     | serious  | make eco ran only after make         | make signoff runs make eco as its  | make signoff from a clean          |
+|        |          | signoff, while the requirements make | last step, so one run gives        | checkout, with SIGNOFF PASS for    |
+|        |          | make signoff rebuild every level     | release 1.0's verdicts and the     | ha_top_eco1.                       |
+|        |          | with its ECOs. A clean make signoff  | ECO's.                             |                                    |
+|        |          | would never build or sign the ECO'd  |                                    |                                    |
+|        |          | top.                                 |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| E6     | minor    | The plan's decode group left out     | The leaves are listed. The         | equiv and crossings of the ECO's   |
+|        |          | access_write and access_wdata[3], so | existing maximum delay from those  | sign-off; bench case in which an   |
+|        |          | built as listed a read of ERROR      | registers to clk_core and the      | ERROR read leaves bit 3 set.       |
+|        |          | would clear the bit. They are        | crossing entry that qualifies them |                                    |
+|        |          | register-port registers, and their   | cover the new endpoint without     |                                    |
+|        |          | crossing to the new core endpoint    | change.                            |                                    |
+|        |          | was not named.                       |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| E7     | minor    | The goals could not be derived from  | The plan counts each group (77     | Scan flush of all 36 chains on the |
+|        |          | the plan's counts, and the chain     | cells). The specification's chain  | ECO'd top.                         |
+|        |          | table still gave every top core      | table gives revision 2's lengths.  |                                    |
+|        |          | chain as 1,588 flops.                |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| E8     | minor    | Dropping the reserved-type term,     | The bench adds a walking zero over | Patched top regression with        |
+|        |          | clearing on any ERROR write, and     | all 32 nodes with every request    | coverage and mutants.              |
+|        |          | swapping two mask leaves that are    | type, a reserved type from an      |                                    |
+|        |          | both 1 all survive the planned       | outside node, a write of bits 2:0  |                                    |
+|        |          | cases.                               | only, and reads around the set     |                                    |
+|        |          |                                      | edge.                              |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| E9     | minor    | Specification 11.6 said that the     | The reason given is the short      | Reading of the specification.      |
+|        |          | south band placement lets 8 wires    | branch on each start net and the   |                                    |
+|        |          | cross the array instead of 32, but   | mask taken beside its registers.   |                                    |
+|        |          | the 32 mask bits already reach every |                                    |                                    |
+|        |          | slice.                               |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+

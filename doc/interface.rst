@@ -377,10 +377,11 @@ A requester that no snoop reaches cannot be kept coherent by any rule of the
 agents. Between its snoops, a modified line can pass from one participant to
 another, and its read then finds every participant without the line and
 reads stale memory. A request from a node outside ``PARTICIPANTS`` is
-therefore a fault of the system's configuration, which the block neither
-detects nor records. The home serves it by the rules of this section, with
-every participant in its expected set, and it never stalls the slice, but the
-line is no longer kept coherent:
+therefore a fault of the system's configuration. Revision 1 of the block
+neither detects nor records it, and revision 2 records it in
+``ERROR.OUTSIDE_MASK`` (section 6.1). The home serves it by the rules of this
+section, with every participant in its expected set, and it never stalls the
+slice, but the line is no longer kept coherent:
 
 - a ``RD_SHARED`` or ``RD_OWN`` from outside the mask that is answered by a
   modified holder takes the line whole, and no later read snoops it, so later
@@ -502,17 +503,19 @@ write, sets ``BAD_ADDRESS`` and is acknowledged like any other access.
 ==========  ===================  ======  ====================================
 Address     Name                 Access  Function
 ==========  ===================  ======  ====================================
-0x0000      ``ID``               RO      bits 31:16 0x4841, bits 15:8 1,
-                                         bits 7:0 ``ENTRIES``
+0x0000      ``ID``               RO      bits 31:16 0x4841, bits 15:8 the
+                                         revision, bits 7:0 ``ENTRIES``
 0x0004      ``CTRL``             RW      bit 0 ``ENABLE``
 0x0008      ``STATUS``           RO/W1C  bit 0 ``ENABLED``, bit 1
                                          ``CORE_RESET`` (W1C), bit 2 ``IDLE``
 0x000C      ``PARTICIPANTS``     RW      participant mask, one bit per node
-0x0010      ``ERROR``            RO/W1C  bits 2:0 (W1C): bit 0
+0x0010      ``ERROR``            RO/W1C  bits 3:0 (W1C): bit 0
                                          ``MASK_REFUSED``, bit 1
                                          ``DISABLE_REFUSED``, bit 2
-                                         ``BAD_ADDRESS``; bits 15:8 (RO):
-                                         slice ``k`` has an error bit set
+                                         ``BAD_ADDRESS``, bit 3
+                                         ``OUTSIDE_MASK`` (revision 2);
+                                         bits 15:8 (RO): slice ``k`` has an
+                                         error bit set
 0x0100 +    ``SLICE_ERROR[k]``   W1C     error bits of slice ``k``
 4k                                       (section 5.8)
 0x0200 +    ``SLICE_COUNT[k]``   RO      bits 15:0 requests taken, bits
@@ -527,6 +530,34 @@ the cycle in which a write clears the same bit, the bit stays set. ``PARTICIPANT
 only while ``ENABLE`` is 0, and a write while it is 1 is ignored and sets
 ``MASK_REFUSED``. ``IDLE`` is 1 when no entry of any slice is live, as seen 2 cycles earlier.
 ``ENABLED`` reads as ``ENABLE``.
+
+6.1 Revisions
+-------------
+
+Two revisions of the block exist. They differ only in the register bits
+listed below. Messages, their timing at the pins, credits, throughput,
+latency, the slices and the behaviour of both resets are the same.
+
+========  =============  ====================================================
+Revision  Release        Register bits
+========  =============  ====================================================
+1         1.0            ``ID`` bits 15:8 read 1, ``ERROR`` bit 3 reads 0
+2         1.1            ``ID`` bits 15:8 read 2, ``ERROR`` bit 3 is
+                         ``OUTSIDE_MASK``
+========  =============  ====================================================
+
+``OUTSIDE_MASK`` is set by every request of type ``RD_SHARED``, ``RD_OWN`` or
+``WB`` whose requester node (request bits 6:2) is 0 in ``PARTICIPANTS``. It is
+set at the second ``clk_core`` rising edge after the request is valid at the
+pins, and reads 1 to every access that the core takes after that edge. A
+request of the reserved type never sets it, because its slice drops it and
+records ``BAD_TYPE``. The request that sets the bit is served exactly as
+section 5.5 describes. A write of 1 to bit 3 clears the bit at the edge that
+ends the core's cycle of the access, and a request that sets it at that same
+edge leaves it set, as for bits 2:0. A core reset clears the bit, and a
+register reset alone leaves it as it is. ``PARTICIPANTS`` cannot change while
+requests are taken, because it can be written only while ``ENABLE`` is 0 and
+no inbound credit is granted then.
 
 7. Resets
 =========

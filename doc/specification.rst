@@ -526,7 +526,9 @@ Chains      Owner                    Domain     Flops per chain       Measured
 ==========  =======================  =========  ====================  ==============
 
 The top's ports carry all 36 chains. The longest chain (about 1,520 flops)
-loads in about 15 us at the 100 MHz shift clock.
+loads in about 15 us at the 100 MHz shift clock. In revision 2 (release 1.1)
+one of chains 32 to 34 holds one more flop, the outside-mask flag
+(Baroghil-HA ECO 1, section 4), and inverts the other way.
 
 8. Floorplan
 ============
@@ -961,6 +963,42 @@ whose extracted slews exceed the estimate. The slew margin keeps those wires
 short enough that extraction stays inside the limit, and design and hold
 repair run once more at the end of global routing on the routes as they
 stand.
+
+11.6 Outside-mask compare (revision 2)
+--------------------------------------
+
+Revision 2 compares each request's node with ``PARTICIPANTS`` (Baroghil-HA
+Interface, section 6.1). The request's valid, type and node leave the request
+pin register in the north band, and the mask is held in the south band beside
+the register block. The compare and its flag register sit in the south band,
+beside the mask and the error registers. A sender buffer beside each of the
+8 pin registers takes one short branch of its net, which also feeds the
+steering registers, and a receiver in the south band fans out to the
+compare. The pin register stands at about (252, 243) um and the mask at
+about (268, 29) um in the released layout, so the path runs about 215 um
+across the array, over the slices on M7, and 20 um along the band. The mask
+is stable while requests are taken, because it can be written only while
+``ENABLE`` is 0, but the path is timed in one cycle like any other, with no
+exception.
+
+=====================================  ===================================  =========
+Part of the path                       Content                              Estimate
+=====================================  ===================================  =========
+launch                                 ``SDFHx4`` clock to output           100 ps
+sender and receiver                    2 ``BUFx4``                          80 ps
+wire                                   235 um of repeated wire              280 ps
+select of the node's mask bit          5 levels of ``AO22``                 250 ps
+type and valid qualification, hold     2 gate levels                        100 ps
+term
+capture                                setup                                40 ps
+derate                                 5% of the above                      45 ps
+total                                                                       895 ps
+=====================================  ===================================  =========
+
+The path leaves 315 ps of the 1,210 ps after the setup uncertainty. The read
+data of ``ERROR`` bit 3 and of the revision field in ``ID`` gain one gate
+level each in front of the register crossing's read data register, on paths
+that stay inside the south band.
 
 12. Latency Budget
 ==================
