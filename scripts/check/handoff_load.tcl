@@ -237,10 +237,11 @@ if {$::env(LOAD_PART) eq "netlist"} {
         fail "$mode defines no clock"
     }
     # Each search frees the paths of the one before, so every slack is read
-    # at once.
+    # at once. The search gives one path per group, in the order of the
+    # groups, so it is sorted to give the worst over every group.
     set slacks {}
     foreach side {max min} {
-        set path [lindex [find_timing_paths -path_delay $side] 0]
+        set path [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
         if {$path eq ""} {
             fail "no timed path in $mode at $corner"
         }

@@ -23,7 +23,7 @@ levels: the slice (run R037, 29 checks) and the top with its eight slices
 (run R039, 30 checks). Both were rebuilt from an empty build folder with the
 targets that `make signoff` runs: the slice repeats the layout of run R022
 exactly, and the top was built at commit f915e8d and repaired by its ECO
-stage at commit a0eb480. At the tagged commit `v1.0` every stage key
+stage at commit a0eb480. At the release commit c3f48b6 every stage key
 matches these databases, so `make signoff` keeps them. The project's own
 checks pass on the same databases. What stays open is listed below and in
 `signoff/pending`, and none of it is a sign-off check.
@@ -71,7 +71,7 @@ its inputs) at 121.608 x 76.14 um, and the top the layout of run R039 at
 
 ## Release 1.0
 
-Release 1.0 is the tagged commit `v1.0`. Its sign-off consists of the
+Release 1.0 is commit c3f48b6. Its sign-off consists of the
 release runs R037 (slice) and R039 (top), both SIGNOFF PASS, the project's
 own checks on the same databases (scan flush of all 36 chains, the
 four-state reset run, flat timing at slow and fast in both modes, shift
