@@ -43,8 +43,9 @@ CI_TOP = \
         --early $(BUILD)/ha_top/synth.v --out $(CI_OUT)/top_early"
 
 # ---------------------------------------------------------------- own checks
-# Floorplan and cell list, the placed slice's chains flushed and the
-# four-state reset run on both synthesized netlists, with their self-tests.
+# Floorplan and cell list, the placed slice's chains flushed, the
+# four-state reset run on both synthesized netlists and the slice bench with
+# the same-line monitor on the RTL, with their self-tests.
 # check-slice and check-selftest each rewrite the slice's settings file while
 # the other may read it, so they run one after the other.
 CI_CHECKS = \
@@ -52,7 +53,9 @@ CI_CHECKS = \
     "check-selftest after check-slice=$(CI_MAKE) check-selftest NUM_CORES=1" \
     "scan-shift after slice-place=$(CI_MAKE) check-scan-shift SCAN_LEVELS=slice" \
     "four-state after slice-place top-synth=$(CI_MAKE) check-four-state" \
-    "sim-selftest after slice-place=$(CI_MAKE) check-sim-selftest"
+    "sim-selftest after slice-place=$(CI_MAKE) check-sim-selftest" \
+    "same-line threads 2=$(CI_MAKE) check-same-line" \
+    "line-selftest threads 2=$(CI_MAKE) check-same-line-selftest"
 
 # ---------------------------------------------------------------- run
 # The order is the order of start when threads are short, so the two long
