@@ -48,18 +48,24 @@ CI_TOP = \
 # the same-line monitor on the RTL, with their self-tests.
 # check-slice and check-selftest each rewrite the slice's settings file while
 # the other may read it, so they run one after the other.
-CI_CHECKS = \
+CI_PLACED = \
+    "sim-selftest after slice-place=$(CI_MAKE) check-sim-selftest" \
     "check-slice after slice-place=$(CI_MAKE) check-slice NUM_CORES=1" \
-    "check-selftest after check-slice=$(CI_MAKE) check-selftest NUM_CORES=1" \
+    "check-selftest after check-slice=$(CI_MAKE) check-selftest NUM_CORES=1"
+
+CI_CHECKS = \
     "scan-shift after slice-place=$(CI_MAKE) check-scan-shift SCAN_LEVELS=slice" \
     "four-state after slice-place top-synth=$(CI_MAKE) check-four-state" \
-    "sim-selftest after slice-place=$(CI_MAKE) check-sim-selftest" \
     "same-line threads 2=$(CI_MAKE) check-same-line" \
     "line-selftest threads 2=$(CI_MAKE) check-same-line-selftest"
 
 # ---------------------------------------------------------------- run
 # The order is the order of start when threads are short, so the two long
 # steps, the slice's placement and the top's function run, start first.
+# The top's function run still holds its threads when the placement ends, so
+# the slice's two self-tests, of about two and a half minutes each on one
+# thread, take the first threads that the placement frees. Started later,
+# they end the run.
 ci:
 	CI_LOG_DIR=$(CI_OUT)/logs CI_THREADS=$(NUM_CORES) bash scripts/ci/steps.sh \
-	    $(CI_SLICE) $(CI_FUNCTION) $(CI_TOP) $(CI_CHECKS)
+	    $(CI_SLICE) $(CI_FUNCTION) $(CI_PLACED) $(CI_TOP) $(CI_CHECKS)
