@@ -164,24 +164,60 @@ locked through the repair stage as well, so ``cells_moved`` and
 7. Verification
 ===============
 
-The patched top bench adds the following cases at the top's pins, and the
-whole top regression runs on the patched RTL and, in sign-off's gate-level
-runs, on the edited netlist, with coverage and mutants at their bars.
+The patched top bench and reference model know revision 2: ``ID`` reads 2,
+every read of ``ERROR`` is checked with bit 3, and a core reset clears the
+bit. The bench cannot see the core cycle in which an access is taken, so the
+model leaves the bit open for an access whose bounds contain the set edge,
+and the next read settles it. The cases below run at the top's pins, inside
+existing runs, because sign-off takes at most twelve runs.
 
-=====================================  =======================================
-Case                                   Check
-=====================================  =======================================
-a read from node 9 outside the mask,   ``OUTSIDE_MASK`` set, the request
-with a modified holder                 served as in release 1.0
-requests from every participant in     ``OUTSIDE_MASK`` stays 0
-every slice
-clear                                  a write of 1 clears the bit, and a
-                                       request in the same cycle leaves it set
-core reset alone, register reset       in mid-traffic with the bit set, with
-alone                                  an access in the first cycle after
-                                       each reset ends
-``ID``                                 bits 15:8 read 2
-=====================================  =======================================
+=======================  ===============  ========================================
+Case                     Run              Check
+=======================  ===============  ========================================
+``outside_reader``       writeback        review case R1 in every slice with node
+                                          9 outside the mask 0x7: node 0 forwards
+                                          the line whole, node 9 owns it and the
+                                          bit is set, node 1's ``RD_OWN`` then
+                                          reads stale memory, as Interface 5.5
+                                          says, and node 9's writebacks set the
+                                          bit again
+``outside_reserved``     errors           a reserved type from an outside node in
+                                          every slice records ``BAD_TYPE`` and
+                                          leaves the bit 0, and a bad index from
+                                          one sets it
+``outside_walk``         errors           a walking zero over all 32 nodes, one
+                                          core reset per position, with the type
+                                          rotating over ``RD_SHARED``, ``RD_OWN``
+                                          and ``WB``: in-mask neighbours leave the
+                                          bit 0, the node sets it
+``outside_every``        errors           16 participants, each to every slice
+                                          with all three types: the bit stays 0
+``outside_clear``        regs             reads and writes of bits 2:0 leave the
+                                          bit set, a write of bit 3 clears it; an
+                                          outside request swept one core cycle at
+                                          a time across the clearing write and
+                                          five reads around the set edge show
+                                          that a set at the clearing edge leaves
+                                          the bit set
+``outside_core_reset``   core_reset       the bit set in mid-traffic, a core
+                                          reset during an ``ERROR`` read, the
+                                          first access after it reads 0, and the
+                                          bit is set again after ``ENABLE``
+``outside_reg_reset``    reg_reset        three register resets in mid-traffic
+                                          during ``ERROR`` reads leave the bit
+                                          set, also for the first access after
+                                          each
+=======================  ===============  ========================================
+
+The whole top regression runs on the patched RTL and, in sign-off's
+gate-level runs, on the edited netlist, with coverage and mutants at their
+bars. None of the drawn mutants lands in the new logic, so six faults were
+also put into copies of the patched RTL by hand. Five are caught: a clear
+that wins over a set at the same edge, the type compare changed to leave out
+``WB``, the flag's reset removed, node bit 4 tied to 0, and the clear taken
+from write data bit 2. A flag set one edge late is not caught, because the
+pins do not show the core cycle of an access, so the set edge is checked only
+against the accesses around it.
 
 ``make eco`` builds the ECO'd top from the released databases and runs its
 sign-off and the project's own checks on it: the scan flush of all 36 chains

@@ -547,15 +547,19 @@ Revision  Release        Register bits
 ========  =============  ====================================================
 
 ``OUTSIDE_MASK`` is set by every request of type ``RD_SHARED``, ``RD_OWN`` or
-``WB`` whose requester node (request bits 6:2) is 0 in ``PARTICIPANTS``. It is
-set at the second ``clk_core`` rising edge after the request is valid at the
-pins, and reads 1 to every access that the core takes after that edge. A
-request of the reserved type never sets it, because its slice drops it and
-records ``BAD_TYPE``. The request that sets the bit is served exactly as
-section 5.5 describes. A write of 1 to bit 3 clears the bit at the edge that
-ends the core's cycle of the access, and a request that sets it at that same
-edge leaves it set, as for bits 2:0. A core reset clears the bit, and a
-register reset alone leaves it as it is. ``PARTICIPANTS`` cannot change while
+``WB`` whose requester node (request bits 6:2) is 0 in ``PARTICIPANTS``, also
+one that its slice then drops as ``BAD_INDEX`` or ``DUP_REQUEST``. A request of
+the reserved type never sets it, because its slice drops it and records
+``BAD_TYPE``. The bit is set at the second ``clk_core`` rising edge after the
+request is valid at the pins. The request is served exactly as section 5.5
+describes.
+
+The core takes a read and a write at the same point of the handshake, and
+acts on it at the edge that ends that core cycle. A read whose cycle ends at
+the edge that sets the bit returns 0, and a read in any later cycle returns
+1. A write of 1 to bit 3 clears the bit at the edge that ends its cycle, and a
+request that sets the bit at that same edge leaves it set, as for bits 2:0. A
+core reset clears the bit, and a register reset alone leaves it as it is. ``PARTICIPANTS`` cannot change while
 requests are taken, because it can be written only while ``ENABLE`` is 0 and
 no inbound credit is granted then.
 

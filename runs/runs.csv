@@ -53,3 +53,4 @@ R037,2026-12-21,b297ccf (slice inputs of c3b0dd7),ha_slice,GDS and release sign-
 R038,2026-12-21,f915e8d,ha_top,GDS and release sign-off,-0.0024,-0.0038,0.0045,0,0,152882,slices chain-output port buffers at their south pins; global route +66.0/+20.0 ps; route 0 after 8 passes in 41 min on 13 threads; release run FAIL on setup func SS -2.4 ps (3 endpoints) and one slew pin (334 ps); DRC (first at the freeze outline) LVS gatesim mutants 30/30 and 20/20 pass
 R039,2026-12-21,a0eb480 (layout of f915e8d),ha_top,ECO and release sign-off,0.0115,0,0.0042,0,0,152882,ECO on the routed top: 8 cells resized and one net split for slew; 25 nets routed again (265 to 0 violations in 6 passes); release run SIGNOFF PASS (30 passed) in 46 min on 15 threads; worst slew 317.9 ps
 B011,2026-12-21,a0eb480,both,hand-off views,,,,,,,HANDOFF PASS from an empty build folder after the release runs: slice (layout and extraction of R037) and top (layout and extraction of R039); 15 loads pass; cell lists pass (SLVT 15.9% and 11.0%; top 292548 instances of 176 masters, none outside the list)
+B012,2026-12-21,25b6bb1,both,CI time,,,,,,,top function run critical path: one bench function of 14 MB took 531 s to compile in each of three builds; each run in a process of its own: bench build 557 s to 98 s; coverage 548/548 and 220/220 and mutants 30/30 and 20/20 unchanged; CI at 15 threads computed 554 s (925 s measured at the previous landing)
