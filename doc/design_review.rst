@@ -321,13 +321,14 @@ the plan, its edit script or its bench.
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | E4     | serious  | Receivers in the south band hung 235 | A sender buffer beside each of the | ECO sign-off with [frozen]         |
 |        |          | um of unbuffered wire on 8 start     | 8 registers takes one short branch | placement and its goals; flat      |
-|        |          | nets of the request pin register,    | of its net, and a receiver in the  | timing at SS on both paths.        |
-|        |          | which also feeds the steering        | south band fans out. Start cells   |                                    |
-|        |          | registers. Repair could then resize  | stay locked through the edit and   |                                    |
-|        |          | start cells, and a grown start cell  | the repair stage, so only new      |                                    |
-|        |          | moved by legalization breaks frozen  | cells move. The goals are derived  |                                    |
-|        |          | placement and the goals.             | from the full count of new cells   |                                    |
-|        |          |                                      | (77).                              |                                    |
+|        |          | nets of the request pin register,    | of its net, four repeaters carry   | timing at SS on both paths.        |
+|        |          | which also feeds the steering        | the wire down the channel, and a   |                                    |
+|        |          | registers. Repair could then resize  | receiver in the south band fans    |                                    |
+|        |          | start cells, and a grown start cell  | out. Start cells stay locked       |                                    |
+|        |          | moved by legalization breaks frozen  | through the edit and the repair    |                                    |
+|        |          | placement and the goals.             | stage, so only new cells move. The |                                    |
+|        |          |                                      | goals are derived from the full    |                                    |
+|        |          |                                      | count of new cells (109).          |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | E5     | serious  | make eco ran only after make         | make signoff runs make eco as its  | make signoff from a clean          |
 |        |          | signoff, while the requirements make | last step, so one run gives        | checkout, with SIGNOFF PASS for    |
@@ -344,7 +345,7 @@ the plan, its edit script or its bench.
 |        |          | crossing to the new core endpoint    | change.                            |                                    |
 |        |          | was not named.                       |                                    |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
-| E7     | minor    | The goals could not be derived from  | The plan counts each group (77     | Scan flush of all 36 chains on the |
+| E7     | minor    | The goals could not be derived from  | The plan counts each group (109    | Scan flush of all 36 chains on the |
 |        |          | the plan's counts, and the chain     | cells). The specification's chain  | ECO'd top.                         |
 |        |          | table still gave every top core      | table gives revision 2's lengths.  |                                    |
 |        |          | chain as 1,588 flops.                |                                    |                                    |

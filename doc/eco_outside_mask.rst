@@ -70,10 +70,11 @@ is the following.
 ==========================  ==================================================  =====
 Group                       Function                                            Cells
 ==========================  ==================================================  =====
-request                     a sender ``BUFx4`` beside each of the 8 request     21
-                            pin registers (valid, type, node), a receiver
-                            ``BUFx4`` in the south band, node inverters, the
-                            type and valid qualification and ``set``
+request                     a sender ``BUFx4`` beside each of the 8 request     56
+                            pin registers (valid, type, node), 4 repeaters
+                            each in the channel, a receiver in the south
+                            band, node inverters, the type and valid
+                            qualification and ``set``
 node select                 a tree of 31 ``AO22`` cells over the mask flops,    31
                             selected by the request's node, giving the
                             complement of the node's mask bit
@@ -88,7 +89,7 @@ flag                        ``outside_mask``, an ``SDFHx1`` whose ``D`` is      
 read data                   the decodes with ``access_valid``, and a gate in    7
                             front of ``D`` of ``core_rdata[3]``, ``[8]`` and
                             ``[9]``
-total                                                                           77
+total                                                                           109
 ==========================  ==================================================  =====
 
 The read data register loads the access's read data when ``access_valid`` is
@@ -106,6 +107,7 @@ Input                  New function
 
 Each leaf is connected to the copy of its signal, the source net or a net
 behind non-inverting buffers of it, whose driver lies nearest the new logic.
+A buffer that feeds only scan inputs belongs to a chain and is never taken.
 The reset leaf is the tree of ``rst_core_sync_n``. The sign-off check
 ``equiv`` then proves the edited netlist against the reference netlist,
 register by register.
@@ -113,10 +115,18 @@ register by register.
 3. Placement and Timing
 =======================
 
-The senders are placed beside their registers in the north band, and the
-other new cells in free sites of the south band, at the mask registers
-(about (268, 29) um in the released layout), with the flag beside
-``u_regs.bad_address``. Each read data gate goes beside its register. Fill
+The senders are placed beside their registers in the north band. Each
+request wire then runs down the vertical channel east of the second column,
+with a repeater at the channel's mouth in the north band, one beside each
+row of slices and one between the rows, because no cell can stand on a
+slice, and a first build that left the wire to the repair stage kept two
+pins at 399 ps against the 320 ps limit (run R040). The
+other new cells in free sites of the south band beside the registers that
+they read: the receivers and the node select at the mask registers (about
+(268, 29) um in the released layout), the address decode at the register
+port's address registers, ``access_valid`` at the request synchronizer, the
+read data gates at the read data registers, and the flag with its clear
+beside ``u_regs.bad_address``. Fill
 is removed first and put back after routing. The placer legalizes with
 every start cell locked, so only new cells move, and no slice or start cell
 moves. The path from the request pin register through the node select to

@@ -216,8 +216,12 @@ any traffic is sent:
 refused and recorded in ``ERROR.DISABLE_REFUSED``. ``PARTICIPANTS`` is
 refused while ``ENABLE`` is 1 and recorded in ``ERROR.MASK_REFUSED``. A
 request from a node outside the mask is a fault of the system's
-configuration, which the block neither detects nor records. The block then
-grants 8 credits on each inbound channel, one per cycle.
+configuration. Release 1.0 (revision 1) neither detects nor records it.
+Release 1.1 (revision 2) records it in ``ERROR.OUTSIDE_MASK`` (bit 3,
+write-one-to-clear) and serves the request as before (Baroghil-HA Interface,
+section 6.1). Software tells the two apart by ``ID`` bits 15:8, which read 1
+and 2. The block then grants 8 credits on each inbound channel, one per
+cycle.
 
 7. Port Budgets
 ===============

@@ -973,7 +973,8 @@ pin register in the north band, and the mask is held in the south band beside
 the register block. The compare and its flag register sit in the south band,
 beside the mask and the error registers. A sender buffer beside each of the
 8 pin registers takes one short branch of its net, which also feeds the
-steering registers, and a receiver in the south band fans out to the
+steering registers, four repeaters carry the wire down the channel east of
+the second column, and a receiver in the south band fans out to the
 compare. The pin register stands at about (252, 243) um and the mask at
 about (268, 29) um in the released layout, so the path runs about 215 um
 across the array, over the slices on M7, and 20 um along the band. The mask
@@ -986,7 +987,7 @@ Part of the path                       Content                              Esti
 =====================================  ===================================  =========
 launch                                 ``SDFHx4`` clock to output           100 ps
 sender and receiver                    2 ``BUFx4``                          80 ps
-wire                                   235 um of repeated wire              280 ps
+wire                                   235 um with 4 ``BUFx4`` repeaters    280 ps
 select of the node's mask bit          5 levels of ``AO22``                 250 ps
 type and valid qualification, hold     2 gate levels                        100 ps
 term

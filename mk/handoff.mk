@@ -17,7 +17,7 @@ HANDOFF_FAULTS := ^\[?(ERROR|Error)|(WARNING|Warning).*(pin|arc|port|cell|corner
 HANDOFF_NAMES := PLATFORM_DIR TECH_LEF SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES \
                  WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS RCX_RULES
 
-.PHONY: handoff handoff-inputs handoff-slice handoff-top handoff-load handoff-selftest
+.PHONY: handoff handoff-inputs handoff-slice handoff-top handoff-top-eco1 handoff-load handoff-selftest
 
 # ---------------------------------------------------------------- signed inputs
 # Views come from the signed layouts and extractions alone, never from a
@@ -26,45 +26,50 @@ HANDOFF_SIGNED  = $(foreach level,ha_slice ha_top,$(addprefix $(BUILD)/$(level)/
                     $(addprefix $(SIGNOFF_OUT)/$(level)/parasitics/,SS.spef TT.spef FF.spef)) \
                   $(addprefix $(TOP_VIEWS)/ha_slice_,slow.lib typical.lib fast.lib)
 
+# Release 1.1's top, the released top after its ECO, has views of its own
+HANDOFF_ECO_SIGNED = $(addprefix $(BUILD)/ha_top_eco1/final.,odb gds v) \
+                     $(addprefix $(SIGNOFF_OUT)/ha_top_eco1/parasitics/,SS.spef TT.spef FF.spef)
+
 handoff-inputs: slice-cells
-	for file in $(HANDOFF_SIGNED); do \
+	for file in $(HANDOFF_SIGNED) $(HANDOFF_ECO_SIGNED); do \
 	    test -s $$file || { echo "handoff: $$file is missing; make signoff writes it"; exit 1; }; \
 	done
 
 # ---------------------------------------------------------------- common views
 # $(1) level, $(2) its flow configuration, $(3) make variables for it,
-# $(4) the hardened blocks inside it
+# $(4) the hardened blocks inside it, $(5) the build of that level whose
+# views are written, which names their folder
 define handoff_common
-	rm -rf $(HANDOFF_DIR)/$(1)
-	mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	rm -rf $(HANDOFF_DIR)/$(5)
+	mkdir -p $(HANDOFF_DIR)/$(5)/logs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(2)) \
-	    WORK_HOME=$(abspath $(BUILD)/$(1)) $(3) $(addprefix print-,$(HANDOFF_NAMES)) \
-	    | sed -n 's/^\([A-Z_0-9]*\): *\(.*\)$$/set setting(\1) {\2}/p' > $(HANDOFF_DIR)/$(1)/logs/settings.tcl
-	test $$(grep -c '^set setting' $(HANDOFF_DIR)/$(1)/logs/settings.tcl) -eq $(words $(HANDOFF_NAMES))
+	    WORK_HOME=$(abspath $(BUILD)/$(5)) $(3) $(addprefix print-,$(HANDOFF_NAMES)) \
+	    | sed -n 's/^\([A-Z_0-9]*\): *\(.*\)$$/set setting(\1) {\2}/p' > $(HANDOFF_DIR)/$(5)/logs/settings.tcl
+	test $$(grep -c '^set setting' $(HANDOFF_DIR)/$(5)/logs/settings.tcl) -eq $(words $(HANDOFF_NAMES))
 
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(BUILD)/$(5)/final.gds $(HANDOFF_DIR)/$(5)/$(1).gds
 	for corner in $(HANDOFF_CORNERS); do \
 	    spef=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
-	    cp $(SIGNOFF_OUT)/$(1)/parasitics/$$spef.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; \
+	    cp $(SIGNOFF_OUT)/$(5)/parasitics/$$spef.spef $(HANDOFF_DIR)/$(5)/$(1)_$$corner.spef; \
 	done
 
-	NETLIST_DB=$(BUILD)/$(1)/final.odb NETLIST_OUT=$(HANDOFF_DIR)/$(1)/$(1).v \
-	NETLIST_SIM_OUT=$(HANDOFF_DIR)/$(1)/$(1).sim.v \
-	    $(HANDOFF_OPENROAD) flow/common/write_netlists.tcl > $(HANDOFF_DIR)/$(1)/logs/netlists.log 2>&1
-	grep "^netlists:" $(HANDOFF_DIR)/$(1)/logs/netlists.log
+	NETLIST_DB=$(BUILD)/$(5)/final.odb NETLIST_OUT=$(HANDOFF_DIR)/$(5)/$(1).v \
+	NETLIST_SIM_OUT=$(HANDOFF_DIR)/$(5)/$(1).sim.v \
+	    $(HANDOFF_OPENROAD) flow/common/write_netlists.tcl > $(HANDOFF_DIR)/$(5)/logs/netlists.log 2>&1
+	grep "^netlists:" $(HANDOFF_DIR)/$(5)/logs/netlists.log
 
 	printf "%s\n" $(HANDOFF_MODES) | xargs -P $(HANDOFF_JOBS) -I {} bash -c \
-	    'SDC_SETTINGS=$(HANDOFF_DIR)/$(1)/logs/settings.tcl SDC_DB=$(BUILD)/$(1)/final.odb \
-	     SDC_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/SS.spef SDC_IN=constraints/$(1).sdc SDC_MODE={} \
-	     SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_{}.sdc \
-	         $(HANDOFF_OPENROAD) flow/common/write_mode_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/sdc_{}.log 2>&1 \
-	     || { tail -5 $(HANDOFF_DIR)/$(1)/logs/sdc_{}.log; exit 1; }'
+	    'SDC_SETTINGS=$(HANDOFF_DIR)/$(5)/logs/settings.tcl SDC_DB=$(BUILD)/$(5)/final.odb \
+	     SDC_SPEF=$(SIGNOFF_OUT)/$(5)/parasitics/SS.spef SDC_IN=constraints/$(1).sdc SDC_MODE={} \
+	     SDC_OUT=$(HANDOFF_DIR)/$(5)/$(1)_{}.sdc \
+	         $(HANDOFF_OPENROAD) flow/common/write_mode_sdc.tcl > $(HANDOFF_DIR)/$(5)/logs/sdc_{}.log 2>&1 \
+	     || { tail -5 $(HANDOFF_DIR)/$(5)/logs/sdc_{}.log; exit 1; }'
 
-	REPORT_DB=$(BUILD)/$(1)/final.odb REPORT_APPROVED=$(SLICE_CELLS)/approved.txt \
-	REPORT_MACROS="$(4)" REPORT_OUT=$(HANDOFF_DIR)/$(1)/$(1).cells.txt \
-	    $(HANDOFF_OPENROAD) scripts/check/cell_report.tcl > $(HANDOFF_DIR)/$(1)/logs/cells.log 2>&1 \
-	    || { tail -3 $(HANDOFF_DIR)/$(1)/logs/cells.log; exit 1; }
-	grep "^CELLS" $(HANDOFF_DIR)/$(1)/logs/cells.log
+	REPORT_DB=$(BUILD)/$(5)/final.odb REPORT_APPROVED=$(SLICE_CELLS)/approved.txt \
+	REPORT_MACROS="$(4)" REPORT_OUT=$(HANDOFF_DIR)/$(5)/$(1).cells.txt \
+	    $(HANDOFF_OPENROAD) scripts/check/cell_report.tcl > $(HANDOFF_DIR)/$(5)/logs/cells.log 2>&1 \
+	    || { tail -3 $(HANDOFF_DIR)/$(5)/logs/cells.log; exit 1; }
+	grep "^CELLS" $(HANDOFF_DIR)/$(5)/logs/cells.log
 endef
 
 # ---------------------------------------------------------------- slice
@@ -72,7 +77,7 @@ endef
 # leaves its own SDC and SPEF files behind under the names of the hand-off
 # files, so it works in a folder of its own.
 handoff-slice: handoff-inputs
-	$(call handoff_common,ha_slice,$(SLICE_CONFIG),,fakeregfile_64x64)
+	$(call handoff_common,ha_slice,$(SLICE_CONFIG),,fakeregfile_64x64,ha_slice)
 	printf "%s\n" $(HANDOFF_CORNERS) | xargs -P $(HANDOFF_JOBS) -I {} bash -c \
 	    'VIEW_CORNER={} VIEW_SETTINGS=$(HANDOFF_DIR)/ha_slice/logs/settings.tcl \
 	     SLICE_DB=$(BUILD)/ha_slice/final.odb SLICE_SDC=constraints/ha_slice.sdc VIEWS_DIR=$(HANDOFF_DIR)/ha_slice/logs/views \
@@ -82,16 +87,24 @@ handoff-slice: handoff-inputs
 
 # ---------------------------------------------------------------- top
 # Liberty per corner and mode, because func and shift clock the registers
-# from different ports (clk_core and clk_reg, or clk_scan).
-handoff-top: handoff-inputs
-	$(call handoff_common,ha_top,$(TOP_CONFIG),TOP_VIEWS=$(abspath $(TOP_VIEWS)),ha_slice)
+# from different ports (clk_core and clk_reg, or clk_scan). $(1) is the
+# build of the top: release 1.0's, or release 1.1's after its ECO.
+define handoff_top
+	$(call handoff_common,ha_top,$(TOP_CONFIG),TOP_VIEWS=$(abspath $(TOP_VIEWS)),ha_slice,$(1))
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done \
 	| xargs -P $(HANDOFF_JOBS) -L 1 bash -c \
-	    'VIEW_MODE=$$0 VIEW_CORNER=$$1 VIEW_SETTINGS=$(HANDOFF_DIR)/ha_top/logs/settings.tcl \
-	     VIEW_SLICE_VIEWS=$(TOP_VIEWS) TOP_DB=$(BUILD)/ha_top/final.odb TOP_SDC=constraints/ha_top.sdc \
-	     TOP_SPEF=$(HANDOFF_DIR)/ha_top/ha_top_$$1.spef VIEWS_DIR=$(HANDOFF_DIR)/ha_top \
-	         $(HANDOFF_OPENROAD) flow/ha_top/write_top_views.tcl > $(HANDOFF_DIR)/ha_top/logs/views_$$0_$$1.log 2>&1 \
-	     || { tail -5 $(HANDOFF_DIR)/ha_top/logs/views_$$0_$$1.log; exit 1; }'
+	    'VIEW_MODE=$$0 VIEW_CORNER=$$1 VIEW_SETTINGS=$(HANDOFF_DIR)/$(1)/logs/settings.tcl \
+	     VIEW_SLICE_VIEWS=$(TOP_VIEWS) TOP_DB=$(BUILD)/$(1)/final.odb TOP_SDC=constraints/ha_top.sdc \
+	     TOP_SPEF=$(HANDOFF_DIR)/$(1)/ha_top_$$1.spef VIEWS_DIR=$(HANDOFF_DIR)/$(1) \
+	         $(HANDOFF_OPENROAD) flow/ha_top/write_top_views.tcl > $(HANDOFF_DIR)/$(1)/logs/views_$$0_$$1.log 2>&1 \
+	     || { tail -5 $(HANDOFF_DIR)/$(1)/logs/views_$$0_$$1.log; exit 1; }'
+endef
+
+handoff-top: handoff-inputs
+	$(call handoff_top,ha_top)
+
+handoff-top-eco1: handoff-inputs
+	$(call handoff_top,ha_top_eco1)
 
 # ---------------------------------------------------------------- load check
 # The abstract and models under a parent netlist in openroad, then each
@@ -102,23 +115,23 @@ handoff-load:
 	load() { log=$$1; shift; "$$@" > $$log 2>&1 || { tail -5 $$log; return 1; }; \
 	         if grep -E "$(HANDOFF_FAULTS)" $$log; then echo "LOAD FAIL: see $$log"; return 1; fi; \
 	         grep "^LOAD" $$log; }; \
-	for level in ha_slice ha_top; do \
+	for level in ha_slice ha_top ha_top_eco1; do \
 	    test -d $(HANDOFF_DIR)/$$level || { echo "handoff: $(HANDOFF_DIR)/$$level is missing"; exit 1; }; \
 	done; \
 	tech=$$(sed -n 's/^set setting(TECH_LEF) {\(.*\)}/\1/p' $(HANDOFF_DIR)/ha_slice/logs/settings.tcl); \
 	load $(HANDOFF_DIR)/ha_slice/logs/load_views.log env LOAD_PART=views LOAD_NAME=ha_slice \
 	    LOAD_DIR=$(HANDOFF_DIR)/ha_slice LOAD_TECH_LEF=$$tech $(HANDOFF_OPENROAD) scripts/check/handoff_load.tcl; \
-	for mode in $(HANDOFF_MODES); do \
-	    mkdir -p $(HANDOFF_DIR)/ha_top/load/$$mode; \
-	    cp $(HANDOFF_DIR)/ha_top/ha_top.lef $(HANDOFF_DIR)/ha_top/load/$$mode/; \
+	for top in ha_top ha_top_eco1; do for mode in $(HANDOFF_MODES); do \
+	    mkdir -p $(HANDOFF_DIR)/$$top/load/$$mode; \
+	    cp $(HANDOFF_DIR)/$$top/ha_top.lef $(HANDOFF_DIR)/$$top/load/$$mode/; \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        cp $(HANDOFF_DIR)/ha_top/ha_top_$${mode}_$$corner.lib $(HANDOFF_DIR)/ha_top/load/$$mode/ha_top_$$corner.lib; \
+	        cp $(HANDOFF_DIR)/$$top/ha_top_$${mode}_$$corner.lib $(HANDOFF_DIR)/$$top/load/$$mode/ha_top_$$corner.lib; \
 	    done; \
-	    load $(HANDOFF_DIR)/ha_top/logs/load_views_$$mode.log env LOAD_PART=views LOAD_NAME=ha_top \
-	        LOAD_DIR=$(HANDOFF_DIR)/ha_top/load/$$mode LOAD_TECH_LEF=$$tech \
+	    load $(HANDOFF_DIR)/$$top/logs/load_views_$$mode.log env LOAD_PART=views LOAD_NAME=ha_top \
+	        LOAD_DIR=$(HANDOFF_DIR)/$$top/load/$$mode LOAD_TECH_LEF=$$tech \
 	        $(HANDOFF_OPENROAD) scripts/check/handoff_load.tcl; \
-	done; \
-	for level in ha_slice ha_top; do \
+	done; done; \
+	for level in ha_slice ha_top ha_top_eco1; do \
 	    settings=$(HANDOFF_DIR)/$$level/logs/settings.tcl; \
 	    libs() { sed -n "s/^set setting($$1) {\(.*\)}/\1/p" $$settings; }; \
 	    extra=$$(test $$level = ha_slice && echo $(HANDOFF_REGFILE) || echo $(TOP_VIEWS)/ha_slice_typical.lib); \
@@ -129,20 +142,20 @@ handoff-load:
 	            typical) corner_libs="$$(libs TC_NLDM_LIB_FILES) $$extra";; \
 	        esac; \
 	        for mode in $(HANDOFF_MODES); do \
-	            echo "$$level $$corner $$mode $$corner_libs"; \
+	            echo "$$level $${level%_eco1} $$corner $$mode $$corner_libs"; \
 	        done; \
 	    done; \
 	done | xargs -P $(HANDOFF_JOBS) -L 1 bash -c \
-	    'log=$(HANDOFF_DIR)/$$0/logs/load_netlist_$$2_$$1.log; \
-	     LOAD_PART=netlist LOAD_NAME=$$0 LOAD_DIR=$(HANDOFF_DIR)/$$0 LOAD_CORNER=$$1 LOAD_MODE=$$2 \
-	     LOAD_LIBS="$${*:3}" $(HANDOFF_STA) scripts/check/handoff_load.tcl > $$log 2>&1 \
+	    'log=$(HANDOFF_DIR)/$$0/logs/load_netlist_$$3_$$2.log; \
+	     LOAD_PART=netlist LOAD_NAME=$$1 LOAD_DIR=$(HANDOFF_DIR)/$$0 LOAD_CORNER=$$2 LOAD_MODE=$$3 \
+	     LOAD_LIBS="$${*:4}" $(HANDOFF_STA) scripts/check/handoff_load.tcl > $$log 2>&1 \
 	         || { tail -5 $$log; exit 1; }; \
 	     if grep -E "$(HANDOFF_FAULTS)" $$log; then echo "LOAD FAIL: see $$log"; exit 1; fi; \
 	     grep "^LOAD" $$log'
 
-handoff: handoff-slice handoff-top
+handoff: handoff-slice handoff-top handoff-top-eco1
 	$(MAKE) --no-print-directory handoff-load
-	echo "HANDOFF PASS: $(HANDOFF_DIR)/ha_slice and $(HANDOFF_DIR)/ha_top"
+	echo "HANDOFF PASS: $(HANDOFF_DIR)/ha_slice, $(HANDOFF_DIR)/ha_top and $(HANDOFF_DIR)/ha_top_eco1"
 
 # ---------------------------------------------------------------- self-test
 # The cell report must fail on an instance outside the list and on a

@@ -108,7 +108,8 @@ check-final: slice-settings top-settings
 	$(MAKE) --no-print-directory check-top TOP_CHECK_DB=$(TOP_DIR)/final.odb
 
 # ---------------------------------------------------------------- everything
-# Every step runs, even after a failure, and the summary counts them.
+# Every step runs, even after a failure, and the summary counts them. The
+# last step builds release 1.1's ECO on the released top and signs it off.
 signoff:
 	CI_LOG_DIR=$(SIGNOFF_OUT)/logs bash scripts/ci/steps.sh \
 	    "slice-signoff=$(MAKE) --no-print-directory signoff-slice" \
@@ -124,4 +125,7 @@ signoff:
 	        SCAN_SLICE_DB=$(SLICE_DIR)/final.odb SCAN_TOP_DB=$(TOP_DIR)/final.odb" \
 	    "four-state=$(MAKE) --no-print-directory check-four-state \
 	        FOUR_STATE_SLICE_NETLIST=$(SLICE_DIR)/final.v FOUR_STATE_TOP_NETLIST=$(TOP_DIR)/final.v" \
-	    "sim-selftest=$(MAKE) --no-print-directory check-sim-selftest"
+	    "sim-selftest=$(MAKE) --no-print-directory check-sim-selftest" \
+	    "same-line=$(MAKE) --no-print-directory check-same-line" \
+	    "line-selftest=$(MAKE) --no-print-directory check-same-line-selftest" \
+	    "eco=$(MAKE) --no-print-directory eco"
