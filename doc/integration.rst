@@ -264,14 +264,17 @@ Chains      Owner                  Domain     Flops            Run
 ==========  =====================  =========  ===============  ======
 
 All 36 chains flush on the routed top of run R039. The longest chain loads in
-about 16 us at 100 MHz.
+about 16 us at 100 MHz. In release 1.1 chain 33 holds the outside-mask flag
+as well, 1,589 flops in place of 1,588, and inverts, and all 36 chains flush
+on its routed top (run R041). Chains 32 and 34 keep 1,588 and 1,589 flops.
 
 9. Views
 ========
 
 ``make handoff`` writes the views of each block into ``build/handoff/NAME/``
 from its signed layout and sign-off extraction, and loads each in the tool
-that uses it. The views are these.
+that uses it. The top of release 1.1 has the same views, under the same file
+names, in ``build/handoff/ha_top_eco1/``. The views are these.
 
 ================================  ==============================================
 File                              Use
@@ -326,6 +329,7 @@ Block      Layout      Instances    Masters     SLVT share     Outside
 =========  ==========  ===========  ==========  =============  ========
 slice      run R037    67,333       159         15.9%          none
 top        run R039    292,548      176         11.0%          none
+top, 1.1   run R041    292,650      176         10.9%          none
 =========  ==========  ===========  ==========  =============  ========
 
 The top's count holds its own cells and the eight slice instances, whose
@@ -371,3 +375,12 @@ R037 and the top with its eight slices by its release run R039, each SIGNOFF
 PASS with nothing open, and the project's own checks on the same databases.
 The hand-off views of section 9 come from those databases and extractions
 (run B011).
+
+The top of release 1.1 (revision 2) is release 1.0's top after the
+outside-mask ECO, signed off by run R041: SIGNOFF PASS in a release run,
+with its ``[frozen]`` checks against release 1.0's top (pins, pin order,
+outline and the place of every start cell unchanged) and its ECO goals met,
+and the project's own checks on the same database. Its pins, outline, clocks,
+port budgets, power and the slice inside are those of release 1.0, so the
+sections above hold for both releases. Its views come from that database
+and extraction (run B013).

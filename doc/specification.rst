@@ -527,8 +527,8 @@ Chains      Owner                    Domain     Flops per chain       Measured
 
 The top's ports carry all 36 chains. The longest chain (about 1,520 flops)
 loads in about 15 us at the 100 MHz shift clock. In revision 2 (release 1.1)
-one of chains 32 to 34 holds one more flop, the outside-mask flag
-(Baroghil-HA ECO 1, section 4), and inverts the other way.
+chain 33 holds one more flop, the outside-mask flag (Baroghil-HA ECO 1,
+section 4), so it has 1,589 flops and inverts (run R041).
 
 8. Floorplan
 ============

@@ -9,7 +9,7 @@ ECO_DESIGN  := designs/ha_top_eco1.json
 ECO_RESULTS := $(ECO_DIR)/results/asap7/ha_top/base
 ECO_STAMPS  := $(ECO_DIR)/stamps
 ECO_CHECKS  := $(ECO_DIR)/checks
-ECO_SIGNOFF := $(SIGNOFF_OUT)/ha_top_eco1
+ECO_SIGNOFF  = $(SIGNOFF_OUT)/ha_top_eco1
 
 # The patched copy's RTL, in the order of its design file, without models
 ECO_RTL      = $(shell python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "/models/" not in f))' $(ECO_DESIGN))

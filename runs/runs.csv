@@ -54,3 +54,6 @@ R038,2026-12-21,f915e8d,ha_top,GDS and release sign-off,-0.0024,-0.0038,0.0045,0
 R039,2026-12-21,a0eb480 (layout of f915e8d),ha_top,ECO and release sign-off,0.0115,0,0.0042,0,0,152882,ECO on the routed top: 8 cells resized and one net split for slew; 25 nets routed again (265 to 0 violations in 6 passes); release run SIGNOFF PASS (30 passed) in 46 min on 15 threads; worst slew 317.9 ps
 B011,2026-12-21,a0eb480,both,hand-off views,,,,,,,HANDOFF PASS from an empty build folder after the release runs: slice (layout and extraction of R037) and top (layout and extraction of R039); 15 loads pass; cell lists pass (SLVT 15.9% and 11.0%; top 292548 instances of 176 masters, none outside the list)
 B012,2026-12-21,25b6bb1,both,CI time,,,,,,,top function run critical path: one bench function of 14 MB took 531 s to compile in each of three builds; each run in a process of its own: bench build 557 s to 98 s; coverage 548/548 and 220/220 and mutants 30/30 and 20/20 unchanged; CI at 15 threads computed 554 s (925 s measured at the previous landing)
+R040,2026-12-21,working tree before c8a8bb0,ha_top_eco1,ECO edit and repair and sign-off,0.0096,0,0.0050,0,0,152882,outside-mask ECO on the released top: 77 cells (no repeaters) and 143 nets routed (1767 to 0 in 5 passes); a clock trunk rerouted by the router cost 7.7 ps of setup; repair at zero margin added 15 buffers on the request wires; sign-off FAIL on slew (2 pins at 399 ps) and the placeholder goal of nets_rerouted (318); frozen equiv rtl gatesim 24/24 bench coverage mutants drc lvs ir pass; address leaves taken from scan hold buffers
+R041,2026-12-22,c8a8bb0 (goals of this landing),ha_top_eco1,ECO edit and repair and release sign-off,0.0104,0,0.0040,0,0,152882,109 cells with 4 repeaters on each request wire; 175 nets routed (1066 to 0 in 6 passes in 31 min); repair found nothing; release run SIGNOFF PASS (31 passed) with frozen pins pin_order outline placement and goals (109 added; 0 removed resized moved; 294 nets rerouted); new path +309.2 ps at SS; flat timing and own checks pass
+B013,2026-12-22,c8a8bb0,both,hand-off views with release 1.1,,,,,,,views of release 1.1's top in build/handoff/ha_top_eco1 (292650 instances of 176 masters; SLVT 10.9%); 23 loads pass with the release 1.0 views; the load log now gives the worst setup over every group (ha_top func slow +11.5 ps; release 1.1 +10.4 ps)

@@ -30,3 +30,21 @@ ha_top,setup_slack_ns,0.0139
 ha_top,synth_cells,24336
 ha_top,timed_endpoints,21731
 ha_top,wire_length_um,520037
+ha_top_eco1,bench_cycles,1493
+ha_top_eco1,bench_latency_cycles,10
+ha_top_eco1,bench_out_per_kcycle,1000
+ha_top_eco1,bench_req_per_kcycle,1000
+ha_top_eco1,bench_rsp_per_kcycle,2000
+ha_top_eco1,cell_area_um2,4968.6
+ha_top_eco1,core_area_um2,149318
+ha_top_eco1,die_area_um2,152882
+ha_top_eco1,excepted_endpoints,480
+ha_top_eco1,exceptions,18
+ha_top_eco1,hold_slack_ns,0.004001
+ha_top_eco1,max_delays_ns,1.25
+ha_top_eco1,period_ns,1.25
+ha_top_eco1,power_mw,135.485
+ha_top_eco1,setup_slack_ns,0.010408
+ha_top_eco1,synth_cells,24541
+ha_top_eco1,timed_endpoints,21735
+ha_top_eco1,wire_length_um,521791

@@ -25,10 +25,13 @@ start = "build/ha_top/final.odb"
 keep  = ["pins", "pin_order", "outline", "placement"]
 
 # ---------------------------------------------------------------- ECO goals
-# Bounds derived in the ECO's run record from the netlist edit's counts
+# The edit adds 109 cells and touches 175 nets, and the repair may add one
+# buffer on each of the 8 request wires. Start cells are locked through both
+# stages. The router rips up and reroutes neighbouring wires that the new
+# ones cross, which doubled the touched nets in run R040, hence twice 175.
 [[goal]]
 figure = "cells_added"
-max    = 120
+max    = 117
 
 [[goal]]
 figure = "cells_removed"
@@ -40,11 +43,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_resized"
-max    = 20
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 250
+max    = 350
 
 # ---------------------------------------------------------------- modes
 [[mode]]

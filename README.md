@@ -17,16 +17,14 @@ eight slices in two rows of four, the north band with the steering and
 merge logic beside the mesh-stop pins, and the register block in the south
 band. The routed slice is in `doc/images/ha_slice.png`.*
 
-**Status: release 1.0, both levels signed off.** The `signoff` command
-gives SIGNOFF PASS in release runs, which allow nothing open, at both
-levels: the slice (run R037, 29 checks) and the top with its eight slices
-(run R039, 30 checks). Both were rebuilt from an empty build folder with the
-targets that `make signoff` runs: the slice repeats the layout of run R022
-exactly, and the top was built at commit f915e8d and repaired by its ECO
-stage at commit a0eb480. At the release commit c3f48b6 every stage key
-matches these databases, so `make signoff` keeps them. The project's own
-checks pass on the same databases. What stays open is listed below and in
-`signoff/pending`, and none of it is a sign-off check.
+**Status: release 1.1, both levels signed off.** Release 1.1 is the top
+of release 1.0 with one functional ECO: a request from a node outside
+`PARTICIPANTS` now sets `ERROR.OUTSIDE_MASK`, and `ID` reads revision 2. The
+`signoff` command gives SIGNOFF PASS for the slice (run R037, 29 checks), for
+release 1.0's top with its eight slices (run R039, 30 checks) and for the
+ECO'd top (run R041, 31 checks, its `[frozen]` checks and ECO goals met).
+The project's own checks pass on the same databases. What stays open is
+listed below and in `signoff/pending`, and none of it is a sign-off check.
 
 ## Targets and results
 
@@ -69,6 +67,58 @@ its inputs) at 121.608 x 76.14 um, and the top the layout of run R039 at
 | Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top (slice chains 892 and 893 flops, top core chains 1,588 and 1,589, register chain 84); own check | R039 | a0eb480 |
 | Control outputs after reset | never unknown | routed slice and routed top pass (own four-state run, 71 and 253 core cycles) | R039 | a0eb480 |
 
+## Release 1.1
+
+Release 1.1 records a configuration fault that release 1.0 left unseen
+(review case R1): a node outside the participant mask can be handed a
+modified line and is never snooped, so later readers of the line get stale
+memory. A request from such a node (`RD_SHARED`, `RD_OWN` or `WB`) now sets
+bit 3 of `ERROR`, `OUTSIDE_MASK`, write-one-to-clear, and is served exactly
+as before, and `ID` bits 15:8 read 2 (Baroghil-HA Interface, section 6.1).
+The slices, every message, credits, throughput, latency and both resets are
+unchanged.
+
+The change was made as an ECO, so release 1.0's sources, constraints and
+flow stay as they are and `make signoff` still builds its databases. The
+RTL, bench and model changes are the patch `eco/outside_mask.patch`, which
+make applies to a copy of the sources, and that copy synthesized with the
+release's settings is the ECO's reference netlist. A script
+(`flow/ha_top/eco_outside_mask.tcl`) enters the change into the released
+routed top by query: 109 new cells on base layers (the release holds no
+spare cells), the compare beside the mask in the south band, the request
+carried down a channel by repeaters, and the new flag on core chain 33,
+with every start cell locked. The top's repair stage then runs unchanged on
+its own extraction. The plan is `doc/eco_outside_mask.rst`, reviewed before
+the patch was written (rows E1 to E9 of `doc/design_review.rst`). `make eco`
+builds and signs off the ECO'd top, and `make signoff` runs it last.
+
+The ECO'd top against release 1.0's (runs R039 and R041; the ECO built at
+commit c8a8bb0 with the goals of this release):
+
+| Item | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Sign-off (release run) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks, with `[frozen]`, goals and the record |
+| Setup func SS / TT / FF | +11.5 / +307.7 / +464.3 ps | +10.4 / +306.5 / +462.3 ps |
+| Hold func SS / TT / FF | +24.2 / +21.6 / +4.2 ps | +24.2 / +21.4 / +4.0 ps |
+| Hold shift SS / TT / FF | +17.7 / +16.1 / +4.2 ps | +17.4 / +16.0 / +4.0 ps |
+| New path, request pin register to the flag | | +309.2 ps at SS, estimate 315 ps |
+| Flat timing, func slow / fast (setup, hold) | +11.5, +24.2 / +464.3, +3.0 ps | +10.4, +24.2 / +462.3, +3.6 ps |
+| Flat timing, shift slow / fast (setup, hold) | +1,195.3, +17.7 / +1,224.0, +3.0 ps | +1,195.0, +17.4 / +1,224.0, +3.6 ps |
+| Worst slew, capacitance | 317.9 ps, 19.6 fF | 317.9 ps, 19.6 fF |
+| Port skew, clock slew | 37.2 ps, 33.0 ps | 37.4 ps, 33.0 ps |
+| IR drop VDD / VSS | 1.74% / 1.79% | 1.74% / 1.79% |
+| Power (estimate) | 135.5 mW | 135.5 mW |
+| Coverage, mutants, gate-level runs | 100% / 100%, 30 and 20, 24 of 24 | 100% / 100%, 30 and 20, 24 of 24 |
+| Equivalence | with release 1.0's netlist | with the patched RTL's netlist, 4,856 registers |
+| Frozen against release 1.0's top | | pins, pin order, outline and placement unchanged |
+| ECO goals | | 109 cells added (at most 117), none removed, resized or moved, 294 nets rerouted (at most 350) |
+| Scan chains 32 / 33 / 34 | 1,588 / 1,588 / 1,589 | 1,588 / 1,589 / 1,589, all 36 flush |
+| SLVT share, cell list | 11.0%, pass | 10.9%, pass |
+
+The first build (run R040) left two repair buffers at 399 ps of slew and
+took address leaves from scan-chain buffers; the second (run R041) carries
+the request wires on repeaters of its own and passes.
+
 ## Release 1.0
 
 Release 1.0 is commit c3f48b6. Its sign-off consists of the
@@ -94,8 +144,13 @@ Open, each in `signoff/pending` with its figure:
 - The top bench's seed 512 under the kit's Verilog cell models is not
   reproduced (run S001). The sign-off gate-level runs, seed 512 among them,
   pass on both netlists.
-- CI took 33.2 min at the last landing against the 20 min aim. It now takes
-  every core of the machine, which this landing's CI measures.
+- The pins do not show the core cycle in which a register access is taken,
+  so the patched bench checks the edge that sets `OUTSIDE_MASK` only against
+  the accesses around it. A flag set one edge late would pass it (ECO plan,
+  section 7).
+- `make signoff` with its new last step, `make eco`, has not yet run as one
+  command from a clean checkout. Release 1.1's steps ran one by one (run
+  R041) on release 1.0's databases, whose stage keys match this commit.
 
 The flow's own IR-drop report does not run on the top, because the flow
 knows no feed points there and stops on PSM-0021 (run R013). The sign-off
@@ -110,7 +165,8 @@ groups of both levels (lock, design, bench, coverage and mutants), the slice
 flow through placement with its flow guard, `signoff run --early` on the
 placed slice and the synthesized top, and the project's own checks with their
 self-tests (floorplan and cell list, the placed slice's chains flushed, the
-four-state reset run on both synthesized netlists). Steps that do not depend
+four-state reset run on both synthesized netlists, and the slice bench with
+the same-line monitor on the RTL). Steps that do not depend
 on each other run side by side within `NUM_CORES` threads (`.ci/run` gives
 every core of the machine; `make` alone takes 8), and
 each step starts once the steps whose results it reads have passed. The
@@ -121,18 +177,20 @@ line counts the passed and failed steps. Other targets:
 |---|---|
 | `make slice-final` | slice flow from synthesis to GDS, in `build/ha_slice/` |
 | `make top-final` | top flow to GDS against views of the routed slice, ECO included, in `build/ha_top/` |
-| `make signoff` | both levels to GDS, the sign-off command at both levels, flat timing and every own check on the final databases (hours) |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, flat timing and every own check on the final databases, then `make eco` for release 1.1 (hours) |
 | `make check-flat` | flat timing of the top with all eight slices, from both levels' sign-off netlists and extractions |
 | `make check-scan-shift`, `make check-four-state` | scan flush of every chain, four-state reset run |
 | `make check-slice`, `make check-top`, `make check-final` | own floorplan, pin, layer, cell-list and SLVT checks |
-| `make check-selftest`, `make check-sim-selftest`, `make check-flat-selftest`, `make check-shift-domains-selftest` | each own check fails on its bad inputs in `tests/cases/` |
+| `make check-selftest`, `make check-sim-selftest`, `make check-flat-selftest`, `make check-shift-domains-selftest`, `make check-same-line-selftest` | each own check fails on its bad inputs in `tests/cases/` |
 | `make top-eco` | ECO stage on the routed top: repair on its own extraction, a buffer halfway along any net that extraction still reads over the slew limit, and a route of the touched nets (run R039). `make top-final` runs it and takes its database |
 | `make slice-eco` | the same stage on the routed slice. `make slice-final` takes its database when there is one (its route stopped on DRT-1231 in run R027, and the slice meets timing without it) |
 | `make top-bumps` | writes the top's IR-drop feed points, `signoff/ha_top.bumps.toml` |
 | `make slice-rc` | fits the slice's layer RC (`flow/ha_slice/layer_rc.tcl`) to its routed layout and sign-off extraction |
 | `make check-shift-domains` | shows that every path between the top's two domains in shift ends on a D input that `scan_en` deselects |
 | `make model` | both Murphi models with rumur (outside CI, about 7 minutes on 2 threads) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and cell-list report of both levels from the signed layouts and extractions, in `build/handoff/`, each view loaded by the tool that uses it |
+| `make eco` | release 1.1: the patch in `eco/` applied to a copy of the sources, its synthesis as the reference netlist, the scripted edit of the released routed top, the repair stage, the finish, the ECO's sign-off and the own checks on its database, in `build/ha_top_eco1/` (the last step of `make signoff`) |
+| `make check-same-line` | every slice bench run with a monitor outside the bench, which fails when a same-line bit is read before its pair's first link after a reset; it shows why the slice's one surviving mutant survives (run R026) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and cell-list report of both levels, and of release 1.1's top, from the signed layouts and extractions, in `build/handoff/`, each view loaded by the tool that uses it |
 | `make handoff-selftest` | the cell report fails on a withdrawn flop and a missing layout, the load check on a model without a pin (`tests/cases/`) |
 | `make pictures` | small layout pictures of both final databases |
 
@@ -156,7 +214,8 @@ The project needs these tools on the machine:
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/models/` holds the register file's behavioural model |
 | `tb/`, `model/` | testbenches, the slice reference model, the Murphi models |
-| `designs/` | design files of both levels for `signoff` |
+| `designs/` | design files of both levels for `signoff`, and of release 1.1's patched top |
+| `eco/` | release 1.1's patch to the RTL, the top bench and the reference model |
 | `constraints/` | SDC of both levels, modes func and shift |
 | `flow/` | flow settings and Tcl hooks, `common/` shared by both levels |
 | `scripts/` | own checks, CI steps, layout pictures |
