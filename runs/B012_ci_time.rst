@@ -68,8 +68,33 @@ drawn mutants in all twelve runs give the same verdict on both builds (600
 pairs, 377 failing). Which run catches a mutant first can change, because
 sign-off orders runs by their measured time.
 
-5. Not checked
-==============
+5. Measured
+===========
 
-The 15-thread figures are computed, not measured, and the gate-level runs
-were not repeated for the change, which alters no check.
+``.ci/run`` then ran on a clean clone of commit a3d42b4 on all 15 cores of
+this machine, with nothing else running, and passed its 15 steps in 579 s.
+
+================  =======  =======  =======
+Step              Threads  Start    Wall
+================  =======  =======  =======
+slice-place       5        0 s      428 s
+top-function      10       0 s      458 s
+slice-function    5        458 s    101 s
+slice-early       2        428 s    59 s
+sim-selftest      1        428 s    150 s
+check-selftest    1        435 s    144 s
+top-synth         1        428 s    27 s
+top-views         1        455 s    50 s
+top-early         2        505 s    53 s
+scan-shift        1        458 s    33 s
+four-state        1        458 s    45 s
+same-line         2        458 s    28 s
+line-selftest     2        486 s    26 s
+check-slice       1        428 s    7 s
+lock              1        428 s    0 s
+================  =======  =======  =======
+
+The run now ends on two paths of nearly equal length: the slice's placement
+and its self-test (578 s), and the top's function run and the slice's (559
+s). The gate-level runs were not repeated for the bench change, which alters
+no check.

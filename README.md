@@ -133,8 +133,10 @@ and the review cases R1 to R5, each run at the top's pins), the protocol
 models (run M003), the full-size RTL of both levels, frozen with its
 outlines, both testbenches with coverage and mutants above their bars, the
 cell list, the constraints of both modes with the shift exceptions and their
-own proof, both levels to signed-off GDS, the top's ECO stage, and the
-hand-off views.
+own proof, both levels to signed-off GDS, the top's ECO stage, the
+hand-off views, and release 1.1's functional ECO with its review (rows E1
+to E9), its bench cases, its sign-off against the frozen release 1.0 top and
+its own hand-off views (runs R041 and B013).
 
 Open, each in `signoff/pending` with its figure:
 
