@@ -26,4 +26,4 @@ worst setup, hold                 +11.5 ps, +24.2 ps              +10.4 ps, +24.
 
 The cell report of release 1.1's top lists 292,650 instances of 176
 masters, all on the approved list, with an SLVT share of 10.9%.
-``make handoff-selftest`` was not rerun for this change of the make file.
+``make handoff-selftest`` passes after this change of the make file.
