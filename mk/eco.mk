@@ -18,7 +18,7 @@ ECO_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                TOP_VIEWS=$(abspath $(TOP_VIEWS)) NUM_CORES=$(NUM_CORES) \
                DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: eco eco-src eco-synth eco-edit eco-settings eco-repair eco-final eco-signoff eco-flat eco-shift-domains \
+.PHONY: eco eco-src eco-synth eco-threads eco-edit eco-settings eco-repair eco-final eco-signoff eco-flat eco-shift-domains \
         eco-final-checks eco-scan-shift eco-four-state
 
 # ---------------------------------------------------------------- patched copy
@@ -47,17 +47,31 @@ eco-synth: eco-src top-cells
 	    -- bash -c '$(ECO_ORFS) $(TOP_NO_VIEWS) VERILOG_FILES="$(abspath $(ECO_RTL))" do-yosys && \
 	                cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/synth.v'
 
+# ---------------------------------------------------------------- thread counts
+# The counts of run R041, whatever NUM_CORES is, because the release top's
+# repair took another path at another count (run R042). The file puts them
+# in the stages' keys.
+ECO_EDIT_THREADS   := 7
+ECO_REPAIR_THREADS := 12
+ECO_THREADS_FILE   := $(ECO_DIR)/threads.txt
+
+eco-threads:
+	@mkdir -p $(ECO_DIR)
+	echo "edit $(ECO_EDIT_THREADS) repair $(ECO_REPAIR_THREADS)" > $(ECO_THREADS_FILE)
+
 # ---------------------------------------------------------------- netlist edit
 # The change entered into the released routed top, and routed
-eco-edit: eco-synth top-final top-settings
+eco-edit: eco-synth top-final top-settings eco-threads
 	@mkdir -p $(ECO_DIR)/edit
 	$(TOP_STAGE) $(ECO_STAMPS)/edit.key \
-	    -inputs "$(TOP_DIR)/final.odb $(ECO_DIR)/synth.v $(TOP_SETTINGS) flow/ha_top/eco_outside_mask.tcl" \
+	    -inputs "$(TOP_DIR)/final.odb $(ECO_DIR)/synth.v $(TOP_SETTINGS) flow/ha_top/eco_outside_mask.tcl \
+	             $(ECO_THREADS_FILE)" \
 	    -outputs "$(ECO_DIR)/edit/edit.odb" \
 	    -- bash -c 'rm -f $(ECO_DIR)/edit/edit.odb && \
 	                EDIT_SETTINGS=$(TOP_SETTINGS) EDIT_DB=$(TOP_DIR)/final.odb \
 	                EDIT_REFERENCE=$(ECO_DIR)/synth.v EDIT_DIR=$(ECO_DIR)/edit \
-	                $(TOP_OPENROAD) flow/ha_top/eco_outside_mask.tcl > $(ECO_DIR)/edit/edit.log 2>&1'
+	                openroad -no_init -no_splash -threads $(ECO_EDIT_THREADS) -exit \
+	                flow/ha_top/eco_outside_mask.tcl > $(ECO_DIR)/edit/edit.log 2>&1'
 
 # ---------------------------------------------------------------- repair
 # The top's own ECO stage, unchanged, on the edited database. Its start
@@ -71,17 +85,18 @@ eco-settings: top-settings
 	sed 's/^set setting(ECO_SETUP_MARGIN) .*/set setting(ECO_SETUP_MARGIN) {0}/' $(TOP_SETTINGS) > $(ECO_SETTINGS)
 	grep -q '^set setting(ECO_SETUP_MARGIN) {0}$$' $(ECO_SETTINGS)
 
-eco-repair: eco-edit eco-settings
+eco-repair: eco-edit eco-settings eco-threads
 	@mkdir -p $(ECO_DIR)/repair
 	$(TOP_STAGE) $(ECO_STAMPS)/repair.key \
 	    -inputs "$(TOP_VIEW_FILES) $(ECO_DIR)/edit/edit.odb constraints/ha_top.sdc \
-	             $(TOP_CELLS)/dont_use.txt $(ECO_SETTINGS) flow/common/eco.tcl" \
+	             $(TOP_CELLS)/dont_use.txt $(ECO_SETTINGS) flow/common/eco.tcl $(ECO_THREADS_FILE)" \
 	    -outputs "$(ECO_DIR)/repair/eco.odb $(ECO_DIR)/repair/eco.v" \
 	    -- bash -c 'rm -f $(ECO_DIR)/repair/eco.odb && \
 	                ECO_SETTINGS=$(ECO_SETTINGS) ECO_DONT_USE=$(TOP_CELLS)/dont_use.txt \
 	                ECO_DB=$(ECO_DIR)/edit/edit.odb ECO_SDC=constraints/ha_top.sdc \
 	                ECO_MODE=func ECO_DIR=$(ECO_DIR)/repair \
-	                $(TOP_OPENROAD) flow/common/eco.tcl > $(ECO_DIR)/repair/eco.log 2>&1'
+	                openroad -no_init -no_splash -threads $(ECO_REPAIR_THREADS) -exit \
+	                flow/common/eco.tcl > $(ECO_DIR)/repair/eco.log 2>&1'
 
 # ---------------------------------------------------------------- finish
 # Reports, netlist and GDS as the release's finish makes them

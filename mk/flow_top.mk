@@ -17,11 +17,18 @@ TOP_RC         = flow/ha_top/layer_rc.tcl
 # Read when a recipe runs, after top-cells has written the list. It goes on
 # make's command line because the platform's config.mk overwrites it.
 TOP_DONT_USE   = $(strip $(file <$(TOP_CELLS)/dont_use.txt))
-TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+top_orfs_at    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_DIR)) \
-                 TOP_VIEWS=$(abspath $(TOP_VIEWS)) NUM_CORES=$(NUM_CORES) \
+                 TOP_VIEWS=$(abspath $(TOP_VIEWS)) NUM_CORES=$(1) \
                  DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_ORFS       = $(call top_orfs_at,$(NUM_CORES))
 TOP_OPENROAD   = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Routing and ECO thread counts, pinned in the flow settings
+top_setting       = $(or $(shell sed -n 's/^$(1) *= *//p' $(TOP_CONFIG)),$(error $(1) is not set in $(TOP_CONFIG)))
+TOP_GRT_THREADS   = $(call top_setting,TOP_GRT_THREADS)
+TOP_ROUTE_THREADS = $(call top_setting,TOP_ROUTE_THREADS)
+TOP_ECO_THREADS   = $(call top_setting,TOP_ECO_THREADS)
 
 TOP_DESIGN     = -config $(TOP_CONFIG) -sections
 TOP_SCAN       = flow/common/scan.tcl flow/common/helpers.tcl
@@ -161,14 +168,14 @@ top-grt: top-cts
 	             flow/ha_top/global_route.tcl" \
 	    $(TOP_DESIGN) "design corners {clock tree} {global route}" \
 	    -outputs "$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc" \
-	    -- $(TOP_ORFS) do-5_1_grt
+	    -- $(call top_orfs_at,$(TOP_GRT_THREADS)) do-5_1_grt
 
 top-route: top-grt
 	$(TOP_STAGE) $(TOP_STAMPS)/route.key \
 	    -inputs "$(TOP_RC) $(TOP_VIEW_FILES) $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc" \
 	    $(TOP_DESIGN) "design corners {detailed route}" \
 	    -outputs "$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc" \
-	    -- $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	    -- $(call top_orfs_at,$(TOP_ROUTE_THREADS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ---------------------------------------------------------------- ECO
 # Setup, hold, slew and capacitance repaired on the routed top with its own
@@ -187,7 +194,8 @@ top-eco: top-route top-settings
 	                ECO_SETTINGS=$(TOP_SETTINGS) ECO_DONT_USE=$(TOP_CELLS)/dont_use.txt \
 	                ECO_DB=$(TOP_RESULTS)/5_route.odb ECO_SDC=constraints/ha_top.sdc \
 	                ECO_MODE=func ECO_DIR=$(TOP_ECO_DIR) \
-	                $(TOP_OPENROAD) flow/common/eco.tcl > $(TOP_ECO_DIR)/eco.log 2>&1'
+	                openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit \
+	                flow/common/eco.tcl > $(TOP_ECO_DIR)/eco.log 2>&1'
 
 # ---------------------------------------------------------------- finish
 # Fill, the final database and netlist, and the GDS with the slices' layout

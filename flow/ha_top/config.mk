@@ -139,8 +139,16 @@ export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS          = 1
 
+# The repair after global route buffers differently at another thread count
+# (8 setup buffers at 13 threads, 7 at 14), and the routed top then misses
+# hold by 1.1 ps at FF in shift (run R042). The routing stages therefore run
+# at the counts of the release's own build (runs R038 and R039), whatever
+# NUM_CORES is.
+TOP_GRT_THREADS = 13
+
 # ---------------------------------------------------------------- detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+TOP_ROUTE_THREADS = 13
 
 # ---------------------------------------------------------------- finish
 # The slices' layout comes from their own run.
@@ -160,3 +168,6 @@ ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN  = 0
 ECO_SLEW_MARGIN  = 10
 ECO_CAP_MARGIN   = 10
+
+# The thread count of the release's own ECO stage (run R039)
+TOP_ECO_THREADS  = 12
