@@ -150,9 +150,18 @@ Open, each in `signoff/pending` with its figure:
   so the patched bench checks the edge that sets `OUTSIDE_MASK` only against
   the accesses around it. A flag set one edge late would pass it (ECO plan,
   section 7).
-- `make signoff` with its new last step, `make eco`, has not yet run as one
-  command from a clean checkout. Release 1.1's steps ran one by one (run
-  R041) on release 1.0's databases, whose stage keys match this commit.
+- `make signoff` has not yet given both releases' verdicts as one command
+  from a clean checkout. Run at commit fe2bb3c on 14 threads (run R042), it
+  rebuilt the slice exactly, but the top's repair after global route took
+  another path at that thread count, and the rebuilt top missed hold in
+  shift at FF by 1.1 ps at `scan_in[0]`. The top's routing and ECO stages
+  now run at the release build's thread counts, and the top rebuilt with
+  them has release 1.0's netlist and layout (run R043). The one command, with
+  release 1.1's ECO as its last step, is still to run at such a commit.
+- The same run shows that the hold margin of the slices' chain inputs at FF
+  in shift (+4.2 ps on the release top) does not survive a different but
+  equally legal route. The release's databases meet it, and the flow's
+  settings were left as the release built them.
 
 The flow's own IR-drop report does not run on the top, because the flow
 knows no feed points there and stops on PSM-0021 (run R013). The sign-off
@@ -197,7 +206,10 @@ line counts the passed and failed steps. Other targets:
 | `make pictures` | small layout pictures of both final databases |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
-may be a link to a cache folder.
+may be a link to a cache folder. The top's global route, detailed route and
+ECO stages run on 13, 13 and 12 threads, and release 1.1's edit and repair
+on 7 and 12, whatever `NUM_CORES` is, because their results depend on the
+thread count (run R042).
 
 ## Tools
 
