@@ -56,5 +56,8 @@ sign-off verdict                SIGNOFF PASS            SIGNOFF FAIL (slack)    
 
 This run restarted at global route in an existing build folder, so it is
 not the one command from a clean checkout that release 1.1 still needs.
-``make eco`` was started on the rebuilt top once this run had ended, and its
-result is not part of this record.
+``make eco`` was started on the rebuilt top once this run had ended. Its
+edit, on 7 threads, repeated run R041's log line for line (times left out),
+with the router at 1,066, 258, 222, 52, 2 and 0 violations. The repair, the
+finish, the ECO's sign-off and its own checks had not ended when this
+record was written, and their results are not part of it.
