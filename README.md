@@ -151,13 +151,15 @@ Open, each in `signoff/pending` with its figure:
   the accesses around it. A flag set one edge late would pass it (ECO plan,
   section 7).
 - `make signoff` has not yet given both releases' verdicts as one command
-  from a clean checkout. Run at commit fe2bb3c on 14 threads (run R042), it
-  rebuilt the slice exactly, but the top's repair after global route took
-  another path at that thread count, and the rebuilt top missed hold in
-  shift at FF by 1.1 ps at `scan_in[0]`. The top's routing and ECO stages
-  now run at the release build's thread counts, and the top rebuilt with
-  them has release 1.0's netlist and layout (run R043). The one command, with
-  release 1.1's ECO as its last step, is still to run at such a commit.
+  from a clean checkout. Run at commit fe2bb3c on 14 threads (run R042) and
+  at commit 5b646e1 with the top's routing stages pinned to 13 threads
+  (run R044), it rebuilt the slice exactly both times (SIGNOFF PASS), but the
+  top's repair after global route took another path than the release build,
+  and the rebuilt top missed hold in shift at FF by 1.1 ps at `scan_in[0]`
+  (release 1.1's ECO top on it by 0.8 ps). The thread count is therefore not
+  the cause. A restart from global route in run R042's build folder did
+  repeat release 1.0 (run R043), so some input that a clean build does not
+  recreate differs, and it has not been found.
 - The same run shows that the hold margin of the slices' chain inputs at FF
   in shift (+4.2 ps on the release top) does not survive a different but
   equally legal route. The release's databases meet it, and the flow's
