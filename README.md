@@ -210,8 +210,8 @@ line counts the passed and failed steps. Other targets:
 Each flow stage reruns only when the content of its inputs changes. `build/`
 may be a link to a cache folder. The top's global route, detailed route and
 ECO stages run on 13, 13 and 12 threads, and release 1.1's edit and repair
-on 7 and 12, whatever `NUM_CORES` is, because their results depend on the
-thread count (run R042).
+on 7 and 12, whatever `NUM_CORES` is, the counts of the release builds.
+This did not make a clean build repeat release 1.0's top (run R044).
 
 ## Tools
 
