@@ -105,9 +105,57 @@ set_global_routing_layer_adjustment $layers 0.25
 set_routing_layers -signal $layers -clock $setting(MIN_CLK_ROUTING_LAYER)-$setting(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-repair_design -slew_margin $setting(ECO_SLEW_MARGIN) -cap_margin $setting(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $setting(ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -setup_margin $setting(ECO_SETUP_MARGIN) -hold_margin $setting(ECO_HOLD_MARGIN)
+# The flow times the chains' inputs against clk_core and sign-off times them
+# against clk_scan, so in shift their hold is repaired here alone. Two legal
+# builds of the top read 4.2 and -1.1 ps at FF in shift at the same slice
+# chain input (runs R039 and R044). Every net outside the chain inputs'
+# cones is left untouched, since the shift pass cannot see setup in func.
+proc chain_input_nets {block} {
+    set nets {}
+    set pending {}
+    foreach bterm [$block getBTerms] {
+        if {[string match {scan_in*} [$bterm getName]]} {
+            lappend pending [$bterm getNet]
+        }
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+            if {$cell eq ""} continue
+            if {![get_property [lindex $cell 0] is_buffer] && ![get_property [lindex $cell 0] is_inverter]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
+if {$::SIGNOFF_MODE eq "shift"} {
+    set chain_nets [chain_input_nets $block]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+        if {[dict exists $chain_nets [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    puts "eco: [dict size $chain_nets] chain input nets free, [llength $held] nets held"
+    repair_timing -hold -hold_margin $setting(ECO_SHIFT_HOLD_MARGIN)
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+} else {
+    repair_design -slew_margin $setting(ECO_SLEW_MARGIN) -cap_margin $setting(ECO_CAP_MARGIN)
+    repair_timing -setup -setup_margin $setting(ECO_SETUP_MARGIN) -skip_pin_swap
+    repair_timing -hold -setup_margin $setting(ECO_SETUP_MARGIN) -hold_margin $setting(ECO_HOLD_MARGIN)
+}
 report_figures repaired
 
 # Repair judges a wire by its Steiner length, so a load at the end of a

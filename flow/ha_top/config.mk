@@ -169,5 +169,11 @@ ECO_HOLD_MARGIN  = 0
 ECO_SLEW_MARGIN  = 10
 ECO_CAP_MARGIN   = 10
 
+# A second pass repairs hold at the chains' inputs in shift, which the flow
+# times against clk_core. Two legal builds read 4.2 and -1.1 ps at FF at the
+# same slice chain input (runs R039 and R044), so the pass repairs to twice
+# their 5.3 ps spread. Shift gives those paths 4 ns of setup.
+ECO_SHIFT_HOLD_MARGIN = 10
+
 # The thread count of the release's own ECO stage (run R039)
 TOP_ECO_THREADS  = 12
