@@ -355,6 +355,18 @@ R037 and the top's R039. Flat timing of the top with its eight slices
 agrees, with hold at FF +3.0 ps in both modes against the +4.2 ps that the
 top's run reads through the slice's fast model (run R039).
 
+A build of the top from a clean checkout takes another path in its repair
+after global route than the release build did, and its flow then repairs
+the hold of the chain inputs in shift with a pass of its own (run R045).
+That build reads the following, with flat timing in agreement.
+
+=======  ======  ==========  =========  ==========  =========  =======
+Block    Mode    SS setup    SS hold    FF setup    FF hold    Run
+=======  ======  ==========  =========  ==========  =========  =======
+top      func    +10.6       +23.1      +460.4      +4.0       R045
+top      shift   +1,195.4    +17.2      +1,224.2    +4.0       R045
+=======  ======  ==========  =========  ==========  =========  =======
+
 11. Estimates
 =============
 
@@ -384,3 +396,9 @@ and the project's own checks on the same database. Its pins, outline, clocks,
 port budgets, power and the slice inside are those of release 1.0, so the
 sections above hold for both releases. Its views come from that database
 and extraction (run B013).
+
+One ``make signoff`` from a clean checkout (run R045) rebuilds both levels
+and release 1.1 and gives SIGNOFF PASS for each, with the project's own
+checks passing. Its slice is the slice of run R037 and its top differs from
+run R039's as section 10 states. The views of section 9 come from the
+release runs.

@@ -60,3 +60,4 @@ B013,2026-12-22,c8a8bb0,both,hand-off views with release 1.1,,,,,,,views of rele
 R042,2026-12-22,fe2bb3c,both,make signoff from a clean checkout (14 threads),0.0105,0,-0.0011,0,0,152882,slice identical to R037 (SIGNOFF PASS 28; +26.1/+10.1 ps; 15.43 mW); top repair after global route took another path at 14 threads (7 setup buffers against 8; router 13472 to 0 in 7 passes in 27 min); top SIGNOFF FAIL on hold shift FF -1.1 ps at scan_in[0] to u_slice0 (1 endpoint); flat timing and own checks pass; stopped in make eco after 195 s
 R043,2026-12-22,6a35887,ha_top,GDS and sign-off (rebuilt from global route at pinned thread counts),0.0115,0,0.0042,0,0,152882,build folder of R042 with global route and detailed route on 13 threads and the ECO stage on 12: repair and router passes and ECO log repeat R038 and R039 line for line; final netlist identical to R039 and GDS identical but for its dates; SIGNOFF PASS (29 passed; lock N/A outside the project folder) with R039 figures
 R044,2026-12-22,5b646e1,both,make signoff from a clean checkout (pinned thread counts),0.0105,0,-0.0011,0,0,152882,"slice identical to R037 (SIGNOFF PASS); top at pinned 13 threads repeated R042, not R039 (7 setup buffers; router from 13472); top SIGNOFF FAIL hold shift FF -1.1 ps at scan_in[0] to u_slice0; ECO top SIGNOFF FAIL hold shift FF -0.8 ps on the same endpoint (setup +9.7 ps); own checks pass; thread count is not the cause"
+R045,2026-12-22,63eec5a,both,make signoff from a clean checkout (shift pass in the top ECO stage),0.0106,0,0.0040,0,0,152882,"15 of 15 steps pass in 4 h 39 min; slice identical to R037 (SIGNOFF PASS); top repeats R044 to the ECO stage (7 setup buffers; router from 13472), then the shift pass buffers scan_in[0] to u_slice0 (1 hold buffer, 2 nets routed, 0 violations); top SIGNOFF PASS 29 (setup SS +10.6 ps, hold FF +4.0 ps both modes); ECO top SIGNOFF PASS 30 with frozen and goals (109 cells, 282 nets; setup SS +10.1, hold FF +3.4 ps); every own check passes"

@@ -12,18 +12,18 @@ Tcl hooks.
 
 ![ha_top routed](doc/images/ha_top.png)
 
-*The routed top of run R039 at its freeze outline (552.96 x 276.48 um): the
+*The routed top of run R045 at its freeze outline (552.96 x 276.48 um): the
 eight slices in two rows of four, the north band with the steering and
 merge logic beside the mesh-stop pins, and the register block in the south
 band. The routed slice is in `doc/images/ha_slice.png`.*
 
 **Status: release 1.1, both levels signed off.** Release 1.1 is the top
 of release 1.0 with one functional ECO: a request from a node outside
-`PARTICIPANTS` now sets `ERROR.OUTSIDE_MASK`, and `ID` reads revision 2. The
-`signoff` command gives SIGNOFF PASS for the slice (run R037, 29 checks), for
-release 1.0's top with its eight slices (run R039, 30 checks) and for the
-ECO'd top (run R041, 31 checks, its `[frozen]` checks and ECO goals met).
-The project's own checks pass on the same databases. What stays open is
+`PARTICIPANTS` now sets `ERROR.OUTSIDE_MASK`, and `ID` reads revision 2. One
+`make signoff` from a clean checkout of commit 63eec5a (run R045) rebuilt
+every level and gave SIGNOFF PASS for the slice, for release 1.0's top with
+its eight slices and for the ECO'd top (its `[frozen]` checks and ECO goals
+met), and every own check passed on the same databases. What stays open is
 listed below and in `signoff/pending`, and none of it is a sign-off check.
 
 ## Targets and results
@@ -31,41 +31,42 @@ listed below and in `signoff/pending`, and none of it is a sign-off check.
 The table gives each target of the specification against the release
 measurement, with the run (see `runs/`) and the commit behind it. Sign-off
 figures are the `signoff` command's, on extracted wires at every corner.
-The slice is the layout of run R037 (identical to R022, commit c3b0dd7 for
-its inputs) at 121.608 x 76.14 um, and the top the layout of run R039 at
-552.96 x 276.48 um with eight copies of that slice.
+The slice is the layout of run R037 (identical to R022 and R045, commit
+c3b0dd7 for its inputs) at 121.608 x 76.14 um, and the top the layout of
+run R045 at 552.96 x 276.48 um with eight copies of that slice. Release
+1.0's own top (run R039) is given in section Release 1.0.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock setup, func | slack >= 0 at SS with 5% OCV | slice SS +26.1 ps, TT +140.9 ps, FF +175.5 ps; top SS +11.5 ps, TT +307.7 ps, FF +464.3 ps | R037, R039 | c3b0dd7, a0eb480 |
-| Shift clock setup, 100 MHz | slack >= 0 | slice +8,776.1 ps at SS; top +1,195.3 ps | R037, R039 | c3b0dd7, a0eb480 |
-| Hold, func | slack >= 0 at SS and FF | slice SS +32.2 ps, TT +19.6 ps, FF +10.1 ps; top SS +24.2 ps, TT +21.6 ps, FF +4.2 ps | R037, R039 | c3b0dd7, a0eb480 |
-| Hold, shift | slack >= 0 at SS and FF | slice as in func; top SS +17.7 ps, TT +16.1 ps, FF +4.2 ps; the 151 paths between the top's domains, cut for hold in shift, each end on a D input that `scan_en` deselects (own check) | R037, R039 | c3b0dd7, a0eb480 |
-| Flat timing across the hierarchy | slack >= 0 | func slow +11.5 / +24.2 ps, func fast +464.3 / +3.0 ps, shift slow +1,195.3 / +17.7 ps, shift fast +1,224.0 / +3.0 ps (setup / hold, own script) | R039 | a0eb480 |
-| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 (top bench, 17 runs) | R039 | a0eb480 |
-| Latency, last response to completion | at most 11 cycles | 10 | R039 | a0eb480 |
+| Core clock setup, func | slack >= 0 at SS with 5% OCV | slice SS +26.1 ps, TT +140.9 ps, FF +175.5 ps; top SS +10.6 ps, TT +303.6 ps, FF +460.4 ps | R037, R045 | c3b0dd7, 63eec5a |
+| Shift clock setup, 100 MHz | slack >= 0 | slice +8,776.1 ps at SS; top +1,195.4 ps | R037, R045 | c3b0dd7, 63eec5a |
+| Hold, func | slack >= 0 at SS and FF | slice SS +32.2 ps, TT +19.6 ps, FF +10.1 ps; top SS +23.1 ps, TT +21.5 ps, FF +4.0 ps | R037, R045 | c3b0dd7, 63eec5a |
+| Hold, shift | slack >= 0 at SS and FF | slice as in func; top SS +17.2 ps, TT +16.3 ps, FF +4.0 ps; the 151 paths between the top's domains, cut for hold in shift, each end on a D input that `scan_en` deselects (own check) | R037, R045 | c3b0dd7, 63eec5a |
+| Flat timing across the hierarchy | slack >= 0 | func slow +10.6 / +23.1 ps, func fast +460.4 / +4.0 ps, shift slow +1,195.4 / +17.2 ps, shift fast +1,224.2 / +4.0 ps (setup / hold, own script) | R045 | 63eec5a |
+| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 (top bench, 17 runs) | R045 | 63eec5a |
+| Latency, last response to completion | at most 11 cycles | 10 | R045 | 63eec5a |
 | Cells per slice | planned 25,300; the specification's limit gives 44,000 | 25,255 synthesized, 27,061 routed without fill and taps | R037 | c3b0dd7 |
-| Cells of the top's own | planned 24,700; the specification's limit gives 24,000 | 24,336 synthesized (at most 36,000 by the sign-off size check), 36,600 placed | R039 | a0eb480 |
+| Cells of the top's own | planned 24,700; the specification's limit gives 24,000 | 24,336 synthesized (at most 36,000 by the sign-off size check), 36,591 placed | R045 | 63eec5a |
 | Tracker entries per slice | 24 to 48 | 24 | R001, R002 | 8dd8e4f |
 | Slice utilization | 48% | 47.2% routed (own check) | R037 | c3b0dd7 |
-| Outlines at RTL freeze | slice 121.608 x 76.14 um, top 552.96 x 276.48 um | both levels routed at their outlines (sign-off size and goals checks) | R037, R039 | c3b0dd7, a0eb480 |
-| Channels between slices | at most 12 um | 11.448 um between columns and 10.26 um between rows (own check) | R039 | a0eb480 |
-| SLVT share per level | at most 32% | slice 15.9%, top 11.0% of routed instances (hand-off cell reports) | B011 | a0eb480 |
-| Cell list at every stage | no instance outside it | pass at every saved stage of both levels (own check) and in both hand-off cell reports (top 292,548 instances of 176 masters) | R039, B011 | a0eb480 |
-| North-edge pin order | the stop's order | pass, 306 pins (own check) | R039 | a0eb480 |
-| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (own check and sign-off routing check) | R037, R039 | c3b0dd7, a0eb480 |
-| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD 1.74%, VSS 1.79%, with the bump feed points | R037, R039 | c3b0dd7, a0eb480 |
-| Power | | slice 15.43 mW in the workload run; top 135.5 mW in the same run with each slice at 15.43 mW (estimates: the register files have a typical view only) | R037, R039 | c3b0dd7, a0eb480 |
-| Clock skew at port registers | within 5% of the period | slice 6.1 ps; top 37.2 ps at SS against 62.5 ps | R037, R039 | c3b0dd7, a0eb480 |
-| Clock slew | 60 ps at TT | slice pass; top 33.0 ps | R037, R039 | c3b0dd7, a0eb480 |
-| Slew, capacitance | kit limits, and 320 ps at the top's outputs | slice pass (worst 270.5 ps, 19.3 fF); top pass (worst 317.9 ps, 19.6 fF), every port buffered | R037, R039 | c3b0dd7, a0eb480 |
-| Router violations and overflow | none | slice 0 and 0; top 0 after 8 passes (41 min on 13 threads) and 0, and 0 after the ECO's route | R037, R039 | c3b0dd7, a0eb480 |
-| DRC, LVS | no class beyond a stock block's | pass at both levels (LVS traced, no kit deck) | R037, R039 | c3b0dd7, a0eb480 |
-| Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%; top 100% and 100% | R037, R039 | c3b0dd7, a0eb480 |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20; top 30 and 20 | R037, R039 | c3b0dd7, a0eb480 |
-| Gate-level runs | every bench run on both netlists | slice pass; top 24 of 24 | R037, R039 | c3b0dd7, a0eb480 |
-| Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top (slice chains 892 and 893 flops, top core chains 1,588 and 1,589, register chain 84); own check | R039 | a0eb480 |
-| Control outputs after reset | never unknown | routed slice and routed top pass (own four-state run, 71 and 253 core cycles) | R039 | a0eb480 |
+| Outlines at RTL freeze | slice 121.608 x 76.14 um, top 552.96 x 276.48 um | both levels routed at their outlines (sign-off size and goals checks) | R037, R045 | c3b0dd7, 63eec5a |
+| Channels between slices | at most 12 um | 11.448 um between columns and 10.26 um between rows (own check) | R045 | 63eec5a |
+| SLVT share per level | at most 32% | slice 15.9%, top 11.0% of routed logic instances (own check) | R045 | 63eec5a |
+| Cell list at every stage | no instance outside it | pass at every saved stage of both levels (own check), and in both hand-off cell reports of release 1.0's layouts (top 292,548 instances of 176 masters) | R045, B011 | 63eec5a, a0eb480 |
+| North-edge pin order | the stop's order | pass, 306 pins (own check) | R045 | 63eec5a |
+| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (own check and sign-off routing check) | R037, R045 | c3b0dd7, 63eec5a |
+| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD 1.74%, VSS 1.79%, with the bump feed points | R037, R045 | c3b0dd7, 63eec5a |
+| Power | | slice 15.43 mW in the workload run; top 135.5 mW in the same run with each slice at 15.43 mW (estimates: the register files have a typical view only) | R037, R045 | c3b0dd7, 63eec5a |
+| Clock skew at port registers | within 5% of the period | slice 6.1 ps; top 37.1 ps at SS against 62.5 ps | R037, R045 | c3b0dd7, 63eec5a |
+| Clock slew | 60 ps at TT | slice pass; top 33.7 ps | R037, R045 | c3b0dd7, 63eec5a |
+| Slew, capacitance | kit limits, and 320 ps at the top's outputs | slice pass (worst 270.5 ps, 19.3 fF); top pass (worst 294.8 ps, 19.8 fF), every port buffered | R037, R045 | c3b0dd7, 63eec5a |
+| Router violations and overflow | none | slice 0 and 0; top 0 after 7 passes (27 min on 13 threads) and 0, and 0 after the routes of both ECO passes | R037, R045 | c3b0dd7, 63eec5a |
+| DRC, LVS | no class beyond a stock block's | pass at both levels (LVS traced, no kit deck) | R037, R045 | c3b0dd7, 63eec5a |
+| Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%; top 100% and 100% | R037, R045 | c3b0dd7, 63eec5a |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20; top 30 and 20 | R037, R045 | c3b0dd7, 63eec5a |
+| Gate-level runs | every bench run on both netlists | slice pass; top pass | R037, R045 | c3b0dd7, 63eec5a |
+| Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top (slice chains 892 and 893 flops, top core chains 1,588 and 1,589, register chain 84); own check | R045 | 63eec5a |
+| Control outputs after reset | never unknown | routed slice and routed top pass (own four-state run, 71 and 253 core cycles) | R045 | 63eec5a |
 
 ## Release 1.1
 
@@ -119,6 +120,12 @@ The first build (run R040) left two repair buffers at 399 ps of slew and
 took address leaves from scan-chain buffers; the second (run R041) carries
 the request wires on repeaters of its own and passes.
 
+The same ECO, built by the one `make signoff` of run R045 on the rebuilt
+top (section Release 1.0), gave SIGNOFF PASS with 30 checks, its `[frozen]`
+checks and goals met (109 cells added, none removed, resized or moved, 282
+nets rerouted), setup at SS +10.1 ps, hold at FF +3.4 ps in both modes and
+flat timing passing, and all 36 chains flush.
+
 ## Release 1.0
 
 Release 1.0 is commit c3f48b6. Its sign-off consists of the
@@ -127,6 +134,19 @@ own checks on the same databases (scan flush of all 36 chains, the
 four-state reset run, flat timing at slow and fast in both modes, shift
 domains, floorplan, pins, layers, cell list, SLVT share and channels), and
 the hand-off views of run B011, which every reading tool loads.
+
+Release 1.0's databases were built stage by stage across several commits,
+and a clean build does not repeat its top. Clean builds at commits fe2bb3c
+and 5b646e1 (runs R042 and R044) took another path in the top's repair after
+global route (7 setup buffers against 8) and missed hold in shift at FF by
+1.1 ps at a slice's chain input, where the release read +4.2 ps. The flow
+times the chain inputs against `clk_core` and sign-off against `clk_scan`,
+so nothing repaired that figure. Commit 63eec5a adds a second ECO pass in
+mode shift that repairs the chain inputs' hold alone to 10 ps, and the
+top's figures in the table above are those of its clean build, run R045
+(setup at SS +10.6 ps against the release's +11.5 ps, hold at FF +4.0 ps in
+both modes against +4.2 ps). The RTL, constraints and every other stage are
+release 1.0's.
 
 Closed: the specification, interface and design review (rows DR-1 to DR-22
 and the review cases R1 to R5, each run at the top's pins), the protocol
@@ -150,20 +170,6 @@ Open, each in `signoff/pending` with its figure:
   so the patched bench checks the edge that sets `OUTSIDE_MASK` only against
   the accesses around it. A flag set one edge late would pass it (ECO plan,
   section 7).
-- `make signoff` has not yet given both releases' verdicts as one command
-  from a clean checkout. Run at commit fe2bb3c on 14 threads (run R042) and
-  at commit 5b646e1 with the top's routing stages pinned to 13 threads
-  (run R044), it rebuilt the slice exactly both times (SIGNOFF PASS), but the
-  top's repair after global route took another path than the release build,
-  and the rebuilt top missed hold in shift at FF by 1.1 ps at `scan_in[0]`
-  (release 1.1's ECO top on it by 0.8 ps). The thread count is therefore not
-  the cause. A restart from global route in run R042's build folder did
-  repeat release 1.0 (run R043), so some input that a clean build does not
-  recreate differs, and it has not been found.
-- The same run shows that the hold margin of the slices' chain inputs at FF
-  in shift (+4.2 ps on the release top) does not survive a different but
-  equally legal route. The release's databases meet it, and the flow's
-  settings were left as the release built them.
 
 The flow's own IR-drop report does not run on the top, because the flow
 knows no feed points there and stops on PSM-0021 (run R013). The sign-off
@@ -195,7 +201,8 @@ line counts the passed and failed steps. Other targets:
 | `make check-scan-shift`, `make check-four-state` | scan flush of every chain, four-state reset run |
 | `make check-slice`, `make check-top`, `make check-final` | own floorplan, pin, layer, cell-list and SLVT checks |
 | `make check-selftest`, `make check-sim-selftest`, `make check-flat-selftest`, `make check-shift-domains-selftest`, `make check-same-line-selftest` | each own check fails on its bad inputs in `tests/cases/` |
-| `make top-eco` | ECO stage on the routed top: repair on its own extraction, a buffer halfway along any net that extraction still reads over the slew limit, and a route of the touched nets (run R039). `make top-final` runs it and takes its database |
+| `make top-eco` | ECO stage on the routed top: repair on its own extraction, a buffer halfway along any net that extraction still reads over the slew limit, and a route of the touched nets (run R039) |
+| `make top-eco-shift` | the same script in mode shift on the ECO's database, with only the nets from the `scan_in` ports free, which repairs the chains' input hold to 10 ps against `clk_scan` (run R045). `make top-final` runs both and takes its database |
 | `make slice-eco` | the same stage on the routed slice. `make slice-final` takes its database when there is one (its route stopped on DRT-1231 in run R027, and the slice meets timing without it) |
 | `make top-bumps` | writes the top's IR-drop feed points, `signoff/ha_top.bumps.toml` |
 | `make slice-rc` | fits the slice's layer RC (`flow/ha_slice/layer_rc.tcl`) to its routed layout and sign-off extraction |
@@ -211,7 +218,9 @@ Each flow stage reruns only when the content of its inputs changes. `build/`
 may be a link to a cache folder. The top's global route, detailed route and
 ECO stages run on 13, 13 and 12 threads, and release 1.1's edit and repair
 on 7 and 12, whatever `NUM_CORES` is, the counts of the release builds.
-This did not make a clean build repeat release 1.0's top (run R044).
+This does not make a clean build repeat release 1.0's top (runs R044 and
+R045), but two clean builds on one kind of machine repeated each other up
+to the ECO stage.
 
 ## Tools
 
