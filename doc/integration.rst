@@ -401,4 +401,5 @@ One ``make signoff`` from a clean checkout (run R045) rebuilds both levels
 and release 1.1 and gives SIGNOFF PASS for each, with the project's own
 checks passing. Its slice is the slice of run R037 and its top differs from
 run R039's as section 10 states. The views of section 9 come from the
-release runs.
+release runs, and ``make handoff`` on the databases of run R045 builds and
+loads the same set (run B014).

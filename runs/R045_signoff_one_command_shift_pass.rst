@@ -147,7 +147,17 @@ Slice sign-off 2,554 s, top views 95 s, top sign-off with the top's build
 40 minutes, and the CI of this commit (15 of 15 steps in 939 s on 6 threads)
 beside ``make eco``.
 
-6. Side trial
+6. Hand-off views
+=================
+
+``make handoff`` ran afterwards in the same build folder (run B014, 10 min)
+and passed. The cell reports hold 67,333 slice instances (SLVT 15.9%), 292,531
+top instances of 176 masters (SLVT 11.0%) and 292,633 for release 1.1 (SLVT
+11.0%), none outside the list, and all 23 loads pass, the top's with worst
+setup at slow +10.6 ps and hold at fast +4.0 ps (release 1.1: +10.1 and +3.4
+ps).
+
+7. Side trial
 =============
 
 The same pass was tried on the routed slice of this session's own build,
