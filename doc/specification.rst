@@ -721,22 +721,46 @@ slice fills 47.4% of its core (run R018).
 9. Clock Distribution
 =====================
 
-The ``clk_core`` tree is rooted at the core multiplexer in the south band. Its
-trunk runs north along the middle vertical channel to the centre of the array,
-where it branches to the clock pins of the eight slices and on to the north
-band. The top's tree is balanced against each slice's own insertion delay,
-which the slice's timing model carries, and the remaining skew between a top
-register and a slice register is charged to the slice port budgets
-(section 11.2).
+The ``clk_core`` tree is rooted at the core multiplexer, which the placer
+puts in the middle vertical channel just above the row channel. The tree builder takes
+the top's registers, and a spine of the top's own takes the eight slices'
+clock pins from the same root net. Every slice pin is four buffers from the
+multiplexer, and the spine follows the channels that the router uses, as
+the following table gives.
 
-Every slice has its clock pin on its north edge. A lower slice's pin faces
-the row channel, where the tree's buffer for it sits. An upper slice's pin
-faces the north band, and the router does not take a wire across a slice,
-so its clock runs from the row channel up the nearest vertical channel and
-along the north band, through a buffer at the foot and at the head of that
-channel and one beside the pin. The repair after the tree sees their delay
-(runs R029 to R031). Clock nets are routed on M6 and M7 alone, and the tree
-is built on the mean resistance and capacitance of those two layers.
+=======  ================================================  ===================
+Level    Place                                             Drives
+=======  ================================================  ===================
+centre   middle of the row channel, beside the             both halves
+         multiplexer
+half     foot of the west or east vertical channel         a head and two
+                                                           middles
+head     north end of that channel, in the north band      two pin buffers
+middle   row channel, halfway to a lower slice's pin       one pin buffer
+pin      beside an upper slice's pin in the north band,    one slice
+         or in the row channel above a lower slice's pin
+=======  ================================================  ===================
+
+The spine is balanced so that a slice's registers clock with the north
+band's steering and merge registers at SS. The target at the slice pins is
+the mean clock arrival of those registers less the slice's own insertion
+(the mean of its timing model's minimum and maximum clock tree paths).
+Buffers are added in series at the spine's root until the latest slice
+reaches the target within half a buffer's delay, and before the pin of a
+slice that is still early by more than that. The upper slices' legs carry
+85 um more wire up their channel than the lower slices' legs, so the lower
+slices take one such buffer each. About two thirds of the spine's delay is
+in cells at SS and three fifths at FF, close to the register tree's share,
+so the balance moves little between the corners (runs R047 and R048). The
+nets below the halves carry no non-default rule, as the builder's leaves
+do, so that the router keeps room for the scan nets beside the lower
+slices' pins. The builder's own tree to the slices (a macro tree of long
+wires, with a clock feed for each upper slice added after it) clocked a
+slice's registers up to 150 ps after the north band at SS and 130 ps after
+it at FF (run R046). The skew that remains between a top register and a
+slice register is charged to the slice port budgets (section 11.2). Clock
+nets are routed on M6 and M7 alone, and the tree is built on the mean
+resistance and capacitance of those two layers.
 
 Inside a slice the tree is rooted at ``clk``. The CAM entries and both SRAM
 clocks are gated by ``ICGx1`` and ``ICGx2`` cells (section 7). The registers
@@ -744,7 +768,7 @@ on port paths (cycles 1 and 10 in the top, cycles 3 and 7 in a slice) must
 meet the sign-off skew rule for port registers and are placed on balanced
 leaves.
 
-The ``clk_reg`` tree is local to the south band and drives about 50 flops.
+The ``clk_reg`` tree is local to the south band and drives 88 sinks.
 ``clk_scan`` reaches both multiplexers and is not otherwise distributed.
 
 10. Power Grid and IR Drop
@@ -947,8 +971,11 @@ top        setup  29 ps median, 64 ps at the 90th            65 ps
                   percentile of the 100 worst endpoints,
                   the same with the platform's values
                   (runs R031 and R032)
-top        hold   within 11 ps at the 90th percentile of     20 ps
-                  the 500 worst FF endpoints (run R023)
+top        hold   0.7 ps median, 3.0 ps at the 90th          10 ps
+                  percentile and 15.9 ps at the 99th of the
+                  9,418 endpoints under 50 ps at FF, 9.7 ps
+                  at the 99th on the scan inputs, 14.1 ps on
+                  the endpoints left at the margin (run R046)
 top        slew   extraction 1.35 times the estimate on      40%
                   average over the 40 pins over the limit,
                   1.63 times at most (run R032)
@@ -962,7 +989,10 @@ was, because those paths run through long repeated wires in the north band
 whose extracted slews exceed the estimate. The slew margin keeps those wires
 short enough that extraction stays inside the limit, and design and hold
 repair run once more at the end of global routing on the routes as they
-stand.
+stand. The top's hold margin covers the scan inputs, which are most of the
+endpoints that the repair leaves at its margin. The few endpoints that the
+estimate reads more than 10 ps too kindly are repaired by the ECO stage on
+its own extraction, to 5 ps (runs R046 and R048).
 
 11.6 Outside-mask compare (revision 2)
 --------------------------------------

@@ -82,8 +82,10 @@ ECO_SETTINGS := $(ECO_DIR)/settings.tcl
 
 eco-settings: top-settings
 	@mkdir -p $(ECO_DIR)
-	sed 's/^set setting(ECO_SETUP_MARGIN) .*/set setting(ECO_SETUP_MARGIN) {0}/' $(TOP_SETTINGS) > $(ECO_SETTINGS)
+	sed -e 's/^set setting(ECO_SETUP_MARGIN) .*/set setting(ECO_SETUP_MARGIN) {0}/' \
+	    -e 's/^set setting(ECO_HOLD_MARGIN) .*/set setting(ECO_HOLD_MARGIN) {0}/' $(TOP_SETTINGS) > $(ECO_SETTINGS)
 	grep -q '^set setting(ECO_SETUP_MARGIN) {0}$$' $(ECO_SETTINGS)
+	grep -q '^set setting(ECO_HOLD_MARGIN) {0}$$' $(ECO_SETTINGS)
 
 eco-repair: eco-edit eco-settings eco-threads
 	@mkdir -p $(ECO_DIR)/repair

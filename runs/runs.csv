@@ -62,4 +62,5 @@ R043,2026-12-22,6a35887,ha_top,GDS and sign-off (rebuilt from global route at pi
 R044,2026-12-22,5b646e1,both,make signoff from a clean checkout (pinned thread counts),0.0105,0,-0.0011,0,0,152882,"slice identical to R037 (SIGNOFF PASS); top at pinned 13 threads repeated R042, not R039 (7 setup buffers; router from 13472); top SIGNOFF FAIL hold shift FF -1.1 ps at scan_in[0] to u_slice0; ECO top SIGNOFF FAIL hold shift FF -0.8 ps on the same endpoint (setup +9.7 ps); own checks pass; thread count is not the cause"
 R045,2026-12-22,63eec5a,both,make signoff from a clean checkout (shift pass in the top ECO stage),0.0106,0,0.0040,0,0,152882,"15 of 15 steps pass in 4 h 39 min; slice identical to R037 (SIGNOFF PASS); top repeats R044 to the ECO stage (7 setup buffers; router from 13472), then the shift pass buffers scan_in[0] to u_slice0 (1 hold buffer, 2 nets routed, 0 violations); top SIGNOFF PASS 29 (setup SS +10.6 ps, hold FF +4.0 ps both modes); ECO top SIGNOFF PASS 30 with frozen and goals (109 cells, 282 nets; setup SS +10.1, hold FF +3.4 ps); every own check passes"
 B014,2026-12-22,63eec5a,both,hand-off views of run R045,,,,,,,"HANDOFF PASS in 10 min from the databases and extractions of the one make signoff of R045: slice 67333 instances (SLVT 15.9%), top 292531 instances of 176 masters (SLVT 11.0%), release 1.1 top 292633 (SLVT 11.0%); no instance outside the list; 23 loads pass (top worst setup at slow 10.6 ps and hold at fast 4.0 ps; release 1.1 10.1 and 3.4 ps)"
-R046,2026-12-23,b631d45,ha_top,global route and route (attribution of hold buffers),0.0660,0,0.0200,0,,,"release 1.1's flow from an empty build: 6571 hold buffers after the tree and 349 at global route (8 setup buffers, not 7); classes at FF: scan chain hops 4217, top registers into slices 1808, ports 773, others 122; chain hops met by 17.2 ps at the median before repair; slices' registers 80 ps before to 150 ps after the north band at SS; routed only to measure hold estimate against extraction (p99 15.4 ps, scan inputs 9.7 ps)"
+R046,2026-12-23,b631d45,ha_top,global route and route (attribution of hold buffers),0.0660,0,0.0200,0,,,"release 1.1's flow from an empty build: 6571 hold buffers after the tree and 349 at global route (8 setup buffers, not 7); classes at FF: scan chain hops 4217, top registers into slices 1808, ports 773, others 122; chain hops met by 17.2 ps at the median before repair; slices' registers 80 ps before to 150 ps after the north band at SS; routed only to measure hold estimate against extraction (p99 15.9 ps, scan inputs 9.7 ps, endpoints left at the margin 14.1 ps)"
+R047,2026-12-23,ae214cd,ha_top,global route (slice clock spine trial at 20 ps hold margin),0.0647,0,0.0200,0,,,"builder's slice tree replaced after the tree by a spine along the channels; four builds: multiplexer cloned, core clock skipped (CTS-0105), overflow from the root's non-default rule on the leaf nets, then overflow 0; slices' registers within 40 ps of every north-band unit at SS and FF; hold buffers 5400 after the tree and 470 at global route (6571 and 349 before)"

@@ -225,11 +225,42 @@ dict for {name pins} [net_signatures $block] {
 puts "eco: $touched nets to route"
 
 # ---------------------------------------------------------------- routing
+# The router can stop on a pin of an untouched net that the new cells left
+# without an access point (DRT-1231, runs R027 and R048). That pin's cell
+# then loses the wires of all its nets, and the route starts again.
+proc route_with_retries {route_args} {
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> name]} {
+            error $message
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "eco: the pin $name without access point is not one pin"
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set cleared 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        puts "eco: route attempt $attempt stopped at $name, $cleared nets of [$inst getName] cleared"
+    }
+    error "eco: the route stopped on pins without access point four times"
+}
+
 set route_args [list -droute_end_iter 64 -verbose 1 \
                     -output_drc [file join $::env(ECO_DIR) route_drc.rpt]]
-detailed_route {*}$route_args
+route_with_retries $route_args
 if {[repair_antennas]} {
-    detailed_route {*}$route_args
+    route_with_retries $route_args
 }
 check_antennas
 set violations [drt::detailed_route_num_drvs]

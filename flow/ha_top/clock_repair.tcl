@@ -77,68 +77,252 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
-# ---------------------------------------------------------------- upper slices' clock feed
-# The tree reaches an upper slice's clock pin, on its north edge, from a
-# buffer in the channel between the rows, and its wire model runs straight
-# over the slice. The router takes that wire round through a vertical
-# channel instead, unbuffered, which left the pin 109 to 196 ps late at FF
-# with up to 591 ps of transition (run R029). The wire is given that path
-# with a buffer at each corner: in the row channel at the foot of the
-# nearest vertical channel, at its head in the north band, and beside the
-# pin. Repair below then sees the delay that routing will give.
-set core [$block getCoreArea]
-set slices {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ha_slice"} {
-        lappend slices $inst
-    }
-}
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set upper {}
-set gaps {}
-foreach inst $slices {
-    set box [$inst getBBox]
-    if {[$box yMin] + [$box yMax] > 2 * $middle} {
-        lappend upper $inst
-        lappend gaps [list [$box xMin] [$box xMax]]
-    }
-}
-set gaps [lsort -integer -index 0 $gaps]
-set edges [list [$core xMin]]
-foreach gap $gaps {
-    lappend edges {*}$gap
-}
-lappend edges [$core xMax]
-set channels {}
-foreach {left right} $edges {
-    lappend channels [expr {($left + $right) / 2000.0}]
+# ---------------------------------------------------------------- slice clock spine
+# The builder drives the slices' pins from a macro tree of long wires that
+# do not scale with the corner, and its wire model runs straight over the
+# upper slices, which the router goes round. A slice's registers clocked up
+# to 150 ps after the north band's at SS and 130 ps at FF (run R046). That
+# tree is taken out, and the slices are driven from the same root net by a
+# spine along the channels that the router takes: a buffer at the centre of
+# the row channel beside the clock multiplexer, one for each half of the
+# array at the foot of its vertical channel, then a head at the top of that
+# channel for the two upper slices or a middle buffer in the row channel for
+# each lower slice, and a buffer before each pin. Every slice is four
+# buffers from the multiplexer. Buffers are then added before the pin of a
+# slice that is early, and at the spine's root, until the slices' registers
+# clock with the north band's registers at SS.
+set ::spine_cell BUFx16f_ASAP7_75t_L
+set delay_cell    BUFx6f_ASAP7_75t_L
+set ::block       $block
+
+proc microns {value} {
+    return [expr {$value / double([$::block getDbUnitsPerMicron])}]
 }
 
-set feed_cell BUFx16f_ASAP7_75t_L
-foreach inst $upper {
-    set name [$inst getName]
-    set box [$inst getBBox]
-    set pin_box [[$inst findITerm clk] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
-    set channel [lindex $channels 0]
-    foreach x $channels {
-        if {abs($x - $pin_x) < abs($channel - $pin_x)} {
-            set channel $x
+proc buffer_input {load} {
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    return [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+}
+
+proc spine_buffer {loads x y name} {
+    insert_buffer -buffer_cell $::spine_cell -load_pins $loads -location [list $x $y] -buffer_name $name
+    return [buffer_input [lindex $loads 0]]
+}
+
+# Builder's slice tree out
+set slice_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ha_slice"} {
+        lappend slice_names [$inst getName]
+    }
+}
+set macro_buffers {}
+set root_net ""
+foreach name $slice_names {
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        if {[$inst getName] ni $macro_buffers} {
+            lappend macro_buffers [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    if {$root_net ne "" && [$net getName] ne [$root_net getName]} {
+        utl::error FLW 30 "clock_repair: the slices' clock trees start on more than one net"
+    }
+    set root_net $net
+}
+foreach name $macro_buffers {
+    foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [$load getName] ni $macro_buffers && [$load getName] ni $slice_names} {
+            utl::error FLW 31 "clock_repair: $name of the slices' tree also drives [$load getName]"
         }
     }
-    set north [expr {[$box yMax] / 1000.0}]
-    set foot [expr {[$box yMin] / 1000.0 - 5.0}]
-    set load [get_pins $name/clk]
-    foreach {stage x y} [list pin $pin_x [expr {$north + 1.5}] head $channel [expr {$north + 3.0}] \
-                             foot $channel $foot] {
-        insert_buffer -buffer_cell $feed_cell -load_pins $load -location [list $x $y] \
-            -buffer_name clock_${stage}_$name
-        set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-        set load [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
-    }
-    puts "clock feed: $name pin x $pin_x, channel x $channel"
 }
+foreach name $slice_names {
+    [[$block findInst $name] findITerm clk] disconnect
+}
+foreach name $macro_buffers {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$output getITerms]] == 0} {
+        odb::dbNet_destroy $output
+    }
+}
+foreach name $slice_names {
+    [[$block findInst $name] findITerm clk] connect $root_net
+}
+set ::slice_clock_pins $slice_names
+puts "clock spine: [llength $macro_buffers] buffers of the builder's slice tree removed, slices on [$root_net getName]"
 estimate_parasitics -placement
+
+set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set upper {}
+set lower {}
+foreach name $::slice_clock_pins {
+    set box [[$block findInst $name] getBBox]
+    if {[$box yMin] + [$box yMax] > 2 * $middle} {
+        lappend upper [list $name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    } else {
+        lappend lower [list $name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+}
+set upper [lsort -integer -index 1 $upper]
+set lower [lsort -integer -index 1 $lower]
+if {[llength $upper] != 4 || [llength $lower] != 4} {
+    utl::error FLW 32 "clock_repair: expected two rows of four slices"
+}
+set channels {}
+foreach left [lrange $upper 0 2] right [lrange $upper 1 3] {
+    lappend channels [microns [expr {([lindex $left 2] + [lindex $right 1]) / 2}]]
+}
+set row_y       [microns [expr {([lindex $lower 0 4] + [lindex $upper 0 3]) / 2}]]
+set north_y     [microns [lindex $upper 0 4]]
+set west_x      [lindex $channels 0]
+set centre_x    [lindex $channels 1]
+set east_x      [lindex $channels 2]
+
+proc pin_x {name} {
+    set box [[[$::block findInst $name] findITerm clk] getBBox]
+    return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# Pin buffers, a lower slice's in the middle of the row channel
+array set pin_buffer {}
+foreach entry $upper {
+    set name [lindex $entry 0]
+    set pin_buffer($name) [spine_buffer [get_pins $name/clk] [pin_x $name] [expr {$north_y + 1.5}] \
+        clock_pin_$name]
+}
+foreach entry $lower {
+    set name [lindex $entry 0]
+    set pin_buffer($name) [spine_buffer [get_pins $name/clk] [pin_x $name] $row_y clock_pin_$name]
+}
+
+# Heads of the outer channels for the upper slices, middles for the lower
+set half_loads(west) {}
+set half_loads(east) {}
+foreach {half channel pair} [list west $west_x [lrange $upper 0 1] east $east_x [lrange $upper 2 3]] {
+    set loads [lmap entry $pair {set pin_buffer([lindex $entry 0])}]
+    lappend half_loads($half) [spine_buffer $loads $channel [expr {$north_y + 3.0}] clock_head_$half]
+}
+foreach {half channel entry} [list west $west_x [lindex $lower 0] west $west_x [lindex $lower 1] \
+                                  east $east_x [lindex $lower 2] east $east_x [lindex $lower 3]] {
+    set name [lindex $entry 0]
+    lappend half_loads($half) [spine_buffer $pin_buffer($name) [expr {([pin_x $name] + $channel) / 2}] \
+        $row_y clock_middle_$name]
+}
+
+# Halves and centre. The multiplexer stands in the row channel, so the
+# centre buffer is its only load on the spine.
+set centre_loads {}
+foreach {half channel} [list west $west_x east $east_x] {
+    lappend centre_loads [spine_buffer $half_loads($half) $channel $row_y clock_half_$half]
+}
+set spine_root [spine_buffer $centre_loads $centre_x $row_y clock_centre]
+set root_driver [$root_net getFirstOutput]
+lassign [[$root_driver getInst] getLocation] root_x root_y
+
+# The new nets take the root net's non-default rule. The builder keeps that
+# rule on its trunk alone. On the short nets into the lower slices' pins it
+# left the global router overflowed at the scan pins beside them after 110
+# extra iterations (run R047), so the nets below the halves drop it, as the
+# builder's leaves do.
+proc clear_leaf_rules {} {
+    foreach inst [$::block getInsts] {
+        if {[regexp {^clock_(head|middle|pin|trim)_} [$inst getName]]} {
+            [[$inst findITerm Y] getNet] setNonDefaultRule NULL
+        }
+    }
+}
+clear_leaf_rules
+
+# Target at the pins: the north band's mean arrival less the slice's own
+set view [file join $::env(TOP_VIEWS) ha_slice_slow.lib]
+set internal {}
+set kind ""
+foreach line [split [read [open $view]] "\n"] {
+    if {[regexp {timing_type\s*:\s*"?(min|max)_clock_tree_path} $line]} {
+        set kind clock_tree
+    } elseif {$kind ne "" && [regexp {values\s*\(\s*"([-0-9.eE+]+)} $line -> value]} {
+        lappend internal $value
+        set kind ""
+    }
+}
+if {[llength $internal] < 2} {
+    utl::error FLW 33 "clock_repair: no clock tree path in $view"
+}
+set internal [expr {([lindex $internal 0] + [lindex $internal 1]) / 2.0}]
+
+set band_clocks {}
+foreach pin [all_registers -clock_pins] {
+    if {[regexp {^u_(steer|merge)} [get_full_name $pin]]} {
+        lappend band_clocks $pin
+    }
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc slice_arrival {name} {
+    return [get_property [get_pins $name/clk] arrival_max_rise]
+}
+
+estimate_parasitics -placement
+set target [expr {[mean_arrival $band_clocks] - $internal}]
+puts [format "clock spine: target %.1f ps at the slice pins (north band %.1f ps, slice inside %.1f ps)" \
+    $target [expr {$target + $internal}] $internal]
+
+proc latest_slice {} {
+    return [tcl::mathfunc::max {*}[lmap name $::slice_clock_pins {slice_arrival $name}]]
+}
+
+set step 30.0
+set count 0
+set previous [latest_slice]
+while {$previous < $target - $step / 2 && $count < 16} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $spine_root \
+        -location [list [microns $root_x] [microns $root_y]] -buffer_name clock_delay
+    set spine_root [buffer_input $spine_root]
+    estimate_parasitics -placement
+    set latest [latest_slice]
+    set step [expr {max(5.0, $latest - $previous)}]
+    set previous $latest
+    incr count
+}
+puts [format "clock spine: %d delay buffers at the root, latest slice pin %.1f ps" $count $previous]
+
+foreach name $::slice_clock_pins {
+    set count 0
+    set arrival [slice_arrival $name]
+    set load $pin_buffer($name)
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+    while {$arrival < $target - $step / 2 && $count < 6} {
+        insert_buffer -buffer_cell $delay_cell -load_pins $load \
+            -location [list [microns $x] [microns $y]] -buffer_name clock_trim_$name
+        set load [buffer_input $load]
+        estimate_parasitics -placement
+        set arrival [slice_arrival $name]
+        incr count
+    }
+    puts [format "clock spine: %-9s %d trim buffers, pin %.1f ps, registers %.1f ps" $name $count \
+        $arrival [expr {$arrival + $internal}]]
+    if {$arrival > $target + 10.0} {
+        utl::warn FLW 34 [format "clock_repair: %s clocks %.1f ps after the target" $name [expr {$arrival - $target}]]
+    }
+}
+clear_leaf_rules
 report_clock_latency -include_internal_latency
 
 # ---------------------------------------------------------------- test mode

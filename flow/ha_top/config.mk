@@ -113,12 +113,16 @@ export TOP_SDC_FILE           = $(PROJECT_DIR)/constraints/ha_top.sdc
 # make up the gap, so setup is repaired to 65 ps.
 export SETUP_SLACK_MARGIN     = 65
 
-# On the 500 worst hold endpoints at FF of run R013's layout, with the
-# slice's freeze-outline views, the global-route estimate read hold up to
-# 11 ps better than sign-off extraction at the 90th percentile, so hold is
-# repaired to 20 ps. The 36 ps gap that run R013 read at the slices' inputs
-# came with the earlier slice's views.
-export HOLD_SLACK_MARGIN      = 20
+# On release 1.1's routed top at FF, the global-route estimate read hold
+# 0.7 ps better than the extraction at the median, 3.0 ps at the 90th
+# percentile and 15.9 ps at the 99th over the 9,418 endpoints under 50 ps,
+# 9.7 ps at the 99th over the 4,667 scan inputs among them, and 14.1 ps at
+# the 99th over the 335 endpoints that the repair had left at its margin
+# (run R046). Hold is repaired to 10 ps, which leaves about one endpoint in
+# forty short at extraction, and the ECO stage repairs those on its own
+# extraction. The 20 ps used before put a buffer on almost every scan hop,
+# whose hold is met by 17 ps at the median.
+export HOLD_SLACK_MARGIN      = 10
 
 # Extraction read the 40 pins over the slew limit in run R032 at 1.35 times
 # the fitted estimate on average and up to 1.63 times (the inputs of the
@@ -139,11 +143,10 @@ export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_REPORT_METRICS          = 1
 
-# The repair after global route buffers differently at another thread count
-# (8 setup buffers at 13 threads, 7 at 14), and the routed top then misses
-# hold by 1.1 ps at FF in shift (run R042). The routing stages therefore run
-# at the counts of the release's own build (runs R038 and R039), whatever
-# NUM_CORES is.
+# The routing stages run at fixed thread counts, so that two clean builds on
+# one kind of machine repeat each other stage for stage (runs R044, R045).
+# The count did not decide the repair after global route: clean builds at
+# 13 threads inserted 7 setup buffers (run R044) and 8 (run R046).
 TOP_GRT_THREADS = 13
 
 # ---------------------------------------------------------------- detailed route
@@ -162,10 +165,11 @@ export GND_NETS_VOLTAGES =
 
 # ---------------------------------------------------------------- ECO
 # The repair on the routed top times the same extraction as sign-off, so its
-# margins cover only the nets that it routes again. Hold was met at sign-off
-# before the ECO, so hold is repaired only where the ECO itself breaks it.
+# margins cover only the nets that it routes again. Hold is repaired to 5 ps,
+# which takes the endpoints that the flow's 10 ps margin leaves short and
+# keeps hold at FF at release 1.1's +4.0 ps at least.
 ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN  = 0
+ECO_HOLD_MARGIN  = 5
 ECO_SLEW_MARGIN  = 10
 ECO_CAP_MARGIN   = 10
 
