@@ -16,6 +16,23 @@ synth = "build/ha_top/synth.v"
 odb   = "build/ha_top/final.odb"
 gds   = "build/ha_top/final.gds"
 
+# ---------------------------------------------------------------- goals
+# Release 1.2 removes the top's hold buffers at their cause, so its cell area
+# and its power in the workload run must both fall below release 1.1's
+# (4,955.7 um2 and 135.46 mW, run R045), and its hold must stay at least
+# release 1.1's +4.0 ps in both modes (run R046 derives each bound).
+[[goal]]
+figure = "cell_area_um2"
+max    = 4955.6
+
+[[goal]]
+figure = "power_mw"
+max    = 135.45
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.0040
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"

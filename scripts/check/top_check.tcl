@@ -9,7 +9,7 @@
 
 set check_dir    [file normalize [file dirname [info script]]]
 set project_dir  [file dirname [file dirname $check_dir]]
-set checks       {channels pin_order pin_sides orientation layers}
+set checks       {channels pin_order pin_sides orientation layers hold_buffers own_cells}
 set failed       {}
 
 # Records one verdict with its reason
