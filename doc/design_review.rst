@@ -363,3 +363,45 @@ the plan, its edit script or its bench.
 |        |          | the 32 mask bits already reach every |                                    |                                    |
 |        |          | slice.                               |                                    |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+
+4. Review of the Slice Clock Spine
+==================================
+
+Release 1.2's clock distribution (specification section 9) and the top's
+hold margin (section 11.5) were reviewed by a reader with no part in the
+change, who had the requirements, the plan, the changed sections, the hook
+that builds the spine and the attribution run R046. Its faults are the rows
+C1 to C5 below.
+
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| Id     | Severity | Failing case                         | Fix                                | Test or run                        |
++========+==========+======================================+====================================+====================================+
+| C1     | serious  | The multiplexer stands in the middle | The spine starts at the centre of  | R049: target 446.5 ps, the north   |
+|        |          | vertical channel at (277.4, 129.9)   | the row channel, 12 um from the    | band 60 ps earlier at SS than in   |
+|        |          | um. The spine's first buffer at the  | multiplexer.                       | R047.                              |
+|        |          | channel's south end added a 97 um    |                                    |                                    |
+|        |          | stub, and the multiplexer's output   |                                    |                                    |
+|        |          | slew rose from 81 to 181 ps at SS.   |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| C2     | serious  | The upper slices' legs carry 85 um   | Trims before every early slice's   | R049: the eight pins within 16 ps  |
+|        |          | more wire, so they came 26 ps after  | pin, buffers at the root until the | of each other at SS and FF.        |
+|        |          | the target, and the balance could    | latest slice meets the target, and |                                    |
+|        |          | only add delay.                      | a warning for a slice more than    |                                    |
+|        |          |                                      | 10 ps late.                        |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| C3     | serious  | make eco edits the new top, and the  | Release 1.1's ECO keeps its hold   | make eco on the new top, with its  |
+|        |          | repair of release 1.1's ECO would    | margin of 0 ps by its own settings | [frozen] table and goals; not run  |
+|        |          | inherit the top's new ECO hold       | (mk/eco.mk). Releases 1.0 and 1.1  | yet (signoff/pending).             |
+|        |          | margin of 5 ps.                      | are built from their commits.      |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| C4     | minor    | The margin's figures came from a     | The figures are remeasured with    | R046 section 6, R048.              |
+|        |          | run that referenced the port budgets | the flow's constraints, without    |                                    |
+|        |          | to an unbuilt tree and counted clock | clock pins, and with the endpoints |                                    |
+|        |          | pins, and the endpoints left at the  | left at the margin (14.1 ps at the |                                    |
+|        |          | margin decide it.                    | 99th percentile).                  |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| C5     | minor    | Section 9 called the spine's wires   | The text gives the cell share and  | Reading of the specification.      |
+|        |          | short, gave clk_reg 50 flops, and    | 88 sinks, and keeps the sentence.  |                                    |
+|        |          | dropped the charge of the remaining  | The hook's messages have distinct  |                                    |
+|        |          | skew to the slice port budgets.      | numbers.                           |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+

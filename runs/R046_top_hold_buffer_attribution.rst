@@ -148,16 +148,22 @@ extracted one, over the endpoints under 50 ps extracted, in ps.
 Endpoints                 Count   Median  p90     p99     Max
 ========================  ======  ======  ======  ======  ======
 scan input of a flop      4,667   +0.5    +2.3    +9.7    +25.9
-other register input      9,180   +0.7    +2.6    +13.1   +33.1
-slice input               358     +6.0    +16.6   +22.7   +24.8
+other register input      4,350   +0.8    +2.2    +12.3   +33.1
+slice input               356     +6.0    +16.6   +22.7   +24.8
 output port               36      +14.4   +16.0   +18.3   +18.3
-all                       14,250  +0.7    +3.0    +15.4   +33.1
+all                       9,418   +0.7    +3.0    +15.9   +33.1
 ========================  ======  ======  ======  ======  ======
 
-The estimate is within 3 ps for nine endpoints in ten, and the 20 ps margin
-is twice what the scan inputs need at the 99th percentile. The slice inputs
-read 6 ps kind at the median, from the slices' clock wires, which the
-router takes round the slices.
+The estimate is within 3 ps for nine endpoints in ten. What decides the
+margin is the error on the endpoints that the repair leaves at it. The 335
+endpoints that the global route's repair left between 19.5 and 22 ps read
++0.3 ps at the median, +5.3 ps at the 90th percentile and +14.1 ps at the
+99th (+15.9 ps at most). At a 10 ps margin, 8 of them (one in forty) would
+read below zero at extraction, down to -5.9 ps, and 38 below 5 ps, which is
+work for the ECO stage on its own extraction. The 20 ps margin is twice what
+the scan inputs need at the 99th percentile. The slice inputs read 6 ps
+kind at the median, from the slices' clock wires, which the router takes
+round the slices.
 
 7. Not checked
 ==============

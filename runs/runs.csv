@@ -64,3 +64,5 @@ R045,2026-12-22,63eec5a,both,make signoff from a clean checkout (shift pass in t
 B014,2026-12-22,63eec5a,both,hand-off views of run R045,,,,,,,"HANDOFF PASS in 10 min from the databases and extractions of the one make signoff of R045: slice 67333 instances (SLVT 15.9%), top 292531 instances of 176 masters (SLVT 11.0%), release 1.1 top 292633 (SLVT 11.0%); no instance outside the list; 23 loads pass (top worst setup at slow 10.6 ps and hold at fast 4.0 ps; release 1.1 10.1 and 3.4 ps)"
 R046,2026-12-23,b631d45,ha_top,global route and route (attribution of hold buffers),0.0660,0,0.0200,0,,,"release 1.1's flow from an empty build: 6571 hold buffers after the tree and 349 at global route (8 setup buffers, not 7); classes at FF: scan chain hops 4217, top registers into slices 1808, ports 773, others 122; chain hops met by 17.2 ps at the median before repair; slices' registers 80 ps before to 150 ps after the north band at SS; routed only to measure hold estimate against extraction (p99 15.9 ps, scan inputs 9.7 ps, endpoints left at the margin 14.1 ps)"
 R047,2026-12-23,ae214cd,ha_top,global route (slice clock spine trial at 20 ps hold margin),0.0647,0,0.0200,0,,,"builder's slice tree replaced after the tree by a spine along the channels; four builds: multiplexer cloned, core clock skipped (CTS-0105), overflow from the root's non-default rule on the leaf nets, then overflow 0; slices' registers within 40 ps of every north-band unit at SS and FF; hold buffers 5400 after the tree and 470 at global route (6571 and 349 before)"
+R048,2026-12-23,8a1d013,ha_top,ECO stage (spine of R047 with 10 ps hold margin; stopped),0.0243,0,-0.0137,0,117,4592,"hold buffers 1432 after the tree and 430 at global route (1862 in all), 31604 own instances, own cell area 4592.2 um2 against 4956.7; route clean; ECO read setup SS +24.3 ps and hold FF -13.7 ps on its extraction, repaired hold to +5.0 ps with 4 buffers; its route stopped on DRT-1231, the retry passed the pin and held at 117 violations beside u_slice4's north edge after 64 passes; no sign-off"
+R049,2026-12-23,8a1d013,ha_top,global route (spine rooted beside the multiplexer),0.0653,0,0.0100,0,,4576,"register tree 60 ps earlier at SS; 3 buffers at the spine's root and one before each lower slice's pin; slice pins within 16 ps of each other at SS and FF; hold buffers 1230 after the tree and 446 at global route (1676: chain hops 777, ports 620, into slices 237); 31384 own instances"

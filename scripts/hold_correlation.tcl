@@ -62,10 +62,15 @@ switch -- $::env(CORRELATE_WIRES) {
 }
 
 # ---------------------------------------------------------------- endpoints
-set ports [all_outputs]
-set pins [concat [get_pins -of_objects [all_registers] -filter "direction == input"] \
-              [get_pins -of_objects [get_cells -filter "ref_name == ha_slice" *] -filter "direction == input"] \
-              $ports]
+# The data inputs of registers and slices, and the outputs. A clock pin's
+# slack is that of the paths that start there, so clock pins are left out.
+set pins {}
+foreach pin [get_pins -of_objects [all_registers] -filter "direction == input"] {
+    if {![get_property $pin is_register_clock]} {
+        lappend pins $pin
+    }
+}
+lappend pins {*}[all_outputs]
 set channel [open $::env(CORRELATE_CSV) w]
 puts $channel "endpoint,hold_slack_ps"
 set count 0
