@@ -397,6 +397,11 @@ port budgets, power and the slice inside are those of release 1.0, so the
 sections above hold for both releases. Its views come from that database
 and extraction (run B013).
 
+Release 1.2 (in work) keeps every pin, port budget and view format, and
+changes only the top's clock distribution to the slices and its hold repair
+(specification sections 9 and 11.5). It is not signed off yet, so the
+figures of this document remain release 1.1's (see the release notes).
+
 One ``make signoff`` from a clean checkout (run R045) rebuilds both levels
 and release 1.1 and gives SIGNOFF PASS for each, with the project's own
 checks passing. Its slice is the slice of run R037 and its top differs from

@@ -17,14 +17,18 @@ eight slices in two rows of four, the north band with the steering and
 merge logic beside the mesh-stop pins, and the register block in the south
 band. The routed slice is in `doc/images/ha_slice.png`.*
 
-**Status: release 1.1, both levels signed off.** Release 1.1 is the top
-of release 1.0 with one functional ECO: a request from a node outside
-`PARTICIPANTS` now sets `ERROR.OUTSIDE_MASK`, and `ID` reads revision 2. One
-`make signoff` from a clean checkout of commit 63eec5a (run R045) rebuilt
-every level and gave SIGNOFF PASS for the slice, for release 1.0's top with
-its eight slices and for the ECO'd top (its `[frozen]` checks and ECO goals
-met), and every own check passed on the same databases. What stays open is
-listed below and in `signoff/pending`, and none of it is a sign-off check.
+**Status: release 1.1 signed off; release 1.2 in work.** Release 1.1
+(commit 63eec5a) is signed off at both levels by one `make signoff` from a
+clean checkout (run R045), and stays buildable from that commit. Release
+1.2 keeps the function, the RTL, both testbenches, the constraints and
+every limit, and removes most of the top's hold buffers at their cause: the
+slices' clock pins are driven by a spine of the top's own, balanced against
+the north band's registers, and the flow's hold margin follows the
+measured gap between its estimate and extraction (runs R046 to R049). The
+flow at the head of main builds that top. It is not yet signed off: the
+ECO stage of the routed trial stopped with 117 router violations (run
+R048), and no `make signoff` has run on the head of main. Releases 1.0 and
+1.1 are described, with their figures, in `doc/release_notes.rst`.
 
 ## Targets and results
 
@@ -33,8 +37,8 @@ measurement, with the run (see `runs/`) and the commit behind it. Sign-off
 figures are the `signoff` command's, on extracted wires at every corner.
 The slice is the layout of run R037 (identical to R022 and R045, commit
 c3b0dd7 for its inputs) at 121.608 x 76.14 um, and the top the layout of
-run R045 at 552.96 x 276.48 um with eight copies of that slice. Release
-1.0's own top (run R039) is given in section Release 1.0.
+run R045 at 552.96 x 276.48 um with eight copies of that slice, both of
+release 1.1.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -68,113 +72,35 @@ run R045 at 552.96 x 276.48 um with eight copies of that slice. Release
 | Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top (slice chains 892 and 893 flops, top core chains 1,588 and 1,589, register chain 84); own check | R045 | 63eec5a |
 | Control outputs after reset | never unknown | routed slice and routed top pass (own four-state run, 71 and 253 core cycles) | R045 | 63eec5a |
 
-## Release 1.1
+Release 1.2 adds the following targets for the top, each measured so far on
+the runs named (own counts without fill, taps and slices).
 
-Release 1.1 records a configuration fault that release 1.0 left unseen
-(review case R1): a node outside the participant mask can be handed a
-modified line and is never snooped, so later readers of the line get stale
-memory. A request from such a node (`RD_SHARED`, `RD_OWN` or `WB`) now sets
-bit 3 of `ERROR`, `OUTSIDE_MASK`, write-one-to-clear, and is served exactly
-as before, and `ID` bits 15:8 read 2 (Baroghil-HA Interface, section 6.1).
-The slices, every message, credits, throughput, latency and both resets are
-unchanged.
+| Target | Bound | Release 1.1 | Release 1.2 so far | Run |
+|---|---|---|---|---|
+| Hold buffers in the top | at most 2,000 (own check) | 6,920 | 1,676 at global route; 1,862 routed (trial) | R046, R049, R048 |
+| Own placed instances | at most 32,000 (own check) | 36,591 | 31,384 at global route; 31,604 routed (trial) | R045, R049, R048 |
+| Cell area of the top | under 4,955.7 um2 (goal) | 4,955.7 um2 | 4,592.2 um2 routed (trial, own sum) | R045, R048 |
+| Power, workload run | under 135.46 mW (goal) | 135.46 mW (top's own about 12.0 mW) | not measured | R045 |
+| Hold at FF, both modes | at least +4.0 ps (goal) | +4.0 ps | +5.0 ps on the ECO's extraction before its route (trial) | R045, R048 |
 
-The change was made as an ECO, so release 1.0's sources, constraints and
-flow stay as they are and `make signoff` still builds its databases. The
-RTL, bench and model changes are the patch `eco/outside_mask.patch`, which
-make applies to a copy of the sources, and that copy synthesized with the
-release's settings is the ECO's reference netlist. A script
-(`flow/ha_top/eco_outside_mask.tcl`) enters the change into the released
-routed top by query: 109 new cells on base layers (the release holds no
-spare cells), the compare beside the mask in the south band, the request
-carried down a channel by repeaters, and the new flag on core chain 33,
-with every start cell locked. The top's repair stage then runs unchanged on
-its own extraction. The plan is `doc/eco_outside_mask.rst`, reviewed before
-the patch was written (rows E1 to E9 of `doc/design_review.rst`). `make eco`
-builds and signs off the ECO'd top, and `make signoff` runs it last.
+## Open items
 
-The ECO'd top against release 1.0's (runs R039 and R041; the ECO built at
-commit c8a8bb0 with the goals of this release):
+Each stands in `signoff/pending` with its figure.
 
-| Item | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Sign-off (release run) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks, with `[frozen]`, goals and the record |
-| Setup func SS / TT / FF | +11.5 / +307.7 / +464.3 ps | +10.4 / +306.5 / +462.3 ps |
-| Hold func SS / TT / FF | +24.2 / +21.6 / +4.2 ps | +24.2 / +21.4 / +4.0 ps |
-| Hold shift SS / TT / FF | +17.7 / +16.1 / +4.2 ps | +17.4 / +16.0 / +4.0 ps |
-| New path, request pin register to the flag | | +309.2 ps at SS, estimate 315 ps |
-| Flat timing, func slow / fast (setup, hold) | +11.5, +24.2 / +464.3, +3.0 ps | +10.4, +24.2 / +462.3, +3.6 ps |
-| Flat timing, shift slow / fast (setup, hold) | +1,195.3, +17.7 / +1,224.0, +3.0 ps | +1,195.0, +17.4 / +1,224.0, +3.6 ps |
-| Worst slew, capacitance | 317.9 ps, 19.6 fF | 317.9 ps, 19.6 fF |
-| Port skew, clock slew | 37.2 ps, 33.0 ps | 37.4 ps, 33.0 ps |
-| IR drop VDD / VSS | 1.74% / 1.79% | 1.74% / 1.79% |
-| Power (estimate) | 135.5 mW | 135.5 mW |
-| Coverage, mutants, gate-level runs | 100% / 100%, 30 and 20, 24 of 24 | 100% / 100%, 30 and 20, 24 of 24 |
-| Equivalence | with release 1.0's netlist | with the patched RTL's netlist, 4,856 registers |
-| Frozen against release 1.0's top | | pins, pin order, outline and placement unchanged |
-| ECO goals | | 109 cells added (at most 117), none removed, resized or moved, 294 nets rerouted (at most 350) |
-| Scan chains 32 / 33 / 34 | 1,588 / 1,588 / 1,589 | 1,588 / 1,589 / 1,589, all 36 flush |
-| SLVT share, cell list | 11.0%, pass | 10.9%, pass |
-
-The first build (run R040) left two repair buffers at 399 ps of slew and
-took address leaves from scan-chain buffers; the second (run R041) carries
-the request wires on repeaters of its own and passes.
-
-The same ECO, built by the one `make signoff` of run R045 on the rebuilt
-top (section Release 1.0), gave SIGNOFF PASS with 30 checks, its `[frozen]`
-checks and goals met (109 cells added, none removed, resized or moved, 282
-nets rerouted), setup at SS +10.1 ps, hold at FF +3.4 ps in both modes and
-flat timing passing, and all 36 chains flush.
-
-## Release 1.0
-
-Release 1.0 is commit c3f48b6. Its sign-off consists of the
-release runs R037 (slice) and R039 (top), both SIGNOFF PASS, the project's
-own checks on the same databases (scan flush of all 36 chains, the
-four-state reset run, flat timing at slow and fast in both modes, shift
-domains, floorplan, pins, layers, cell list, SLVT share and channels), and
-the hand-off views of run B011, which every reading tool loads.
-
-Release 1.0's databases were built stage by stage across several commits,
-and a clean build does not repeat its top. Clean builds at commits fe2bb3c
-and 5b646e1 (runs R042 and R044) took another path in the top's repair after
-global route (7 setup buffers against 8) and missed hold in shift at FF by
-1.1 ps at a slice's chain input, where the release read +4.2 ps. The flow
-times the chain inputs against `clk_core` and sign-off against `clk_scan`,
-so nothing repaired that figure. Commit 63eec5a adds a second ECO pass in
-mode shift that repairs the chain inputs' hold alone to 10 ps, and the
-top's figures in the table above are those of its clean build, run R045
-(setup at SS +10.6 ps against the release's +11.5 ps, hold at FF +4.0 ps in
-both modes against +4.2 ps). The RTL, constraints and every other stage are
-release 1.0's.
-
-Closed: the specification, interface and design review (rows DR-1 to DR-22
-and the review cases R1 to R5, each run at the top's pins), the protocol
-models (run M003), the full-size RTL of both levels, frozen with its
-outlines, both testbenches with coverage and mutants above their bars, the
-cell list, the constraints of both modes with the shift exceptions and their
-own proof, both levels to signed-off GDS, the top's ECO stage, the
-hand-off views, and release 1.1's functional ECO with its review (rows E1
-to E9), its bench cases, its sign-off against the frozen release 1.0 top and
-its own hand-off views (runs R041 and B013).
-
-Open, each in `signoff/pending` with its figure:
-
+- Release 1.2's top has no sign-off run, and its ECO route on the routed
+  trial held at 117 violations beside `u_slice4`'s north edge (run R048).
 - The slice's ECO stage stopped on DRT-1231 in its route (run R027). The
-  same stage closes the top (run R039), and the slice meets timing without
-  it.
+  slice meets timing without it.
 - The top bench's seed 512 under the kit's Verilog cell models is not
   reproduced (run S001). The sign-off gate-level runs, seed 512 among them,
   pass on both netlists.
 - The pins do not show the core cycle in which a register access is taken,
-  so the patched bench checks the edge that sets `OUTSIDE_MASK` only against
-  the accesses around it. A flag set one edge late would pass it (ECO plan,
+  so a flag set one edge late would pass the patched bench (ECO plan,
   section 7).
 
-The flow's own IR-drop report does not run on the top, because the flow
-knows no feed points there and stops on PSM-0021 (run R013). The sign-off
-command's `ir` check, with the bump feed points of `signoff/ha_top.bumps.toml`,
-is the top's IR-drop analysis.
+The flow's own IR-drop report does not run on the top (PSM-0021, no feed
+points). The sign-off command's `ir` check, with the bump feed points of
+`signoff/ha_top.bumps.toml`, is the top's IR-drop analysis.
 
 ## Building and testing
 
@@ -201,7 +127,7 @@ line counts the passed and failed steps. Other targets:
 | `make check-scan-shift`, `make check-four-state` | scan flush of every chain, four-state reset run |
 | `make check-slice`, `make check-top`, `make check-final` | own floorplan, pin, layer, cell-list and SLVT checks |
 | `make check-selftest`, `make check-sim-selftest`, `make check-flat-selftest`, `make check-shift-domains-selftest`, `make check-same-line-selftest` | each own check fails on its bad inputs in `tests/cases/` |
-| `make top-eco` | ECO stage on the routed top: repair on its own extraction, a buffer halfway along any net that extraction still reads over the slew limit, and a route of the touched nets (run R039) |
+| `make top-eco` | ECO stage on the routed top: repair on its own extraction (hold to 5 ps), a buffer halfway along any net that extraction still reads over the slew limit, and a route of the touched nets, started again after DRT-1231 (runs R039, R048) |
 | `make top-eco-shift` | the same script in mode shift on the ECO's database, with only the nets from the `scan_in` ports free, which repairs the chains' input hold to 10 ps against `clk_scan` (run R045). `make top-final` runs both and takes its database |
 | `make slice-eco` | the same stage on the routed slice. `make slice-final` takes its database when there is one (its route stopped on DRT-1231 in run R027, and the slice meets timing without it) |
 | `make top-bumps` | writes the top's IR-drop feed points, `signoff/ha_top.bumps.toml` |
@@ -211,6 +137,7 @@ line counts the passed and failed steps. Other targets:
 | `make eco` | release 1.1: the patch in `eco/` applied to a copy of the sources, its synthesis as the reference netlist, the scripted edit of the released routed top, the repair stage, the finish, the ECO's sign-off and the own checks on its database, in `build/ha_top_eco1/` (the last step of `make signoff`) |
 | `make check-same-line` | every slice bench run with a monitor outside the bench, which fails when a same-line bit is read before its pair's first link after a reset; it shows why the slice's one surviving mutant survives (run R026) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and cell-list report of both levels, and of release 1.1's top, from the signed layouts and extractions, in `build/handoff/`, each view loaded by the tool that uses it |
+| `scripts/hold_attribution.tcl`, `scripts/hold_correlation.tcl` | the top's hold buffers by stage, class and clock, and hold slack by estimate or extraction for `scripts/hold_correlation.py` (runs R046 to R049) |
 | `make handoff-selftest` | the cell report fails on a withdrawn flop and a missing layout, the load check on a model without a pin (`tests/cases/`) |
 | `make pictures` | small layout pictures of both final databases |
 
@@ -245,6 +172,6 @@ The project needs these tools on the machine:
 | `flow/` | flow settings and Tcl hooks, `common/` shared by both levels |
 | `scripts/` | own checks, CI steps, layout pictures |
 | `signoff/` | sign-off configurations and the open items (`pending`); the `*.limits.toml` files are the specification's limits, unchanged |
-| `doc/` | specification, interface, design review, models, integration notes |
+| `doc/` | specification, interface, design review, models, integration notes, release notes |
 | `runs/` | run table, sign-off figures and run records |
 | `tests/cases/` | bad inputs for the own checks |
