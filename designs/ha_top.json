@@ -67,12 +67,12 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2 +also=forward_hold",
       "+test=conflict +seed=512 +cases=forward_ahead,waiter_follows_target",
-      "+test=writeback +seed=4 +also=uncached_reader +cases=writeback_pair",
+      "+test=writeback +seed=4 +also=uncached_reader +cases=writeback_pair,outside_reader",
       "+test=early_rsp +seed=5 +cases=request_sweep,kept_type",
-      "+test=errors +seed=6 +cases=stray_ack",
-      "+test=regs +seed=7 +cases=test_mode_access,write_at_core_reset",
-      "+test=core_reset +seed=8 +cases=writeback_after_reset",
-      "+test=reg_reset +seed=9",
+      "+test=errors +seed=6 +cases=stray_ack,outside_reserved,outside_walk,outside_every",
+      "+test=regs +seed=7 +cases=test_mode_access,write_at_core_reset,outside_clear",
+      "+test=core_reset +seed=8 +cases=writeback_after_reset,outside_core_reset",
+      "+test=reg_reset +seed=9 +cases=outside_reg_reset",
       "+test=random +seed=11",
       "+test=wait_pairs +seed=12",
       "+test=forward_pairs +seed=13"

@@ -17,7 +17,7 @@ HANDOFF_FAULTS := ^\[?(ERROR|Error)|(WARNING|Warning).*(pin|arc|port|cell|corner
 HANDOFF_NAMES := PLATFORM_DIR TECH_LEF SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES \
                  WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS RCX_RULES
 
-.PHONY: handoff handoff-inputs handoff-slice handoff-top handoff-top-eco1 handoff-load handoff-selftest
+.PHONY: handoff handoff-inputs handoff-slice handoff-top handoff-load handoff-selftest
 
 # ---------------------------------------------------------------- signed inputs
 # Views come from the signed layouts and extractions alone, never from a
@@ -26,12 +26,8 @@ HANDOFF_SIGNED  = $(foreach level,ha_slice ha_top,$(addprefix $(BUILD)/$(level)/
                     $(addprefix $(SIGNOFF_OUT)/$(level)/parasitics/,SS.spef TT.spef FF.spef)) \
                   $(addprefix $(TOP_VIEWS)/ha_slice_,slow.lib typical.lib fast.lib)
 
-# Release 1.1's top, the released top after its ECO, has views of its own
-HANDOFF_ECO_SIGNED = $(addprefix $(BUILD)/ha_top_eco1/final.,odb gds v) \
-                     $(addprefix $(SIGNOFF_OUT)/ha_top_eco1/parasitics/,SS.spef TT.spef FF.spef)
-
 handoff-inputs: slice-cells
-	for file in $(HANDOFF_SIGNED) $(HANDOFF_ECO_SIGNED); do \
+	for file in $(HANDOFF_SIGNED); do \
 	    test -s $$file || { echo "handoff: $$file is missing; make signoff writes it"; exit 1; }; \
 	done
 
@@ -86,9 +82,9 @@ handoff-slice: handoff-inputs
 	mv $(HANDOFF_DIR)/ha_slice/logs/views/ha_slice.lef $(HANDOFF_DIR)/ha_slice/logs/views/ha_slice_*.lib $(HANDOFF_DIR)/ha_slice/
 
 # ---------------------------------------------------------------- top
-# Liberty per corner and mode, because func and shift clock the registers
-# from different ports (clk_core and clk_reg, or clk_scan). $(1) is the
-# build of the top: release 1.0's, or release 1.1's after its ECO.
+# Liberty per corner and mode, because func and shift clock the
+# registers from different ports (clk_core and clk_reg, or clk_scan). $(1)
+# is the build of the top.
 define handoff_top
 	$(call handoff_common,ha_top,$(TOP_CONFIG),TOP_VIEWS=$(abspath $(TOP_VIEWS)),ha_slice,$(1))
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done \
@@ -103,9 +99,6 @@ endef
 handoff-top: handoff-inputs
 	$(call handoff_top,ha_top)
 
-handoff-top-eco1: handoff-inputs
-	$(call handoff_top,ha_top_eco1)
-
 # ---------------------------------------------------------------- load check
 # The abstract and models under a parent netlist in openroad, then each
 # netlist with every extraction and mode's SDC in sta. The top's models are
@@ -115,13 +108,13 @@ handoff-load:
 	load() { log=$$1; shift; "$$@" > $$log 2>&1 || { tail -5 $$log; return 1; }; \
 	         if grep -E "$(HANDOFF_FAULTS)" $$log; then echo "LOAD FAIL: see $$log"; return 1; fi; \
 	         grep "^LOAD" $$log; }; \
-	for level in ha_slice ha_top ha_top_eco1; do \
+	for level in ha_slice ha_top; do \
 	    test -d $(HANDOFF_DIR)/$$level || { echo "handoff: $(HANDOFF_DIR)/$$level is missing"; exit 1; }; \
 	done; \
 	tech=$$(sed -n 's/^set setting(TECH_LEF) {\(.*\)}/\1/p' $(HANDOFF_DIR)/ha_slice/logs/settings.tcl); \
 	load $(HANDOFF_DIR)/ha_slice/logs/load_views.log env LOAD_PART=views LOAD_NAME=ha_slice \
 	    LOAD_DIR=$(HANDOFF_DIR)/ha_slice LOAD_TECH_LEF=$$tech $(HANDOFF_OPENROAD) scripts/check/handoff_load.tcl; \
-	for top in ha_top ha_top_eco1; do for mode in $(HANDOFF_MODES); do \
+	for top in ha_top; do for mode in $(HANDOFF_MODES); do \
 	    mkdir -p $(HANDOFF_DIR)/$$top/load/$$mode; \
 	    cp $(HANDOFF_DIR)/$$top/ha_top.lef $(HANDOFF_DIR)/$$top/load/$$mode/; \
 	    for corner in $(HANDOFF_CORNERS); do \
@@ -131,7 +124,7 @@ handoff-load:
 	        LOAD_DIR=$(HANDOFF_DIR)/$$top/load/$$mode LOAD_TECH_LEF=$$tech \
 	        $(HANDOFF_OPENROAD) scripts/check/handoff_load.tcl; \
 	done; done; \
-	for level in ha_slice ha_top ha_top_eco1; do \
+	for level in ha_slice ha_top; do \
 	    settings=$(HANDOFF_DIR)/$$level/logs/settings.tcl; \
 	    libs() { sed -n "s/^set setting($$1) {\(.*\)}/\1/p" $$settings; }; \
 	    extra=$$(test $$level = ha_slice && echo $(HANDOFF_REGFILE) || echo $(TOP_VIEWS)/ha_slice_typical.lib); \
@@ -142,7 +135,7 @@ handoff-load:
 	            typical) corner_libs="$$(libs TC_NLDM_LIB_FILES) $$extra";; \
 	        esac; \
 	        for mode in $(HANDOFF_MODES); do \
-	            echo "$$level $${level%_eco1} $$corner $$mode $$corner_libs"; \
+	            echo "$$level $$level $$corner $$mode $$corner_libs"; \
 	        done; \
 	    done; \
 	done | xargs -P $(HANDOFF_JOBS) -L 1 bash -c \
@@ -153,9 +146,9 @@ handoff-load:
 	     if grep -E "$(HANDOFF_FAULTS)" $$log; then echo "LOAD FAIL: see $$log"; exit 1; fi; \
 	     grep "^LOAD" $$log'
 
-handoff: handoff-slice handoff-top handoff-top-eco1
+handoff: handoff-slice handoff-top
 	$(MAKE) --no-print-directory handoff-load
-	echo "HANDOFF PASS: $(HANDOFF_DIR)/ha_slice, $(HANDOFF_DIR)/ha_top and $(HANDOFF_DIR)/ha_top_eco1"
+	echo "HANDOFF PASS: $(HANDOFF_DIR)/ha_slice and $(HANDOFF_DIR)/ha_top"
 
 # ---------------------------------------------------------------- self-test
 # The cell report must fail on an instance outside the list and on a

@@ -108,8 +108,7 @@ check-final: slice-settings top-settings
 	$(MAKE) --no-print-directory check-top TOP_CHECK_DB=$(TOP_DIR)/final.odb
 
 # ---------------------------------------------------------------- everything
-# Every step runs, even after a failure, and the summary counts them. The
-# last step builds release 1.1's ECO on the released top and signs it off.
+# Every step runs, even after a failure, and the summary counts them.
 signoff:
 	CI_LOG_DIR=$(SIGNOFF_OUT)/logs bash scripts/ci/steps.sh \
 	    "slice-signoff=$(MAKE) --no-print-directory signoff-slice" \
@@ -127,5 +126,4 @@ signoff:
 	        FOUR_STATE_SLICE_NETLIST=$(SLICE_DIR)/final.v FOUR_STATE_TOP_NETLIST=$(TOP_DIR)/final.v" \
 	    "sim-selftest=$(MAKE) --no-print-directory check-sim-selftest" \
 	    "same-line=$(MAKE) --no-print-directory check-same-line" \
-	    "line-selftest=$(MAKE) --no-print-directory check-same-line-selftest" \
-	    "eco=$(MAKE) --no-print-directory eco"
+	    "line-selftest=$(MAKE) --no-print-directory check-same-line-selftest"

@@ -1182,4 +1182,94 @@ package ha_ref_pkg;
 
   endclass
 
+  // ==========================================================================
+  // Top registers of revision 2
+  // ==========================================================================
+
+  localparam int REVISION = 2;
+
+  // Every request but the reserved type counts, including one that its slice
+  // drops for another error.
+  function automatic bit outside_request(logic [58:0] request, logic [31:0] participants);
+    logic [1:0] request_type;
+    logic [4:0] request_node;
+    request_type = request[REQ_TYPE_LSB +: 2];
+    request_node = request[REQ_NODE_LSB +: NODE_W];
+    return request_type != 2'd3 && !participants[request_node];
+  endfunction
+
+  // ERROR.OUTSIDE_MASK. Cycles count clk_core rising edges. A request valid at
+  // the pins in cycle P sets the bit at edge P + 1. The bench sees only that a
+  // register access is taken by the core at one edge between two bounds, so a
+  // set edge between them leaves the outcome open until a read settles it.
+  class ha_outside_model;
+
+    bit     value;
+    bit     unknown;
+    longint sets[$];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      value   = 0;
+      unknown = 0;
+      sets.delete();
+    endfunction
+
+    function void put_request(logic [58:0] request, logic [31:0] participants, longint pin);
+      if (outside_request(request, participants)) sets.push_back(pin + 1);
+    endfunction
+
+    // sets before the access's first possible edge
+    function void settle(longint first);
+      while (sets.size() > 0 && sets[0] < first) begin
+        value   = 1;
+        unknown = 0;
+        void'(sets.pop_front());
+      end
+    endfunction
+
+    function int open_sets(longint last);
+      int count;
+      count = 0;
+      foreach (sets[slot]) count += int'(sets[slot] < last);
+      return count;
+    endfunction
+
+    function void drop_open(longint last);
+      while (sets.size() > 0 && sets[0] < last) void'(sets.pop_front());
+    endfunction
+
+    // An access taken at an edge from first to last. A read taken at the set
+    // edge itself still returns 0.
+    function void expect_read(longint first, longint last, output bit expected, output bit known);
+      settle(first);
+      expected = value;
+      known    = !unknown && (value || open_sets(last) == 0);
+    endfunction
+
+    function void take_read(longint first, longint last, bit seen);
+      settle(first);
+      value   = seen || open_sets(last) > 0;
+      unknown = 0;
+      drop_open(last);
+    endfunction
+
+    // A set at the clearing edge itself leaves the bit set.
+    function void take_clear(longint first, longint last);
+      settle(first);
+      unknown = open_sets(last) > 0;
+      value   = 0;
+      drop_open(last);
+    endfunction
+
+    function bit may_be_set(longint first);
+      settle(first);
+      return value || unknown || sets.size() > 0;
+    endfunction
+
+  endclass
+
 endpackage

@@ -103,7 +103,7 @@ package ha_pkg;
   localparam int SLICE_CHAINS   = 4;
   localparam int REG_ADDR_W     = 16;
   localparam int REG_DATA_W     = 32;
-  localparam int REG_VERSION    = 1;
+  localparam int REG_VERSION    = 2;
 
   localparam logic [15:0] REG_ID           = 16'h0000;
   localparam logic [15:0] REG_CTRL         = 16'h0004;

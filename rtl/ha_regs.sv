@@ -19,6 +19,10 @@ module ha_regs
   input  logic [SLICES-1:0]              slice_count_req,
   input  logic [SLICES-1:0]              slice_count_cmp,
 
+  input  logic                           request_valid,
+  input  logic [1:0]                     request_type,
+  input  logic [NODE_W-1:0]              request_node,
+
   output logic                           enable,
   output logic [NODES-1:0]               participants
 );
@@ -118,16 +122,24 @@ module ha_regs
   logic set_mask_refused;
   logic set_disable_refused;
   logic set_bad_address;
+  logic set_outside_mask;
+  logic outside_mask;
 
   assign set_mask_refused    = write_participants && enable;
   assign set_disable_refused = write_ctrl && !access_wdata[0] && enable;
   assign set_bad_address     = access_valid && !hit_any;
+
+  // A request of the reserved type is dropped by its slice, so it is not
+  // counted here. The mask cannot change while requests are taken.
+  assign set_outside_mask    = request_valid && request_type != 2'd3
+                               && !participants[request_node];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_refused    <= 1'b0;
       disable_refused <= 1'b0;
       bad_address     <= 1'b0;
+      outside_mask    <= 1'b0;
     end else begin
       mask_refused    <= set_mask_refused
                          || (mask_refused && !(write_error && access_wdata[0]));
@@ -135,6 +147,8 @@ module ha_regs
                          || (disable_refused && !(write_error && access_wdata[1]));
       bad_address     <= set_bad_address
                          || (bad_address && !(write_error && access_wdata[2]));
+      outside_mask    <= set_outside_mask
+                         || (outside_mask && !(write_error && access_wdata[3]));
     end
   end
 
@@ -198,7 +212,7 @@ module ha_regs
       access_rdata[NODES-1:0] = participants;
     end
     if (hit_error) begin
-      access_rdata[2:0]  = {bad_address, disable_refused, mask_refused};
+      access_rdata[3:0]  = {outside_mask, bad_address, disable_refused, mask_refused};
       access_rdata[15:8] = slice_error_any;
     end
     if (hit_slice_error) begin

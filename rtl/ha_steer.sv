@@ -22,7 +22,11 @@ module ha_steer
   output logic [SLICES-1:0]                  slice_req_valid,
   output logic [SLICES-1:0][SLICE_REQ_W-1:0] slice_req_data,
   output logic [SLICES-1:0]                  slice_rsp_valid,
-  output logic [SLICES-1:0][SLICE_RSP_W-1:0] slice_rsp_data
+  output logic [SLICES-1:0][SLICE_RSP_W-1:0] slice_rsp_data,
+
+  output logic                               req_pin_valid,
+  output logic [1:0]                         request_type,
+  output logic [NODE_W-1:0]                  request_node
 );
 
   // ---------------------------------------------------------------- enable copy
@@ -38,13 +42,19 @@ module ha_steer
   end
 
   // ---------------------------------------------------------------- request pin register
-  logic                   req_pin_valid;
+  // The valid register is also the register block's request valid, and
+  // keeps its name as a port, because the released layout's ECO finds it
+  // by that name.
   logic [SLICE_REQ_W-1:0] req_pin_data;
 
   always_ff @(posedge clk) begin
     req_pin_valid <= mesh_req_valid;
     req_pin_data  <= mesh_req_data;
   end
+
+  // ---------------------------------------------------------------- request to the register block
+  assign request_type  = req_pin_data[REQ_TYPE_LSB +: 2];
+  assign request_node  = req_pin_data[REQ_NODE_LSB +: NODE_W];
 
   // ---------------------------------------------------------------- request decode
   logic [SLICE_W-1:0] req_home;

@@ -92,6 +92,9 @@ module ha_top
   logic [SLICES-1:0]                  slice_count_cmp;
   logic                               enable;
   logic [NODES-1:0]                   participants;
+  logic                               request_valid;
+  logic [1:0]                         request_type;
+  logic [NODE_W-1:0]                  request_node;
 
   // ---------------------------------------------------------------- steering
   ha_steer u_steer (
@@ -110,7 +113,10 @@ module ha_top
     .slice_req_valid  (slice_req_valid),
     .slice_req_data   (slice_req_data),
     .slice_rsp_valid  (slice_rsp_valid),
-    .slice_rsp_data   (slice_rsp_data)
+    .slice_rsp_data   (slice_rsp_data),
+    .req_pin_valid    (request_valid),
+    .request_type     (request_type),
+    .request_node     (request_node)
   );
 
   // ---------------------------------------------------------------- slices
@@ -372,6 +378,9 @@ module ha_top
     .slice_error_set (slice_error_set),
     .slice_count_req (slice_count_req),
     .slice_count_cmp (slice_count_cmp),
+    .request_valid   (request_valid),
+    .request_type    (request_type),
+    .request_node    (request_node),
     .enable          (enable),
     .participants    (participants)
   );

@@ -2,6 +2,10 @@
 # eco.mk : release 1.1, outside-mask ECO on the released top
 # ============================================================================
 
+# Kept out of the build: the outside-mask compare is in the RTL from release
+# 1.2 on. These targets run at commit 63eec5a, where mk/eco.mk is included
+# and make signoff ends with make eco.
+
 ECO_DIR     := $(BUILD)/ha_top_eco1
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCH   := eco/outside_mask.patch
