@@ -61,6 +61,7 @@ module ha_reg_cdc
   // ---------------------------------------------------------------- handshake
   logic                  request;
   logic                  ack_held;
+  logic                  acknowledged;
   logic                  write_cut;
   logic                  start;
   logic                  complete;
@@ -74,17 +75,20 @@ module ha_reg_cdc
   // A write still requested while the flag is set is acknowledged without
   // effect once the flag clears, and never made again. Made again, it could
   // set ENABLE over the reset mask or clear the new CORE_RESET. A read is
-  // made again, because it changes nothing.
-  assign start    = reg_req && !request && !ack_held && !acknowledge_synced && core_released && !write_cut;
+  // made again, because it changes nothing. The flag also clears ack_held,
+  // so an access whose reg_ack was 1 at an edge stays marked acknowledged
+  // until reg_req falls. It is then neither made nor acknowledged again.
+  assign start    = reg_req && !request && !ack_held && !acknowledged && !acknowledge_synced && core_released && !write_cut;
   assign complete = request && acknowledge_synced && core_released;
   assign abandon  = request && !core_released;
-  assign dismiss  = write_cut && core_released && reg_req;
+  assign dismiss  = write_cut && core_released && reg_req && !acknowledged;
 
   always_ff @(posedge reg_clk) begin
     if (!rst_reg_sync_n) begin
-      request   <= 1'b0;
-      ack_held  <= 1'b0;
-      write_cut <= 1'b0;
+      request      <= 1'b0;
+      ack_held     <= 1'b0;
+      acknowledged <= 1'b0;
+      write_cut    <= 1'b0;
     end else begin
       if (start) begin
         request <= 1'b1;
@@ -95,6 +99,11 @@ module ha_reg_cdc
         ack_held <= 1'b1;
       end else if (!reg_req || !core_released) begin
         ack_held <= 1'b0;
+      end
+      if (reg_req && reg_ack) begin
+        acknowledged <= 1'b1;
+      end else if (!reg_req) begin
+        acknowledged <= 1'b0;
       end
       if (reg_req && reg_write && !core_released) begin
         write_cut <= 1'b1;
