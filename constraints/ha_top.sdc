@@ -2,9 +2,10 @@
 # ha_top.sdc : timing constraints of ha_top by mode
 # ============================================================================
 
-# Times in ps, capacitances in fF. Sign-off names the mode (func or shift) in
-# SIGNOFF_MODE. The implementation flow sets none and runs mode flow, which
-# is func with scan_en left free, so that repair buffers the scan enable tree.
+# Times in ps, capacitances in fF. Sign-off names the mode (func, shift or
+# capture) in SIGNOFF_MODE. The implementation flow sets none and runs mode
+# flow, which is func with scan_en left free, so that repair buffers the scan
+# enable tree.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -12,7 +13,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     set mode flow
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift capture flow}} {
     error "ha_top.sdc: unknown mode '$mode'"
 }
 
@@ -20,7 +21,7 @@ if {$mode ni {func shift flow}} {
 # Clocks
 # ============================================================================
 
-if {$mode ne "shift"} {
+if {$mode ni {shift capture}} {
     create_clock -name clk_core -period 1250  [get_ports clk_core]
     create_clock -name clk_reg  -period 10000 [get_ports clk_reg]
 
@@ -31,19 +32,23 @@ if {$mode eq "func"} {
     # Every scan flop loads its functional input
     set_case_analysis 0 [get_ports scan_en]
 }
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 
     # Both clock multiplexers select clk_scan
     set_case_analysis 1 [get_ports test_mode]
 
-    # Every scan flop loads its scan input
-    set_case_analysis 1 [get_ports scan_en]
+    # In shift every scan flop loads its scan input. Capture is the one
+    # functional cycle of a pattern, on clk_scan.
+    if {$mode eq "shift"} {
+        set_case_analysis 1 [get_ports scan_en]
+    } else {
+        set_case_analysis 0 [get_ports scan_en]
+    }
 
-    # The register domain's tree takes clk_scan about 500 ps ahead of the
-    # core's. It gets a clock of its own at its multiplexer, so that its
-    # registers and the register port count from that tree's arrival. The
-    # clock is clk_scan itself, so paths to the core domain stay timed.
+    # The register domain's registers and the register port count from that
+    # domain's own tree. Its clock is clk_scan itself, so paths to and from
+    # the core domain stay timed.
     create_generated_clock -name clk_scan_reg -source [get_ports clk_scan] \
         -divide_by 1 [get_pins u_clk_mux_reg.u_select/Y]
 }
@@ -94,7 +99,7 @@ if {![file exists $arrival_script]} {
 }
 source $arrival_script
 
-if {$mode ne "shift"} {
+if {$mode ni {shift capture}} {
 
     # ------------------------------------------------------------ mesh stop
     set core_reference [at_mean_arrival clk_core]
@@ -161,8 +166,8 @@ if {$mode ne "shift"} {
 } else {
 
     # ------------------------------------------------------------ mesh stop and scan
-    # While the chains shift, every data port is timed against clk_scan with
-    # the register port's budget.
+    # In both test modes every data port is timed against clk_scan with the
+    # register port's budget.
     set scan_reference [at_mean_arrival clk_scan]
     set data_inputs    {}
     set data_outputs   {}
@@ -225,7 +230,7 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # Crossings between clk_reg and clk_core
 # ============================================================================
 
-if {$mode ne "shift"} {
+if {$mode ni {shift capture}} {
 
     set request_level [get_cells {u_reg_cdc.request$*}]
     set request_first [get_cells {u_reg_cdc.u_request_sync.first_stage$*}]
@@ -279,12 +284,13 @@ if {$mode eq "shift"} {
         set register
     }]
 
-    # Hold is cut between the two trees, whose clk_scan arrivals differ by
-    # about 500 ps. No chain crosses a domain, and scan_en at 1 holds every
-    # scan flop on its scan input and every clock gate open, so a path from
-    # one domain to the other ends only on a D input or gate enable that is
-    # ignored while the chains shift. make check-shift-domains lists each such
-    # endpoint and fails on any other. Setup stays timed.
+    # Hold is cut between the two trees. No chain crosses a domain, and
+    # scan_en at 1 holds every scan flop on its scan input and every clock
+    # gate open, so a path from one domain to the other ends only on a D
+    # input or gate enable that is ignored while the chains shift. make
+    # check-shift-domains lists each such endpoint and fails on any other.
+    # Setup stays timed. In capture those inputs load, so the paths keep
+    # their hold check there.
     set_false_path -hold -from $register_domain -to $core_domain
     set_false_path -hold -from $core_domain -to $register_domain
 }

@@ -35,7 +35,7 @@ TOP_SCAN       = flow/common/scan.tcl flow/common/helpers.tcl
 TOP_VIEW_FILES = $(TOP_VIEWS)/ha_slice.lef $(TOP_VIEWS)/ha_slice_slow.lib \
                  $(TOP_VIEWS)/ha_slice_typical.lib $(TOP_VIEWS)/ha_slice_fast.lib
 
-.PHONY: top-eco top-eco-shift top-cells top-views top-synth top-floorplan top-macros top-taps top-grid \
+.PHONY: top-eco top-eco-shift top-eco-capture top-cells top-views top-synth top-floorplan top-macros top-taps top-grid \
         top-global top-resize top-place top-cts top-grt top-route top-final top-rc top-settings top-guard top-early check-top
 
 # ---------------------------------------------------------------- cell list
@@ -215,14 +215,32 @@ top-eco-shift: top-eco top-settings
 	                openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit \
 	                flow/common/eco.tcl > $(TOP_SHIFT_DIR)/eco.log 2>&1'
 
+# The same script in mode capture, on the paths between the two domains
+# alone, which the flow does not time.
+TOP_CAPTURE_DIR := $(TOP_DIR)/eco_capture
+
+top-eco-capture: top-eco-shift top-settings
+	@mkdir -p $(TOP_CAPTURE_DIR)
+	$(TOP_STAGE) $(TOP_STAMPS)/eco_capture.key \
+	    -inputs "$(TOP_VIEW_FILES) $(TOP_SHIFT_DIR)/eco.odb constraints/ha_top.sdc \
+	             $(TOP_CELLS)/dont_use.txt $(TOP_SETTINGS) flow/common/eco.tcl" \
+	    $(TOP_DESIGN) "design corners {detailed route} ECO" \
+	    -outputs "$(TOP_CAPTURE_DIR)/eco.odb $(TOP_CAPTURE_DIR)/eco.v" \
+	    -- bash -c 'rm -f $(TOP_CAPTURE_DIR)/eco.odb && \
+	                ECO_SETTINGS=$(TOP_SETTINGS) ECO_DONT_USE=$(TOP_CELLS)/dont_use.txt \
+	                ECO_DB=$(TOP_SHIFT_DIR)/eco.odb ECO_SDC=constraints/ha_top.sdc \
+	                ECO_MODE=capture ECO_DIR=$(TOP_CAPTURE_DIR) \
+	                openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit \
+	                flow/common/eco.tcl > $(TOP_CAPTURE_DIR)/eco.log 2>&1'
+
 # ---------------------------------------------------------------- finish
 # Fill, the final database and netlist, and the GDS with the slices' layout
 # merged in, from the ECO's database. The name is read when the recipe
 # runs, after the ECO of the same make call. The kit has no density fill, so
 # the fill step would only copy the database.
-TOP_FINAL_DB = $(firstword $(wildcard $(TOP_SHIFT_DIR)/eco.odb) $(TOP_RESULTS)/5_route.odb)
+TOP_FINAL_DB = $(firstword $(wildcard $(TOP_CAPTURE_DIR)/eco.odb) $(TOP_RESULTS)/5_route.odb)
 
-top-final: top-eco-shift
+top-final: top-eco-capture
 	$(TOP_STAGE) $(TOP_STAMPS)/final.key \
 	    -inputs "$(TOP_FINAL_DB) $(TOP_RESULTS)/5_route.sdc $(BUILD)/ha_slice/final.gds" \
 	    $(TOP_DESIGN) "design corners finish" \
@@ -249,7 +267,8 @@ top-rc: top-final top-settings
 TOP_SETTINGS      := $(TOP_DIR)/settings.tcl
 TOP_SETTING_NAMES := PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS RCX_RULES FILL_CELLS \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
-                     ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SHIFT_HOLD_MARGIN
+                     ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SHIFT_HOLD_MARGIN \
+                     ECO_CAPTURE_HOLD_MARGIN
 
 top-settings: top-cells
 	$(TOP_ORFS) $(addprefix print-,$(TOP_SETTING_NAMES)) \

@@ -4,7 +4,7 @@
 
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES   := func shift
+HANDOFF_MODES   := func shift capture
 HANDOFF_JOBS    ?= 2
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_STA      = sta -no_init -no_splash -exit
@@ -82,7 +82,7 @@ handoff-slice: handoff-inputs
 	mv $(HANDOFF_DIR)/ha_slice/logs/views/ha_slice.lef $(HANDOFF_DIR)/ha_slice/logs/views/ha_slice_*.lib $(HANDOFF_DIR)/ha_slice/
 
 # ---------------------------------------------------------------- top
-# Liberty per corner and mode, because func and shift clock the
+# Liberty per corner and mode, because func and the test modes clock the
 # registers from different ports (clk_core and clk_reg, or clk_scan). $(1)
 # is the build of the top.
 define handoff_top

@@ -6,7 +6,7 @@ SIGNOFF_OUT   := $(BUILD)/signoff
 SLICE_SIGNOFF := $(SIGNOFF_OUT)/ha_slice
 TOP_SIGNOFF   := $(SIGNOFF_OUT)/ha_top
 FLAT_CORNERS  := slow fast
-FLAT_MODES    := func shift
+FLAT_MODES    := func shift capture
 
 .PHONY: signoff signoff-slice signoff-top top-bumps check-flat check-flat-selftest check-final \
         check-shift-domains check-shift-domains-selftest
@@ -41,9 +41,10 @@ check-flat: slice-settings
 	            > $(SIGNOFF_OUT)/flat_$${mode}_$$corner.log 2>&1 & \
 	    done; \
 	done; \
-	for job in $(FLAT_CORNERS) $(FLAT_CORNERS); do wait -n || status=1; done; \
+	for job in $(foreach corner,$(FLAT_CORNERS),$(FLAT_MODES)); do wait -n || status=1; done; \
 	grep -h "^FLAT" $(SIGNOFF_OUT)/flat_*.log; \
-	test $$(grep -h "^FLAT PASS" $(SIGNOFF_OUT)/flat_*.log | wc -l) -eq 4 && test $$status -eq 0
+	test $$(grep -h "^FLAT PASS" $(SIGNOFF_OUT)/flat_*.log | wc -l) -eq $(words $(foreach corner,$(FLAT_CORNERS),$(FLAT_MODES))) \
+	    && test $$status -eq 0
 
 # Flat timing must fail on a core clock that nothing meets and on a missing
 # extraction.

@@ -50,9 +50,13 @@ module ha_top
     .clk_out   (clk_core_root)
   );
 
+  // In test mode the register domain takes clk_scan from the core root, so
+  // that its tree can branch off the core tree beside the crossing. Both
+  // domains then share most of their clock path in capture, and the hold
+  // of the paths between them does not carry the derates of two trees.
   ha_clk_mux u_clk_mux_reg (
     .clk_in    (clk_reg),
-    .clk_scan  (clk_scan),
+    .clk_scan  (clk_core_root),
     .test_mode (test_mode),
     .clk_out   (clk_reg_root)
   );

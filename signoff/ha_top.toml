@@ -42,13 +42,26 @@ sdc  = ["constraints/ha_top.sdc"]
 name = "shift"
 sdc  = ["constraints/ha_top.sdc"]
 
+# Capture is the functional cycle of a scan pattern, on clk_scan at both
+# domain roots, so the paths between the domains are timed in full there.
+[[mode]]
+name = "capture"
+sdc  = ["constraints/ha_top.sdc"]
+
 # ---------------------------------------------------------------- clocks
-# In shift the register domain's tree takes clk_scan through its own
-# multiplexer, and the constraints name that tree clk_scan_reg, so that the
-# register port counts from its own registers' arrival.
+# In both test modes the register domain's tree takes clk_scan through its
+# own multiplexer, and the constraints name that tree clk_scan_reg, so that
+# the register port counts from its own registers' arrival. Capture keeps
+# shift's limits on clk_scan.
 [[timing.clock]]
 name           = "clk_scan_reg"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.040]
+
+[[timing.clock]]
+name           = "clk_scan"
+modes          = ["capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.040]
 

@@ -137,7 +137,56 @@ proc chain_input_nets {block} {
     return $nets
 }
 
-if {$::SIGNOFF_MODE eq "shift"} {
+# In capture both trees take clk_scan, and the flow times neither the paths
+# between the two domains nor their hold. The pass repairs the hold of
+# those paths alone, with every other net held.
+proc crossing_nets {margin} {
+    set register_domain [dict create]
+    foreach register [all_registers -clock clk_scan_reg] {
+        dict set register_domain [get_full_name $register] $register
+    }
+    set core_domain {}
+    foreach register [all_registers -clock clk_scan] {
+        if {![dict exists $register_domain [get_full_name $register]]} {
+            lappend core_domain $register
+        }
+    }
+    set register_domain [dict values $register_domain]
+    set nets [dict create]
+    set count 0
+    foreach {from to} [list $register_domain $core_domain $core_domain $register_domain] {
+        foreach path [find_timing_paths -path_delay min -from $from -to $to -slack_max $margin \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            incr count
+            foreach point [get_property $path points] {
+                set net [get_nets -quiet -of_objects [get_property $point pin]]
+                if {$net ne ""} {
+                    dict set nets [get_full_name $net] 1
+                }
+            }
+        }
+    }
+    puts "eco: $count paths between the domains under $margin ps of hold"
+    return $nets
+}
+
+if {$::SIGNOFF_MODE eq "capture"} {
+    set crossing [crossing_nets $setting(ECO_CAPTURE_HOLD_MARGIN)]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+        if {[dict exists $crossing [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    puts "eco: [dict size $crossing] crossing nets free, [llength $held] nets held"
+    if {[dict size $crossing] > 0} {
+        repair_timing -hold -hold_margin $setting(ECO_CAPTURE_HOLD_MARGIN)
+    }
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+} elseif {$::SIGNOFF_MODE eq "shift"} {
     set chain_nets [chain_input_nets $block]
     set held {}
     foreach net [$block getNets] {

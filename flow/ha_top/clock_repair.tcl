@@ -325,6 +325,169 @@ foreach name $::slice_clock_pins {
 clear_leaf_rules
 report_clock_latency -include_internal_latency
 
+# ---------------------------------------------------------------- register domain in capture
+# In capture both domains run on clk_scan, and the register domain takes it
+# from the core root. Left there, its short tree clocked its registers about
+# 400 ps before the core registers that take their data (hold -400.9 ps at
+# SS, run R013). A delay at the root did not serve: the two trees shared
+# only the clock port, and their derates and different scaling left the
+# paths between the domains 137 ps short of hold at FF (run R050). The
+# register multiplexer's test input is therefore moved to the core tree
+# net, on the way to the core registers of the crossing, that reaches it
+# as early as the register tree needs, so that the register domain's
+# registers clock with those core registers at SS and both share the path
+# down to that net. Buffers before the input make up what is left.
+proc sequential {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc crossing_registers {from_insts direction} {
+    set found [dict create]
+    set seen [dict create]
+    set pending $from_insts
+    while {[llength $pending]} {
+        set inst [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$inst getITerms] {
+            if {$direction eq "forward" && ![$iterm isOutputSignal]} continue
+            if {$direction eq "backward" && (![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK")} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                if {$direction eq "forward" && ![$other isInputSignal]} continue
+                if {$direction eq "backward" && ![$other isOutputSignal]} continue
+                set next [$other getInst]
+                set name [$next getName]
+                if {[dict exists $seen $name]} continue
+                dict set seen $name 1
+                if {[sequential $next]} {
+                    dict set found $name $next
+                } elseif {[[$next getMaster] getType] ne "BLOCK"} {
+                    lappend pending $next
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+set register_clock_pins [all_registers -clock clk_reg -clock_pins]
+set register_insts {}
+foreach pin $register_clock_pins {
+    lappend register_insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+set register_names [lmap inst $register_insts {$inst getName}]
+set core_insts [dict create]
+foreach inst [concat [crossing_registers $register_insts forward] [crossing_registers $register_insts backward]] {
+    if {[$inst getName] ni $register_names} {
+        dict set core_insts [$inst getName] $inst
+    }
+}
+set core_insts [dict values $core_insts]
+if {[llength $register_insts] == 0 || [llength $core_insts] == 0} {
+    utl::error FLW 35 "clock_repair: no registers found on either side of the register port's crossing"
+}
+set core_clock_pins [lmap inst $core_insts {sta::find_pin [$inst getName]/CLK}]
+
+# clk_scan as the only clock on both trees while the arrivals are taken
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name capture_probe -period 10000 [get_ports clk_scan]
+set_propagated_clock [get_clocks capture_probe]
+estimate_parasitics -placement
+
+# The core registers are timed before the input loads the core tree, and
+# the register tree's insertion below the input with the input on the root
+set core_arrival [mean_arrival $core_clock_pins]
+set select_inst [$block findInst u_clk_mux_reg.u_select]
+set select_input [$select_inst findITerm B1]
+$select_input connect [[[$block findInst u_clk_mux_core.u_select] findITerm Y] getNet]
+estimate_parasitics -placement
+set register_select [sta::find_pin u_clk_mux_reg.u_select/B1]
+set register_arrival [mean_arrival $register_clock_pins]
+set register_insertion [expr {$register_arrival - [get_property $register_select arrival_max_rise]}]
+puts [format "capture: %d register domain registers at %.1f ps (%.1f ps below the multiplexer input), %d core registers across at %.1f ps" \
+    [llength $register_clock_pins] $register_arrival $register_insertion [llength $core_clock_pins] $core_arrival]
+
+# The core tree's path to the leaf that clocks most of the crossing's core
+# registers, from the leaf up to the root
+set leaves [dict create]
+foreach inst $core_insts {
+    dict incr leaves [[[$inst findITerm CLK] getNet] getName]
+}
+set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+set tree_path {}
+set net [$block findNet $leaf]
+while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend tree_path [list $net [get_property $driver_pin arrival_max_rise]]
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+
+# The register domain is set 25 ps after the core registers at SS. Its
+# tree and delay buffers lose more of their delay at FF than the core
+# tree's long south leg does, and this centres the hold of both directions
+# at FF. A net up to 40 ps later than that is still taken, because each
+# level of the core tree that both domains share narrows their skew at FF
+# by more than the 40 ps cost (run R051).
+set capture_offset 25.0
+set tap_target [expr {$core_arrival + $capture_offset + 40.0 - $register_insertion}]
+set tap ""
+foreach entry $tree_path {
+    lassign $entry net arrival
+    if {$arrival <= $tap_target} {
+        set tap $net
+        break
+    }
+}
+if {$tap eq ""} {
+    utl::error FLW 36 "clock_repair: no net of the core tree reaches [format %.1f $tap_target] ps"
+}
+$select_input disconnect
+$select_input connect $tap
+estimate_parasitics -placement
+set arrival [mean_arrival $register_clock_pins]
+set core_arrival [mean_arrival $core_clock_pins]
+puts [format "capture: multiplexer input on %s at %.1f ps, registers %.1f ps, core %.1f ps" [$tap getName] \
+    [get_property $register_select arrival_max_rise] $arrival $core_arrival]
+
+proc capture_delay {load x y} {
+    insert_buffer -buffer_cell $::delay_cell -load_pins $load -location [list $x $y] \
+        -buffer_name clock_capture_delay
+    return [buffer_input $load]
+}
+
+set ::delay_cell $delay_cell
+lassign [$select_inst getLocation] select_x select_y
+set x [microns $select_x]
+set y [microns $select_y]
+set load $register_select
+set count 0
+set step 15.0
+while {$arrival < $core_arrival + $capture_offset - $step / 2 && $count < 20} {
+    set load [capture_delay $load $x $y]
+    incr count
+    estimate_parasitics -placement
+    set latest [mean_arrival $register_clock_pins]
+    set step [expr {max(5.0, $latest - $arrival)}]
+    set arrival $latest
+    set core_arrival [mean_arrival $core_clock_pins]
+}
+foreach inst [$block getInsts] {
+    if {[string match clock_capture_delay* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts [format "capture: %d delay buffers before the register multiplexer, registers %.1f ps, core %.1f ps" \
+    $count $arrival [mean_arrival $core_clock_pins]]
+
+delete_clock [get_clocks capture_probe]
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+
 # ---------------------------------------------------------------- test mode
 # test_mode is a constant in every timed mode, so repair passes over its net
 # and the clock multiplexers' selects behind it (716 ps of slew in run R013).

@@ -179,5 +179,9 @@ ECO_CAP_MARGIN   = 10
 # their 5.3 ps spread. Shift gives those paths 4 ns of setup.
 ECO_SHIFT_HOLD_MARGIN = 10
 
+# A third pass repairs hold between the two domains in capture, which the
+# flow does not time, to the same margin as shift.
+ECO_CAPTURE_HOLD_MARGIN = 10
+
 # The thread count of the release's own ECO stage (run R039)
 TOP_ECO_THREADS  = 12

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run once per corner and mode (VIEW_CORNER slow, typical or fast, VIEW_MODE
-# func or shift), so that each timing view holds one corner's arcs and one
+# func, shift or capture), so that each timing view holds one corner's arcs and one
 # mode's clocks. The slow func session also writes the LEF.
 foreach name {VIEW_CORNER VIEW_MODE VIEW_SETTINGS VIEW_SLICE_VIEWS TOP_DB TOP_SDC TOP_SPEF VIEWS_DIR} {
     if {![info exists ::env($name)]} {
@@ -20,7 +20,7 @@ switch -- $corner {
     typical { set libraries $setting(TC_NLDM_LIB_FILES) }
     default { error "write_top_views: unknown corner $corner" }
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift capture}} {
     error "write_top_views: unknown mode $mode"
 }
 

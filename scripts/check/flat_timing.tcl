@@ -2,7 +2,7 @@
 # flat_timing.tcl : top and slices timed flat in one session
 # ============================================================================
 #
-# usage: FLAT_SETTINGS=settings.tcl FLAT_CORNER=slow|fast FLAT_MODE=func|shift
+# usage: FLAT_SETTINGS=settings.tcl FLAT_CORNER=slow|fast FLAT_MODE=func|shift|capture
 #        FLAT_TOP=DIR FLAT_SLICE=DIR [FLAT_SDC=ha_top.sdc] sta -no_init -exit flat_timing.tcl
 #
 # FLAT_TOP and FLAT_SLICE are the sign-off output folders of the two levels,
