@@ -165,8 +165,9 @@ Port            Frequency   Period     Drives
 ``clk_scan``    100 MHz     10 ns      both domains while ``test_mode`` is 1
 ==============  ==========  =========  =============================================
 
-A clock multiplexer at the root of each domain selects ``clk_scan`` when
-``test_mode`` is 1. ``test_mode`` is static and must change only while every
+A clock multiplexer at the root of each domain selects the test clock when
+``test_mode`` is 1: ``clk_scan`` at the core root, and a branch of the core
+tree at the register domain's root. ``test_mode`` is static and must change only while every
 clock is stopped. The slice's single clock pin ``clk`` is driven by the top's
 core tree. The models count insertion from the clock pin and carry no source
 latency, which the chip adds.
@@ -189,8 +190,11 @@ Port            Domain        Effect of a reset of this domain alone
                               sent or taken until ``ENABLE`` is set again. A
                               register access in flight gets no acknowledge
                               while the core is in reset. After it, a write
-                              is acknowledged without effect and a read is
-                              made again. ``STATUS.CORE_RESET`` reads 1.
+                              not yet acknowledged is acknowledged without
+                              effect and such a read is made again. An
+                              acknowledged access whose ``reg_req`` is still
+                              held is not made or acknowledged again.
+                              ``STATUS.CORE_RESET`` reads 1.
 ``rst_reg_n``   ``clk_reg``   The register handshake returns to idle and
                               ``reg_ack`` is 0. The core and the mesh
                               channels keep running. An access in flight is
@@ -252,7 +256,12 @@ the slice.
 The top's ports carry 36 chains of ``SDFHx1`` flops, whose output is
 inverted, so a chain of odd length inverts the shifted data. Shift is entered
 with ``test_mode`` at 1, which puts ``clk_scan`` on both domains, and
-``scan_en`` at 1. The chains are as follows.
+``scan_en`` at 1. A capture cycle is one ``clk_scan`` pulse with
+``test_mode`` at 1 and ``scan_en`` at 0. The register domain then takes
+``clk_scan`` through a branch of the core tree, and the paths between the
+two domains are timed with their hold checks in the top's capture mode at
+SS and FF, so a pattern generator can treat ``clk_scan`` as one clock and
+needs to mask no endpoint. The chains are as follows.
 
 ==========  =====================  =========  ===============  ======
 Chains      Owner                  Domain     Flops            Run

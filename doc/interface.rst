@@ -117,10 +117,14 @@ Port              Dir    Width  Function
 
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, and holds them until ``reg_ack`` is 1. It then lowers
-``reg_req``, and the block lowers ``reg_ack`` in answer. A new access may start
-once ``reg_ack`` is 0. A requester sees ``reg_ack`` about five ``clk_reg``
-cycles after it raises ``reg_req``, because the request and the acknowledge
-each cross a two-stage synchronizer.
+``reg_req`` when it chooses, and the block lowers ``reg_ack`` in answer. A new
+access may start once ``reg_ack`` is 0. An access counts as acknowledged until
+its ``reg_req`` falls, also across a core reset (section 7.1).
+
+While ``clk_core`` is at least four times as fast as ``clk_reg``, ``reg_ack``
+is 1 at the fourth or fifth ``clk_reg`` rising edge after the first edge at
+which ``reg_req`` is 1, because the request and the acknowledge each cross a
+two-stage synchronizer.
 
 3. Messages
 ===========
@@ -228,6 +232,10 @@ The block's credit counters for the completion and memory channels reset to
 after a reset. The block sends a message only while its counter is above 0,
 and the stop returns a credit pulse for each message taken from its buffer.
 
+The block can send on a channel in every cycle when the stop's credit pulse
+for each message comes at most 4 cycles after the cycle in which that message
+is valid at the pins. At 5 cycles it sends 8 messages in 9 cycles.
+
 5. Transaction Behaviour
 ========================
 
@@ -235,17 +243,20 @@ and the stop returns a credit pulse for each message taken from its buffer.
 -----------
 
 The rules of this section are judged in the order in which messages reach a
-slice's ports. The top passes a request to its slice 2 cycles after the pins,
-and a response 2 cycles after the pins unless it meets a response of the other
-channel for the same slice, when its channel's queue can hold it up to 8
-cycles longer. Orders at the pins that the top may change in this way are
+slice's ports, within the windows around a service and an answer that
+sections 5.4 and 5.6 give. The top passes a request to its slice 2 cycles
+after the pins, and a response 2 cycles after the pins unless it meets a
+response of the other channel for the same slice, when its channel's queue
+can hold it up to 8 cycles longer. Orders at the pins that the top may change in this way are
 free. Of a request and a response that reach a slice's ports in the same
 cycle, the request is taken first.
 
 Each slice has ``ENTRIES`` tracker entries. The requesters preallocate them:
 a requester sends a request with a tracker index of the home slice that it
 owns, and every response and acknowledgement about that transaction names the
-same slice and index. The block does not check ownership.
+same slice and index. The block does not check ownership. A request whose
+node differs from the requester that earlier responses named for its entry is
+a fault of the senders, and its outcome is free.
 
 An entry is free until the first message that addresses it: its request, or a
 response about it. It is then live. An entry becomes free again when it is
@@ -333,11 +344,22 @@ know that entry's line until its request arrives. Such a read waits, and the
 other services go on.
 
 The acknowledge-required bit is 1 when, at the service, the chain has another
-live member, any of the entry's conflict bits is 1, some entry waits on it, or
-an ``RSP_CNFLT`` naming it reaches the slice in the cycle of its service.
+live member, any of the entry's conflict bits is 1, or some entry waits on it.
 An entry served with the bit at 0 retires at once. An entry served with the
 bit at 1 stays at the head of its chain until its ``ACK_CNFLT``. When an entry
 retires its chain successor becomes the head.
+
+A service is decided when the slice picks the entry, 2 cycles before its
+completion is valid at ``cmp_valid``. The decision counts the requests that
+reached the slice at least 4 cycles, and the responses that reached it at
+least 5 cycles, before that completion. Without contention the pick follows
+readiness at once, so a service that a request makes possible is decided
+before a response that reaches the slice in the same cycle. For the same
+reason a peer forward to another entry that reaches the slice in that cycle
+does not hold such a read from memory. A response or ``ACK_CNFLT`` for the
+served entry itself that reaches the slice 3 or 4 cycles before its
+completion may be judged against the entry as it was before or after its
+service.
 
 5.5 Requester obligations
 -------------------------
@@ -362,6 +384,8 @@ model, which follow them.
   own copy. It keeps no shared copy beside the one it sends, because the home
   expects one holder of the line's data at a time and does not order a second
   forward from the same agent.
+- An agent forwards a line on a snoop only from E or M. In S it answers
+  ``RSP_S``, or ``RSP_I`` to ``RD_OWN`` after dropping its copy.
 - The receiver of a modified line owns it, whatever its request type. Once
   its request has completed, it answers snoops to the line with
   ``RSP_FWD_I`` and passes the line on modified, and it must send a ``WB``
@@ -394,7 +418,9 @@ slice, but the line is no longer kept coherent:
 --------------------
 
 ``ACK_CNFLT`` for entry ``a`` is answered with one completion to ``a``'s
-requester.
+requester. The answer is decided against the state in which the
+``ACK_CNFLT`` reaches the slice, and may also count requests that reach the
+slice up to 2 cycles later.
 
 For a read ``a`` the target is the first read behind ``a`` in its chain, or
 else the oldest read that waits on ``a``. A writeback is never a target. A
@@ -402,11 +428,12 @@ waiter whose request is not in may be the target, and its type counts as not
 ``RD_SHARED``. Age is the order in which entries became live at the slice's
 ports, and the order between entries that became live in the same cycle is
 free. "Later entries of its chain" are those behind the target before it
-moves to the front. An entry keeps its request type after
-it retires, until its next request, so the acknowledgement of a retired
-writeback is answered as a writeback's. The kept type serves only that
-answer. A response to an entry whose request has not arrived is judged as a
-response to a read, whatever the entry held before.
+moves to the front. An entry keeps its request type after it retires, until
+its next request, so the acknowledgement of a retired writeback is answered as
+a writeback's. Until its first request after a core reset, an entry's kept
+type is ``RD_SHARED``. The kept type serves only that answer. A response to an
+entry whose request has not arrived is judged as a response to a read,
+whatever the entry held before.
 
 =============================================  ==============================
 Case                                           Answer
@@ -472,6 +499,12 @@ Bit   Name                  Message dropped
                             one
 ====  ====================  ================================================
 
+A message that breaks several rules is recorded once, under the first that
+applies in the order ``BAD_TYPE``, ``BAD_INDEX``, ``BAD_ACK``, ``UNEXPECTED``,
+``DUP_REQUEST``, ``DUP_RESPONSE``. ``ACK_CNFLT`` is checked for
+``BAD_INDEX``, then ``BAD_ACK``, then, for a live entry, for a requester field
+that disagrees with the entry's (``UNEXPECTED``).
+
 5.9 Throughput and latency
 --------------------------
 
@@ -482,8 +515,10 @@ order on each channel. The order between the two channels is free. A request
 is never stalled by the block.
 
 Without contention the completion is valid at the pins 10 cycles after the
-last expected response was valid at the pins. The request, if it arrives
-last, is valid at the pins at least 2 cycles before that response.
+last expected response was valid at the pins, when the request was valid
+there at least 2 cycles before that response. The completion of a writeback,
+and of a read whose request reaches the pins after its last expected
+response, is valid at the pins 9 cycles after the request.
 
 A read held by the rule of section 5.4 is in contention. It waits on another
 transaction of its slice, because a response carries no line address and only
@@ -528,7 +563,8 @@ to 1. ``ENABLE`` can be set only once per core reset: writing 0 to it while it
 is 1 is ignored and sets ``DISABLE_REFUSED``. Where an error is recorded in
 the cycle in which a write clears the same bit, the bit stays set. ``PARTICIPANTS`` can be written
 only while ``ENABLE`` is 0, and a write while it is 1 is ignored and sets
-``MASK_REFUSED``. ``IDLE`` is 1 when no entry of any slice is live, as seen 2 cycles earlier.
+``MASK_REFUSED``. ``IDLE`` is 1 when the ``busy`` output of every slice
+(section 8) was 0 two cycles earlier.
 ``ENABLED`` reads as ``ENABLE``.
 
 6.1 Revisions
@@ -582,17 +618,27 @@ the block returns no inbound credit, sends no message and takes none.
 The register port sees a core reset through a flag in ``clk_reg``, which is
 set as soon as ``rst_core_n`` is asserted and cleared by the second
 ``clk_reg`` rising edge after ``rst_core_n`` rises, so that edge still sees
-it set. No access is acknowledged while the flag is set. An access whose ``reg_req`` is 1 at a ``clk_reg`` edge
-at which the flag is set, and which has not been acknowledged, ends as
-follows once the flag has cleared:
+it set. ``reg_ack`` falls at once when ``rst_core_n`` is asserted, and no
+access is acknowledged while the flag is set.
+
+An access whose ``reg_ack`` was 1 at a ``clk_reg`` rising edge, while its
+``reg_req`` was 1, counts as acknowledged until ``reg_req`` falls. If a core
+reset comes while ``reg_req`` is still held after the acknowledge, the access
+is neither made again nor acknowledged again, and ``reg_ack`` stays 0 until
+``reg_req`` falls. An access whose ``reg_req`` is 1 at a ``clk_reg`` edge at
+which the flag is set, and which has not been acknowledged, ends as follows
+once the flag has cleared:
 
 - A write is acknowledged without effect and is not made again. Any effect
   that it had before the reset is undone by the reset, so a write of
   ``ENABLE`` or a clear of ``CORE_RESET`` never acts after it.
 - A read is made again and returns the values after the reset.
 
-An access that starts after the flag has cleared, including one in the first
-``clk_reg`` cycle after that, is made normally.
+An access whose acknowledge the reset removed before any ``clk_reg`` edge
+sampled it has not been acknowledged, and ends in this way. Every access
+therefore gets its own acknowledge and its own data. An access that starts
+after the flag has cleared, including one in the first ``clk_reg`` cycle after
+that, is made normally.
 
 7.2 Register reset alone
 ------------------------
@@ -640,13 +686,30 @@ Port                  Dir    Width  Function
 
 The slice retimes ``rst_n`` by one flop at the port, so it enters reset one
 cycle after ``rst_n`` falls and leaves it one cycle after ``rst_n`` rises. Its
-outputs may still be valid in the first cycle in which ``rst_n`` is low, and a
-message in the first cycle after the rise is not taken. The top sends a slice nothing in that cycle, because no
-inbound credit is granted before ``ENABLE`` is written.
+outputs may still be valid in the first two cycles in which ``rst_n`` is
+low, and a message in the first cycle after the rise is not taken. The top
+sends a slice nothing in that cycle, because no inbound credit is granted
+before ``ENABLE`` is written.
 
 The slice takes a request and a response in every cycle without stall.
 Without contention its completion is valid at ``cmp_valid`` 5 cycles after the
-last expected response was valid at ``rsp_valid``. ``count_req`` pulses for
-every valid request, including one that is dropped as an error. Its
-outbound credit counters reset to 4, the depth of the top's skid buffers. The
-top inserts the home slice number into each message it merges.
+last expected response was valid at ``rsp_valid``. Its outbound credit
+counters reset to 4, the depth of the top's skid buffers. The top inserts the
+home slice number into each message it merges.
+
+The status outputs follow the messages at the slice's ports as listed below.
+
+===============  ============================================================
+Output           Timing
+===============  ============================================================
+``error_set``    pulses 2 cycles after a request, and 4 cycles after a
+                 response, that it records was valid at the slice's ports.
+                 One pulse stands for the errors of one kind in one cycle.
+``count_req``    pulses 2 cycles after every valid request, also one that
+                 is dropped as an error
+``count_cmp``    pulses with ``cmp_valid``
+``busy``         1 from the third cycle after a request, or the fifth after
+                 a response, that makes an entry live, until the cycle in
+                 which the completion that retires the last live entry is
+                 valid at ``cmp_valid``
+===============  ============================================================

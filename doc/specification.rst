@@ -83,9 +83,9 @@ Clock           Period    Drives
 ==============  ========  =======================================================
 
 ``clk_core`` and ``clk_reg`` are asynchronous to each other. ``clk_scan`` is
-asynchronous to both and is used only in shift. A slice has one clock port
-``clk``, which carries ``clk_core`` in functional operation and ``clk_scan`` in
-shift.
+asynchronous to both and is used only in the test modes, shift and capture. A
+slice has one clock port ``clk``, which carries ``clk_core`` in functional
+operation and ``clk_scan`` in the test modes.
 
 2.2 Test-mode multiplexers
 --------------------------
@@ -100,19 +100,27 @@ roots.
 2.3 Timing modes and corners
 ----------------------------
 
-Both levels are timed in two modes, listed below.
+The top is timed in the three modes listed below, and a slice in func and
+shift.
 
 =========  =============  ===========  ============================  =============
 Mode       ``test_mode``  ``scan_en``  Clocks at the top             Slice ``clk``
 =========  =============  ===========  ============================  =============
 func       0              0            ``clk_core``, ``clk_reg``     ``clk_core``
 shift      1              1            ``clk_scan`` on both roots    ``clk_scan``
+capture    1              0            ``clk_scan`` on both roots    ``clk_scan``
 =========  =============  ===========  ============================  =============
 
-A slice has no ``test_mode`` port. Its mode is set by ``scan_en`` and by the
-name of the clock on ``clk``. Setup and hold are signed off in both modes at
-SS (0.63 V, 100 C) and FF, with 5% early and late derates on cells and nets
-and 10% on the SRAMs, which have only a typical view.
+Capture is the functional cycle of a scan pattern. Both domains then run on
+``clk_scan``, so the paths between them are timed as paths of one clock, in
+both directions and with their hold checks. In shift their hold is cut,
+because ``scan_en`` deselects every input that they end on. A slice has one
+clock and no ``test_mode`` port, and its capture differs from func only in
+the clock's name and its longer period, so func covers it. A slice's mode is
+set by ``scan_en`` and by the name of the clock on ``clk``. Setup and hold are
+signed off in every mode at SS (0.63 V, 100 C) and FF, with 5% early and late
+derates on cells and nets and 10% on the SRAMs, which have only a typical
+view.
 
 2.4 Resets
 ----------
@@ -159,13 +167,23 @@ into ``clk_reg`` only on the synchronized acknowledge while the flag is clear.
 An acknowledge that was in the synchronizer when the core reset began is lost,
 so ``reg_ack`` can never rise with reset data. A write that is still
 requested at a ``clk_reg`` edge while the flag is set is marked in ``clk_reg``
-and acknowledged without effect once the flag clears. Made afresh, it could
+and acknowledged without effect once the flag clears. Made again, it could
 set ``ENABLE`` over the reset mask or clear the new ``CORE_RESET``. A read is
-made afresh, because it changes nothing. The core's request synchronizer
-leaves reset at 1, and the core takes a request only after it has seen it at
-0. A core reset of a few cycles can end before ``clk_reg`` has dropped the
-request of the access in flight, and the core would otherwise make that
-access again.
+made again, because it changes nothing.
+
+Both rules apply only to an access that has not been acknowledged. A second
+mark in ``clk_reg`` is set at an edge at which ``reg_req`` and ``reg_ack`` are
+both 1, and cleared at an edge at which ``reg_req`` is 0. It blocks a new
+start and the acknowledge without effect, so an access whose requester holds
+``reg_req`` across a core reset after its acknowledge is neither made nor
+acknowledged again. Made again, its acknowledge could answer the requester's
+next access. An acknowledge that the reset removed before an edge sampled it
+sets no mark, and its access ends as one not acknowledged.
+
+The core's request synchronizer leaves reset at 1, and the core takes a
+request only after it has seen it at 0. A core reset of a few cycles can end
+before ``clk_reg`` has dropped the request of the access in flight, and the
+core would otherwise make that access again.
 
 A register reset alone returns the handshake to idle and leaves the core
 running. The core side completes any access in flight, and the next access
@@ -768,8 +786,27 @@ on port paths (cycles 1 and 10 in the top, cycles 3 and 7 in a slice) must
 meet the sign-off skew rule for port registers and are placed on balanced
 leaves.
 
-The ``clk_reg`` tree is local to the south band and drives 88 sinks.
-``clk_scan`` reaches both multiplexers and is not otherwise distributed.
+The ``clk_reg`` tree is local to the south band and drives 89 sinks.
+``clk_scan`` enters only the core multiplexer. The register domain's
+multiplexer takes its test input from the core tree, so that in the test
+modes both domains run on ``clk_scan`` through a shared path. With a root of
+its own at the clock port, the register tree clocked its registers about
+400 ps before the core registers across the crossing, and a delay at that
+root could not meet hold in both directions at FF in capture, because the
+two trees then shared nothing and each path carried the 5% derates of both
+(run R050).
+
+The tree stage hangs the test input on a net of the core tree on the way to
+the crossing's core registers. The net is the deepest whose arrival lets
+the register domain's registers clock at most 65 ps after those core
+registers at SS, and buffers before the input then bring the offset to
+25 ps. The register tree and the buffers lose more of their delay at FF than
+the core tree's long south leg, so the offset at SS centres the hold of both
+directions at FF, and a deeper net widens the window because more of the
+path is shared. In run R051 the input sits on the second level of the core
+register tree (554 ps at SS) behind 3 buffers, and the register domain
+clocks at 760 ps against 729 ps at SS. The ECO stage's capture pass repairs
+what extraction leaves under 10 ps.
 
 10. Power Grid and IR Drop
 ==========================
@@ -943,9 +980,12 @@ synchronizers or is held stable by its handshake for at least two cycles of
 the receiving clock. Each such path is bounded by a maximum delay of 1.25 ns,
 ignoring clock latency, and its hold check is removed. The reset ports are
 asynchronous inputs to their synchronizers and to the core-in-reset flag, and
-are bounded in the same way. ``clk_scan`` is timed only in mode shift, where
-case analysis on ``test_mode`` selects it at both multiplexers, and the scan
-ports are timed against it with 4 ns each way.
+are bounded in the same way. ``clk_scan`` is timed only in the test modes,
+where case analysis on ``test_mode`` selects it at both multiplexers, and the
+data ports are timed against it with 4 ns each way. In capture the paths
+between the two domains carry no exception, and their hold is met by the
+register domain's branch of the core tree (section 9) and repaired by the
+ECO stage's capture pass.
 
 11.5 Repair margins
 -------------------
@@ -1078,17 +1118,19 @@ Loop                     Depth  Path of one credit, in cycles                   
 =======================  =====  ================================================  ==========
 inbound, each channel    8      input register 1, steering 1, credit register     5
                                 1, stop's turn-around (assumed) 2
-outbound, each channel   8      output register 1, stop's return, credit          3 plus the
-                                register 1, counter 1                             stop's
+outbound, each channel   8      arbitration register 1, output register 1,        4 plus the
+                                stop's return, credit register 1, counter 1       stop's
 skid, each slice         4      skid write 1, arbitration 1, credit register      4
                                 1, counter 1
 =======================  =====  ================================================  ==========
 
 The inbound depth of 8 covers the loop with 3 cycles to spare, which absorb the
 stop's own turn-around beyond the assumed 2 cycles or a response held in a
-queue. The outbound loop is full rate when the stop returns a credit within 5
-cycles of taking a message. The skid depth of 4 lets a slice that wins every
-grant send in every cycle.
+queue. The stop's return is counted from the cycle in which the message is
+valid at the pins. The block therefore sends in every cycle when the stop's
+credit pulse comes at most 4 cycles after that cycle, and 8 messages in 9
+cycles when it comes 5 cycles after. The skid depth of 4 lets a slice that
+wins every grant send in every cycle.
 
 A slice takes one response per cycle. When both channels address one slice in
 one cycle, one response waits a cycle in its channel's queue, and that channel
