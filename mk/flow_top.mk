@@ -216,7 +216,9 @@ top-eco-shift: top-eco top-settings
 	                flow/common/eco.tcl > $(TOP_SHIFT_DIR)/eco.log 2>&1'
 
 # The same script in mode capture, on the paths between the two domains
-# alone, which the flow does not time.
+# alone, which the flow does not time. Their hold binds at FF, and the
+# register domain's generated clock is timed right only with one corner
+# loaded.
 TOP_CAPTURE_DIR := $(TOP_DIR)/eco_capture
 
 top-eco-capture: top-eco-shift top-settings
@@ -229,7 +231,7 @@ top-eco-capture: top-eco-shift top-settings
 	    -- bash -c 'rm -f $(TOP_CAPTURE_DIR)/eco.odb && \
 	                ECO_SETTINGS=$(TOP_SETTINGS) ECO_DONT_USE=$(TOP_CELLS)/dont_use.txt \
 	                ECO_DB=$(TOP_SHIFT_DIR)/eco.odb ECO_SDC=constraints/ha_top.sdc \
-	                ECO_MODE=capture ECO_DIR=$(TOP_CAPTURE_DIR) \
+	                ECO_MODE=capture ECO_CORNERS=fast ECO_DIR=$(TOP_CAPTURE_DIR) \
 	                openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit \
 	                flow/common/eco.tcl > $(TOP_CAPTURE_DIR)/eco.log 2>&1'
 

@@ -14,12 +14,19 @@ source $::env(ECO_SETTINGS)
 set started [clock seconds]
 
 # ---------------------------------------------------------------- design
-define_corners slow fast
-foreach path $setting(SLOW_LIB_FILES) {
-    read_liberty -corner slow $path
+# ECO_CORNERS may name one corner. With both loaded, a generated clock takes
+# the slow corner's source latency at the fast one too, which put the
+# register domain's tree of mode capture 250 ps late at FF (run R051).
+set ::eco_corners {slow fast}
+if {[info exists ::env(ECO_CORNERS)] && $::env(ECO_CORNERS) ne ""} {
+    set ::eco_corners $::env(ECO_CORNERS)
 }
-foreach path $setting(FAST_LIB_FILES) {
-    read_liberty -corner fast $path
+define_corners {*}$::eco_corners
+foreach corner $::eco_corners {
+    set names [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
+    foreach path $setting($names) {
+        read_liberty -corner $corner $path
+    }
 }
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
@@ -57,13 +64,14 @@ proc extract_wires {spef} {
         $net setWireAltered 1
     }
     write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    foreach corner $::eco_corners {
+        read_spef -corner $corner $spef
+    }
     $::block destroyParasitics [$::block getNets]
 }
 
 proc report_figures {label} {
-    foreach corner {slow fast} {
+    foreach corner $::eco_corners {
         set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]
         set hold  [get_property [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0] slack]
         puts [format "eco %-8s %-5s setup %8.1f ps  hold %8.1f ps" $label $corner $setup $hold]
