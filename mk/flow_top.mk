@@ -244,10 +244,12 @@ TOP_FINAL_DB = $(firstword $(wildcard $(TOP_CAPTURE_DIR)/eco.odb) $(TOP_RESULTS)
 
 top-final: top-eco-capture
 	$(TOP_STAGE) $(TOP_STAMPS)/final.key \
-	    -inputs "$(TOP_FINAL_DB) $(TOP_RESULTS)/5_route.sdc $(BUILD)/ha_slice/final.gds" \
+	    -inputs "$(TOP_FINAL_DB) $(TOP_RESULTS)/5_route.sdc $(BUILD)/ha_slice/final.gds \
+	             flow/ha_top/connect_supplies.tcl" \
 	    $(TOP_DESIGN) "design corners finish" \
 	    -outputs "$(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_DIR)/final.v" \
-	    -- bash -c 'cp $(TOP_FINAL_DB) $(TOP_RESULTS)/6_1_fill.odb && \
+	    -- bash -c 'SUPPLY_DB_IN=$(TOP_FINAL_DB) SUPPLY_DB_OUT=$(TOP_RESULTS)/6_1_fill.odb \
+	                    $(TOP_OPENROAD) flow/ha_top/connect_supplies.tcl > $(TOP_DIR)/supplies.log 2>&1 && \
 	                $(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	                cp $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/final.odb && \
 	                cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds && \

@@ -41,15 +41,25 @@ if {[catch {read_sdc $sdc} message]} {
 
 # ---------------------------------------------------------------- domains
 # A domain is every register that its functional clock port reaches through
-# its multiplexer and tree. Macros are kept, since a path into a slice is
-# one that this check cannot clear.
+# its multiplexer and tree. The register domain's multiplexer takes its test
+# clock from the core tree, so the core port's trace ends at that
+# multiplexer. Macros are kept, since a path into a slice is one that this
+# check cannot clear.
 set registers {}
 foreach register [all_registers] {
     dict set registers $register {}
 }
 foreach port {clk_core clk_reg} {
     set domain($port) {}
-    foreach cell [get_fanout -from [get_ports $port] -flat -only_cells -trace_arcs all] {
+    set reached [get_fanout -from [get_ports $port] -flat -only_cells -trace_arcs all]
+    if {$port eq "clk_core"} {
+        set beyond [get_fanout -from [get_pins u_clk_mux_reg.u_select/Y] -flat -only_cells -trace_arcs all]
+        set reached [lmap cell $reached {
+            if {$cell in $beyond} continue
+            set cell
+        }]
+    }
+    foreach cell $reached {
         if {[dict exists $registers $cell]} {
             dict set domain($port) $cell {}
             dict lappend registers $cell $port
