@@ -135,6 +135,15 @@ from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
 
+# In capture test_mode holds both synchronizers' outputs released, and
+# clk_scan clocks their stages. The tester holds both reset ports inactive
+# through a pattern, and an assertion still passes the same two stages.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["capture"]
+reason = "both resets are asserted asynchronously and pass two-stage synchronizers clocked by clk_scan, whose outputs test_mode holds released"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_cdc.request"]
