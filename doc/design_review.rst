@@ -389,9 +389,9 @@ C1 to C5 below.
 |        |          | only add delay.                      | a warning for a slice more than    |                                    |
 |        |          |                                      | 10 ps late.                        |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
-| C3     | serious  | make eco edits the new top, and the  | Release 1.1's ECO keeps its hold   | make eco on the new top, with its  |
-|        |          | repair of release 1.1's ECO would    | margin of 0 ps by its own settings | [frozen] table and goals; not run  |
-|        |          | inherit the top's new ECO hold       | (mk/eco.mk). Releases 1.0 and 1.1  | yet (signoff/pending).             |
+| C3     | serious  | make eco edits the new top, and the  | Release 1.1's ECO keeps its hold   | Closed by release 1.2, which holds |
+|        |          | repair of release 1.1's ECO would    | margin of 0 ps by its own settings | the change in its RTL; the ECO     |
+|        |          | inherit the top's new ECO hold       | (eco/eco.mk). Releases 1.0 and 1.1 | runs at commit 63eec5a only.       |
 |        |          | margin of 5 ps.                      | are built from their commits.      |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | C4     | minor    | The margin's figures came from a     | The figures are remeasured with    | R046 section 6, R048.              |
@@ -404,4 +404,42 @@ C1 to C5 below.
 |        |          | short, gave clk_reg 50 flops, and    | 88 sinks, and keeps the sentence.  |                                    |
 |        |          | dropped the charge of the remaining  | The hook's messages have distinct  |                                    |
 |        |          | skew to the slice port budgets.      | numbers.                           |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+
+5. Review of the Capture Clocking and Register-Port Change
+==========================================================
+
+The register port's behaviour at a core reset (interface section 7.1), the
+register domain's test clock taken from the core tree (specification
+sections 2.2 and 9) and the capture mode (section 2.3) were reviewed by a
+reader with no part in the change, who had the requirements, the plan and
+the changed sections. Its faults are the rows K1 to K4 below. K1 and K2 need
+a change of the RTL and a new layout, and stand open.
+
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| Id     | Severity | Failing case                         | Fix                                | Test or run                        |
++========+==========+======================================+====================================+====================================+
+| K1     | serious  | An access is acknowledged, the       | Open. Reset the acknowledged mark  | A bench case with rst_reg_n pulsed |
+|        |          | requester holds reg_req and changes  | to reg_req in the register reset,  | while reg_req is held after an     |
+|        |          | the address and data, and rst_reg_n  | so that a request held across it   | acknowledge and the bus changed;   |
+|        |          | pulses. The reset clears the mark,   | starts nothing, and state in       | not written yet.                   |
+|        |          | and the held reg_req starts a new    | interface 7.2 that such a request  |                                    |
+|        |          | access with the bus as it is then.   | must be lowered and made again.    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| K2     | serious  | rst_core_n falls shortly before a    | Open. Register reg_ack in clk_reg  | A bench case sweeping rst_core_n   |
+|        |          | clk_reg edge while reg_ack is 1.     | and take the mark from that flop,  | across the clk_reg period after    |
+|        |          | reg_ack falls at once, so the        | so that the block and the          | reg_ack rises, with the requester  |
+|        |          | requester, 4 ns away, can still take | requester see one value at each    | sampling through the 4 ns budget;  |
+|        |          | it while the mark's flop samples 0,  | edge.                              | not written yet.                   |
+|        |          | or goes metastable, and the read is  |                                    |                                    |
+|        |          | made again.                          |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| K3     | minor    | test_mode changes while clk_core     | Section 2.2 asks for all three     | Reading of the specification.      |
+|        |          | runs. The register multiplexer's     | clocks stopped, as the integration |                                    |
+|        |          | test input carries clk_core, and the | notes do.                          |                                    |
+|        |          | two multiplexers switch at different |                                    |                                    |
+|        |          | times.                               |                                    |                                    |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| K4     | minor    | The integration notes give no port   | The budget table names capture     | R051: capture timed with no        |
+|        |          | budget for capture.                  | beside shift.                      | unconstrained port.                |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+

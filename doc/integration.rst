@@ -34,7 +34,7 @@ slice      121.608 x 76.14 um      1.597:1      R0 inside the top, two rows of
 
 The top is placed R0, so that its north edge faces the mesh stop with its
 pins in the stop's order (section 2). The origin of both abstracts is the
-lower-left corner of the outline. The routed top of run R039 is built at
+lower-left corner of the outline. The routed top of run R051 is built at
 this outline with eight copies of the slice of run R037.
 
 2. Pins
@@ -129,7 +129,7 @@ their drops add. The shares and the measured drops are as follows.
 =========  ======  =======  ===========================================  ======
 Level      Share   Drop     Measured                                     Run
 =========  ======  =======  ===========================================  ======
-top        2.5%    17.5 mV  VDD 1.74% (12.2 mV), VSS 1.79% (12.5 mV)     R039
+top        2.5%    17.5 mV  VDD 1.74% (12.2 mV), VSS 1.79% (12.5 mV)     R051
 slice      0.5%    3.5 mV   VDD 0.28%, VSS 0.27%                         R037
 =========  ======  =======  ===========================================  ======
 
@@ -147,7 +147,7 @@ the figure that the IR-drop analysis uses.
 Level      Power      Basis                                           Run
 =========  =========  ==============================================  ======
 slice      15.43 mW   its own sign-off power run                      R037
-top        135.5 mW   the top with each slice at 15.43 mW             R039
+top        135.6 mW    the top with each slice at 15.43 mW             R051
 =========  =========  ==============================================  ======
 
 5. Clocks
@@ -240,7 +240,7 @@ Ports                       Clock    Input       Output      Mode
 mesh stop (``mesh_*``)      core     500 ps      550 ps      func
 register port (``reg_*``)   reg      4 ns        4 ns        func
 ``scan_in``, ``scan_out``   core     125 ps      125 ps      func, unused
-every data port             scan     4 ns        4 ns        shift
+every data port             scan     4 ns        4 ns        shift, capture
 ==========================  =======  ==========  ==========  ============
 
 Every hold budget is 0 ps. Inputs are driven by a ``BUFx2`` and outputs
@@ -268,22 +268,19 @@ Chains      Owner                  Domain     Flops            Run
 ==========  =====================  =========  ===============  ======
 0 to 31     slice ``k``: 4k to     core       892 or 893       R018
             4k+3                              each
-32 to 34    top                    core       1,588 or 1,589   R039
-35          top                    register   84               R039
+32 to 34    top                    core       1,588 or 1,589   R051
+35          top                    register   85               R051
 ==========  =====================  =========  ===============  ======
 
-All 36 chains flush on the routed top of run R039. The longest chain loads in
-about 16 us at 100 MHz. In release 1.1 chain 33 holds the outside-mask flag
-as well, 1,589 flops in place of 1,588, and inverts, and all 36 chains flush
-on its routed top (run R041). Chains 32 and 34 keep 1,588 and 1,589 flops.
+All 36 chains flush on the routed top of run R051. The longest chain loads in
+about 16 us at 100 MHz.
 
 9. Views
 ========
 
 ``make handoff`` writes the views of each block into ``build/handoff/NAME/``
 from its signed layout and sign-off extraction, and loads each in the tool
-that uses it. The top of release 1.1 has the same views, under the same file
-names, in ``build/handoff/ha_top_eco1/``. The views are these.
+that uses it. The views are these.
 
 ================================  ==============================================
 File                              Use
@@ -299,7 +296,8 @@ File                              Use
                                   for simulation and timing
 ``NAME_CORNER.spef``              sign-off extraction (slow SS, typical TT,
                                   fast FF)
-``NAME_MODE.sdc``                 constraints of mode func or shift
+``NAME_MODE.sdc``                 constraints of mode func or shift, and of
+                                  capture at the top
 ``NAME.cells.txt``                every master with its count, threshold
                                   class and verdict against the approved list
 ================================  ==============================================
@@ -308,8 +306,8 @@ CORNER is slow (SS, 0.63 V, 100 C), typical or fast. The timing models hold
 no port driver and no source latency, and every input pin carries the kit's
 320 ps transition limit, because the models' checks hold only for sharp
 edges. The top's func models are clocked by ``clk_core`` and ``clk_reg``, and
-its shift models by ``clk_scan``, and both are timed on the sign-off
-extraction of their corner. The slice's models are the ones that the top's
+its shift and capture models by ``clk_scan``, and all are timed on the
+sign-off extraction of their corner. The slice's models are the ones that the top's
 flow uses. They are timed on their writer's own extraction of the layout,
 with ``scan_en`` free, so that they hold both the functional and the scan
 arcs.
@@ -329,8 +327,9 @@ and on models whose arcs differ between corners.
 The cell-list report lists every master with its count, its threshold class
 and its verdict against the approved list, and fails on an instance outside
 the list or an SLVT share above 32%. Physical cells count as instances, and
-the SLVT share counts logic cells only. The reports of the delivered layouts
-read as follows.
+the SLVT share counts logic cells only. The reports of the layouts of
+releases 1.0 and 1.1 read as follows. Release 1.2's views are not written
+yet.
 
 =========  ==========  ===========  ==========  =============  ========
 Block      Layout      Instances    Masters     SLVT share     Outside
@@ -350,31 +349,19 @@ cells stand in the slice's report.
 The worst slacks at the slow and fast corners, in ps, from each block's own
 sign-off are these.
 
-=======  ======  ==========  =========  ==========  =========  =======
-Block    Mode    SS setup    SS hold    FF setup    FF hold    Run
-=======  ======  ==========  =========  ==========  =========  =======
-top      func    +11.5       +24.2      +464.3      +4.2       R039
-top      shift   +1,195.3    +17.7      +1,224.0    +4.2       R039
-slice    func    +26.1       +32.2      +175.5      +10.1      R037
-slice    shift   +8,776.1    +32.2      +8,925.6    +10.1      R037
-=======  ======  ==========  =========  ==========  =========  =======
+=======  =======  ==========  =========  ==========  =========  =======
+Block    Mode     SS setup    SS hold    FF setup    FF hold    Run
+=======  =======  ==========  =========  ==========  =========  =======
+top      func     +18.1       +26.5      +447.0      +0.6       R051
+top      shift    +1,184.7    +26.5      +1,217.2    +0.6       R051
+top      capture  +1,184.7    +26.5      +1,217.2    +0.6       R051
+slice    func     +26.1       +32.2      +175.5      +10.1      R037
+slice    shift    +8,776.1    +32.2      +8,925.6    +10.1      R037
+=======  =======  ==========  =========  ==========  =========  =======
 
-Both figures come from release runs that gave SIGNOFF PASS, the slice's
-R037 and the top's R039. Flat timing of the top with its eight slices
-agrees, with hold at FF +3.0 ps in both modes against the +4.2 ps that the
-top's run reads through the slice's fast model (run R039).
-
-A build of the top from a clean checkout takes another path in its repair
-after global route than the release build did, and its flow then repairs
-the hold of the chain inputs in shift with a pass of its own (run R045).
-That build reads the following, with flat timing in agreement.
-
-=======  ======  ==========  =========  ==========  =========  =======
-Block    Mode    SS setup    SS hold    FF setup    FF hold    Run
-=======  ======  ==========  =========  ==========  =========  =======
-top      func    +10.6       +23.1      +460.4      +4.0       R045
-top      shift   +1,195.4    +17.2      +1,224.2    +4.0       R045
-=======  ======  ==========  =========  ==========  =========  =======
+The top's worst hold in every mode is a path inside the steering's response
+queue. The 152 paths between the two domains meet hold in capture with
+more room. Flat timing of the top with its eight slices reads the same in every mode and corner (own script, run R051).
 
 11. Estimates
 =============
@@ -391,29 +378,17 @@ rest on it and are estimates:
 12. Sign-off Status
 ===================
 
-Both levels are signed off in release 1.0: the slice by its release run
-R037 and the top with its eight slices by its release run R039, each SIGNOFF
-PASS with nothing open, and the project's own checks on the same databases.
-The hand-off views of section 9 come from those databases and extractions
-(run B011).
+Release 1.1 (commit 63eec5a) is signed off: one ``make signoff`` from a
+clean checkout (run R045) gave SIGNOFF PASS for the slice, the top and the
+top after the outside-mask ECO, with the project's own checks passing, and
+``make handoff`` on its databases built and loaded every view (run B014).
 
-The top of release 1.1 (revision 2) is release 1.0's top after the
-outside-mask ECO, signed off by run R041: SIGNOFF PASS in a release run,
-with its ``[frozen]`` checks against release 1.0's top (pins, pin order,
-outline and the place of every start cell unchanged) and its ECO goals met,
-and the project's own checks on the same database. Its pins, outline, clocks,
-port budgets, power and the slice inside are those of release 1.0, so the
-sections above hold for both releases. Its views come from that database
-and extraction (run B013).
-
-Release 1.2 (in work) keeps every pin, port budget and view format, and
-changes only the top's clock distribution to the slices and its hold repair
-(specification sections 9 and 11.5). It is not signed off yet, so the
-figures of this document remain release 1.1's (see the release notes).
-
-One ``make signoff`` from a clean checkout (run R045) rebuilds both levels
-and release 1.1 and gives SIGNOFF PASS for each, with the project's own
-checks passing. Its slice is the slice of run R037 and its top differs from
-run R039's as section 10 states. The views of section 9 come from the
-release runs, and ``make handoff`` on the databases of run R045 builds and
-loads the same set (run B014).
+Release 1.2 keeps every pin, port budget and view format, and adds the
+capture mode. Its slice gives SIGNOFF PASS. Its top (run R051) meets every
+limit of the specification in func, shift and capture and gives SIGNOFF
+OPEN, because the project's goals of +4.0 ps of hold at FF and of power
+under release 1.1's read +0.6 ps and 135.63 mW, and its own bounds on hold
+buffers and own instances are missed.
+The figures above are release 1.2's where they name run R051. No ``make
+signoff`` from a clean checkout and no ``make handoff`` have run on it, so
+the delivered views are still release 1.1's.

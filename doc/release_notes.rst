@@ -12,38 +12,58 @@ are the ``signoff`` command's on extracted wires unless a project script is
 named. Power figures are estimates, because the register files have a
 typical view only.
 
-1. Release 1.2 (in work)
-========================
+1. Release 1.2
+==============
 
-Release 1.2 keeps the function, the RTL, both testbenches, the constraints
-and every limit of release 1.1, and removes most of the top's hold buffers
-at their cause. Release 1.1's top carries 6,920 of them: 61% on scan chain
-hops whose hold is met by 17 ps before any repair and which the flow's
-20 ps margin buffered, and 26% on the paths into the slices, whose
-registers the tree builder clocked up to 150 ps after the north band's
-(run R046). The slices' clock pins are now driven by a spine of the top's
-own along the channels, balanced against the north band's registers
-(specification section 9), and the flow's hold margin is 10 ps, from the
-measured gap between its estimate and extraction, with the ECO stage
-repairing the rest on its own extraction (section 11.5).
+Release 1.2 mends two faults of release 1.1's top and lays the top out once
+with every change since release 1.0.
 
-The following table gives the figures so far against release 1.1's.
+- Register port. A requester may hold ``reg_req`` after ``reg_ack`` for as
+  long as it likes. If a core reset came in that time, the read was made
+  again once the reset had ended, and its acknowledge answered the
+  requester's next access with the wrong data. An access whose ``reg_ack``
+  was 1 at a ``clk_reg`` edge now counts as acknowledged until ``reg_req``
+  falls, and is neither made nor acknowledged again (Baroghil-HA Interface,
+  section 7.1). ``ID`` still reads revision 2.
+- Scan capture. The capture cycle of a scan pattern was timed in no mode,
+  and the register domain's tree took ``clk_scan`` about 400 ps ahead of the
+  core's, so the 152 paths between the domains raced on every capture
+  pulse. Capture is now a sign-off mode of the top, and the register
+  domain's multiplexer takes its test clock from a branch of the core tree,
+  chosen by the tree stage so that both directions meet hold at SS and FF
+  (specification sections 2.3 and 9, runs R050 and R051).
 
-===============================  ==============  ==============  ==============
-Item                             Release 1.1     Spine trial,    Head of main,
-                                 (R045, R046)    routed (R048)   global route
-                                                                 (R049)
-===============================  ==============  ==============  ==============
-hold buffers (bound 2,000)       6,920           1,862           1,676
-own instances (bound 32,000)     36,591          31,604          31,384
-own cell area                    4,955.7 um2     4,592.2 um2     4,575.8 um2
-                                                 (own sum)       (own sum)
-slice pins' spread, SS / FF      241 / 176 ps    35 / 28 ps      16 / 15 ps
-===============================  ==============  ==============  ==============
+The outside-mask compare of release 1.1 is in the RTL, bench and model, so
+the top needs no ECO. The ECO's patch and scripts stay in the tree outside
+the build and run at commit 63eec5a. The top's clock distribution to the
+slices (a spine of the top's own) and its hold margins come from the work
+on the top's hold buffers (runs R046 to R049), which is deferred. The slice
+is unchanged.
 
-Release 1.2 is not signed off. The ECO stage's route on the routed trial
-stopped with 117 violations, and the head of main has not been routed in
-detail (``signoff/pending``).
+The top's figures against release 1.1's are these (run R051, sign-off on
+extracted wires).
+
+===============================  ==========================  ==========================
+Item                             Release 1.1 (R045)          Release 1.2 (R051)
+===============================  ==========================  ==========================
+Sign-off                         SIGNOFF PASS                SIGNOFF OPEN, 29 checks,
+                                                             goals open
+Setup func SS / TT / FF          +10.6 / +303.6 / +460.4 ps  +18.1 / +294.0 / +447.0 ps
+Hold func SS / TT / FF           +23.1 / +21.5 / +4.0 ps     +26.5 / +14.1 / +0.6 ps
+Hold shift SS / TT / FF          +17.2 / +16.3 / +4.0 ps     +26.5 / +14.1 / +0.6 ps
+Hold capture SS / TT / FF        not timed                   +26.5 / +14.1 / +0.6 ps
+IR drop VDD / VSS                1.74% / 1.79%               1.74% / 1.79%
+Power (estimate)                 135.46 mW                   135.63 mW
+Cell area                        4,955.7 um2                 4,714.5 um2
+Hold buffers (own count)         6,920                       2,111
+Own placed instances             36,591                      32,544
+===============================  ==========================  ==========================
+
+Release 1.2 is not signed off. Its hold at FF of +0.6 ps meets the limit
+but misses the project's goal of +4.0 ps, its power misses its goal by
+0.17 mW, and the own bounds on hold buffers and own instances are missed (``signoff/pending``). The databases
+were built stage by stage in one build folder. No ``make signoff`` from a
+clean checkout and no ``make handoff`` have run on this release.
 
 
 2. Release 1.1

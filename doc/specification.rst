@@ -91,11 +91,14 @@ operation and ``clk_scan`` in the test modes.
 --------------------------
 
 A clock multiplexer wrapper sits at the root of each domain, one for the core
-and one for the register domain. It passes ``clk_scan`` when ``test_mode`` is 1
-and the domain's own clock otherwise. The core multiplexer's output feeds the
-top's core tree and the eight slice clock pins. ``test_mode`` is static. It is
-changed only while both clocks are stopped, to avoid a glitch at the domain
-roots.
+and one for the register domain. When ``test_mode`` is 1 the core
+multiplexer passes ``clk_scan`` and the register multiplexer passes a branch
+of the core tree (section 9), and otherwise each passes its domain's own
+clock. The core multiplexer's output feeds the top's core tree and the eight
+slice clock pins. ``test_mode`` is static. It is changed only while all three
+clocks are stopped, because the register multiplexer's test input carries
+``clk_core`` in functional operation and the two multiplexers see the change
+at different times.
 
 2.3 Timing modes and corners
 ----------------------------
@@ -539,14 +542,13 @@ Chains      Owner                    Domain     Flops per chain       Measured
                                                 (planned)             length
 ==========  =======================  =========  ====================  ==============
 4k to 4k+3  slice ``u_sliceK``       core       4,900 / 4 = 1,225     892 to 893
-32 to 34    top                      core       4,552 / 3 = 1,517     1,588
-35          top                      register   about 50              83
+32 to 34    top                      core       4,552 / 3 = 1,517     1,588 to 1,589
+35          top                      register   about 50              85
 ==========  =======================  =========  ====================  ==============
 
-The top's ports carry all 36 chains. The longest chain (about 1,520 flops)
-loads in about 15 us at the 100 MHz shift clock. In revision 2 (release 1.1)
-chain 33 holds one more flop, the outside-mask flag (Baroghil-HA ECO 1,
-section 4), so it has 1,589 flops and inverts (run R041).
+The top's ports carry all 36 chains. The longest chain (1,589 flops) loads
+in about 16 us at the 100 MHz shift clock. The measured lengths are those
+of run R051.
 
 8. Floorplan
 ============
@@ -1012,10 +1014,11 @@ top        setup  29 ps median, 64 ps at the 90th            65 ps
                   the same with the platform's values
                   (runs R031 and R032)
 top        hold   0.7 ps median, 3.0 ps at the 90th          10 ps
-                  percentile and 15.9 ps at the 99th of the
-                  9,418 endpoints under 50 ps at FF, 9.7 ps
-                  at the 99th on the scan inputs, 14.1 ps on
-                  the endpoints left at the margin (run R046)
+                  percentile and 15.9 ps at the 99th of
+                  the 9,418 endpoints under 50 ps at FF,
+                  9.7 ps at the 99th on the scan inputs,
+                  14.1 ps on the endpoints left at the
+                  margin (run R046)
 top        slew   extraction 1.35 times the estimate on      40%
                   average over the 40 pins over the limit,
                   1.63 times at most (run R032)

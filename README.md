@@ -12,91 +12,102 @@ Tcl hooks.
 
 ![ha_top routed](doc/images/ha_top.png)
 
-*The routed top of run R045 at its freeze outline (552.96 x 276.48 um): the
+*The routed top of run R051 at its freeze outline (552.96 x 276.48 um): the
 eight slices in two rows of four, the north band with the steering and
 merge logic beside the mesh-stop pins, and the register block in the south
 band. The routed slice is in `doc/images/ha_slice.png`.*
 
-**Status: release 1.1 signed off; release 1.2 in work.** Release 1.1
-(commit 63eec5a) is signed off at both levels by one `make signoff` from a
-clean checkout (run R045), and stays buildable from that commit. Release
-1.2 keeps the function, the RTL, both testbenches, the constraints and
-every limit, and removes most of the top's hold buffers at their cause: the
-slices' clock pins are driven by a spine of the top's own, balanced against
-the north band's registers, and the flow's hold margin follows the
-measured gap between its estimate and extraction (runs R046 to R049). The
-flow at the head of main builds that top. It is not yet signed off: the
-ECO stage of the routed trial stopped with 117 router violations (run
-R048), and no `make signoff` has run on the head of main. Releases 1.0 and
-1.1 are described, with their figures, in `doc/release_notes.rst`.
+**Status: release 1.2 built, top not signed off; release 1.1 signed off.**
+Release 1.1 (commit 63eec5a, run R045) stays buildable from that commit.
+Release 1.2 corrects two faults of the released top: a register read that a
+core reset made again answered the next access, and the capture cycle of a
+scan pattern was timed in no mode. It carries release 1.1's outside-mask
+compare in the RTL, so the top is laid out once with both (run R051), and
+its clock distribution and hold repair are those of the work on the top's
+hold buffers (runs R046 to R049). The slice gives SIGNOFF PASS. The top's
+run gives SIGNOFF OPEN with 29 checks passed: every check of the
+specification's limits passes in func, shift and capture, and two of the
+project's own goals are open, hold at FF (+0.6 ps against +4.0 ps) and power
+(135.63 mW against under 135.45 mW), as are the own bounds on hold buffers
+and own instances (see Open items). The databases were built stage
+by stage in one build folder, and no `make signoff` from a clean checkout
+has run on this release.
 
 ## Targets and results
 
-The table gives each target of the specification against the release
-measurement, with the run (see `runs/`) and the commit behind it. Sign-off
-figures are the `signoff` command's, on extracted wires at every corner.
-The slice is the layout of run R037 (identical to R022 and R045, commit
-c3b0dd7 for its inputs) at 121.608 x 76.14 um, and the top the layout of
-run R045 at 552.96 x 276.48 um with eight copies of that slice, both of
-release 1.1.
+The table gives each target of the specification against the measurement,
+with the run (see `runs/`). Sign-off figures are the `signoff` command's, on
+extracted wires at every corner. The slice is the layout of run R037 (the
+same layout is rebuilt by every clean build, last in this release's build)
+at 121.608 x 76.14 um, and the top the layout of run R051 at 552.96 x 276.48
+um with eight copies of that slice, built at commit 9755653.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Core clock setup, func | slack >= 0 at SS with 5% OCV | slice SS +26.1 ps, TT +140.9 ps, FF +175.5 ps; top SS +10.6 ps, TT +303.6 ps, FF +460.4 ps | R037, R045 | c3b0dd7, 63eec5a |
-| Shift clock setup, 100 MHz | slack >= 0 | slice +8,776.1 ps at SS; top +1,195.4 ps | R037, R045 | c3b0dd7, 63eec5a |
-| Hold, func | slack >= 0 at SS and FF | slice SS +32.2 ps, TT +19.6 ps, FF +10.1 ps; top SS +23.1 ps, TT +21.5 ps, FF +4.0 ps | R037, R045 | c3b0dd7, 63eec5a |
-| Hold, shift | slack >= 0 at SS and FF | slice as in func; top SS +17.2 ps, TT +16.3 ps, FF +4.0 ps; the 151 paths between the top's domains, cut for hold in shift, each end on a D input that `scan_en` deselects (own check) | R037, R045 | c3b0dd7, 63eec5a |
-| Flat timing across the hierarchy | slack >= 0 | func slow +10.6 / +23.1 ps, func fast +460.4 / +4.0 ps, shift slow +1,195.4 / +17.2 ps, shift fast +1,224.2 / +4.0 ps (setup / hold, own script) | R045 | 63eec5a |
-| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 (top bench, 17 runs) | R045 | 63eec5a |
-| Latency, last response to completion | at most 11 cycles | 10 | R045 | 63eec5a |
-| Cells per slice | planned 25,300; the specification's limit gives 44,000 | 25,255 synthesized, 27,061 routed without fill and taps | R037 | c3b0dd7 |
-| Cells of the top's own | planned 24,700; the specification's limit gives 24,000 | 24,336 synthesized (at most 36,000 by the sign-off size check), 36,591 placed | R045 | 63eec5a |
-| Tracker entries per slice | 24 to 48 | 24 | R001, R002 | 8dd8e4f |
-| Slice utilization | 48% | 47.2% routed (own check) | R037 | c3b0dd7 |
-| Outlines at RTL freeze | slice 121.608 x 76.14 um, top 552.96 x 276.48 um | both levels routed at their outlines (sign-off size and goals checks) | R037, R045 | c3b0dd7, 63eec5a |
-| Channels between slices | at most 12 um | 11.448 um between columns and 10.26 um between rows (own check) | R045 | 63eec5a |
-| SLVT share per level | at most 32% | slice 15.9%, top 11.0% of routed logic instances (own check) | R045 | 63eec5a |
-| Cell list at every stage | no instance outside it | pass at every saved stage of both levels (own check), and in both hand-off cell reports of release 1.0's layouts (top 292,548 instances of 176 masters) | R045, B011 | 63eec5a, a0eb480 |
-| North-edge pin order | the stop's order | pass, 306 pins (own check) | R045 | 63eec5a |
-| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (own check and sign-off routing check) | R037, R045 | c3b0dd7, 63eec5a |
-| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD 1.74%, VSS 1.79%, with the bump feed points | R037, R045 | c3b0dd7, 63eec5a |
-| Power | | slice 15.43 mW in the workload run; top 135.5 mW in the same run with each slice at 15.43 mW (estimates: the register files have a typical view only) | R037, R045 | c3b0dd7, 63eec5a |
-| Clock skew at port registers | within 5% of the period | slice 6.1 ps; top 37.1 ps at SS against 62.5 ps | R037, R045 | c3b0dd7, 63eec5a |
-| Clock slew | 60 ps at TT | slice pass; top 33.7 ps | R037, R045 | c3b0dd7, 63eec5a |
-| Slew, capacitance | kit limits, and 320 ps at the top's outputs | slice pass (worst 270.5 ps, 19.3 fF); top pass (worst 294.8 ps, 19.8 fF), every port buffered | R037, R045 | c3b0dd7, 63eec5a |
-| Router violations and overflow | none | slice 0 and 0; top 0 after 7 passes (27 min on 13 threads) and 0, and 0 after the routes of both ECO passes | R037, R045 | c3b0dd7, 63eec5a |
-| DRC, LVS | no class beyond a stock block's | pass at both levels (LVS traced, no kit deck) | R037, R045 | c3b0dd7, 63eec5a |
-| Coverage of the RTL | 90% of lines and branches | slice 100% and 99.1%; top 100% and 100% | R037, R045 | c3b0dd7, 63eec5a |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 and 20; top 30 and 20 | R037, R045 | c3b0dd7, 63eec5a |
-| Gate-level runs | every bench run on both netlists | slice pass; top pass | R037, R045 | c3b0dd7, 63eec5a |
-| Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top (slice chains 892 and 893 flops, top core chains 1,588 and 1,589, register chain 84); own check | R045 | 63eec5a |
-| Control outputs after reset | never unknown | routed slice and routed top pass (own four-state run, 71 and 253 core cycles) | R045 | 63eec5a |
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock setup, func | slack >= 0 at SS with 5% OCV | slice SS +26.1 ps, TT +140.9 ps, FF +175.5 ps; top SS +18.1 ps, TT +294.0 ps, FF +447.0 ps | R037, R051 |
+| Scan clock setup, 100 MHz | slack >= 0 | slice +8,776.1 ps at SS; top shift and capture +1,184.7 ps | R037, R051 |
+| Hold, func | slack >= 0 at SS and FF | slice SS +32.2 ps, TT +19.6 ps, FF +10.1 ps; top SS +26.5 ps, TT +14.1 ps, FF +0.6 ps | R037, R051 |
+| Hold, shift and capture | slack >= 0 at SS and FF | slice as in func; top in both modes SS +26.5 ps, TT +14.1 ps, FF +0.6 ps; the 152 paths between the top's domains keep their hold checks in capture, and each ends on a D input that `scan_en` deselects in shift (own check) | R037, R051 |
+| Flat timing across the hierarchy | slack >= 0 | func slow +18.1 / +26.5 ps, func fast +447.0 / +0.6 ps, shift and capture slow +1,184.7 / +26.5 ps, shift and capture fast +1,217.2 / +0.6 ps (setup / hold, own script) | R051 |
+| Throughput (workload run) | 1000 req, 2000 rsp, 1000 out per kcycle | 1000, 2000, 1000 (top bench, 17 runs) | R051 |
+| Latency, last response to completion | at most 11 cycles | 10 | R051 |
+| Cells per slice | planned 25,300; the specification's limit gives 44,000 | 25,255 synthesized, 27,061 routed without fill and taps | R037 |
+| Cells of the top's own | planned 24,700; the specification's limit gives 24,000 | 24,630 synthesized (sign-off size check), 32,544 placed | R051 |
+| Tracker entries per slice | 24 to 48 | 24 | R001, R002 |
+| Slice utilization | 48% | 47.2% routed (own check) | R037 |
+| Outlines at RTL freeze | slice 121.608 x 76.14 um, top 552.96 x 276.48 um | both levels routed at their outlines (sign-off size and goals checks) | R037, R051 |
+| Channels between slices | at most 12 um | 11.448 um (own check) | R051 |
+| SLVT share per level | at most 32% | slice 15.9%, top 11.9% of routed logic instances (own check) | R037, R051 |
+| Cell list at every stage | no instance outside it | pass at every saved stage of both levels (own check) | R051 |
+| North-edge pin order | the stop's order | pass, 306 pins (own check) | R051 |
+| Layers | slice M1 to M6, top M1 to M7 | pass at both levels (own check and sign-off routing check) | R037, R051 |
+| Static IR drop | 0.5% slice, 2.5% top | slice VDD 0.28%, VSS 0.27%; top VDD 1.74%, VSS 1.79%, with the bump feed points | R037, R051 |
+| Power | | slice 15.43 mW in the workload run; top 135.63 mW in the same run with each slice at 15.43 mW (estimates: the register files have a typical view only) | R037, R051 |
+| Router violations and overflow | none | slice 0 and 0; top 0 after 8 passes (28 min on 13 threads), overflow 0, and 0 after the routes of the ECO passes | R037, R051 |
+| DRC, LVS | no class beyond a stock block's | pass at both levels (LVS traced, no kit deck) | R037, R051 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | both levels pass (sign-off) | R037, R051 |
+| Gate-level runs | every bench run on both netlists | slice pass; top pass | R037, R051 |
+| Scan chains | 4 per slice and 4 in the top, 36 ports | all 36 chains flush on the routed top (slice chains 892 and 893 flops, top core chains 1,588 and 1,589, register chain 85); own check | R051 |
+| Control outputs after reset | never unknown | routed slice and routed top pass (own four-state run, 71 and 253 core cycles) | R051 |
 
-Release 1.2 adds the following targets for the top, each measured so far on
-the runs named (own counts without fill, taps and slices).
+The project's own goals for the top, set by the work on its hold buffers,
+read as follows.
 
-| Target | Bound | Release 1.1 | Release 1.2 so far | Run |
-|---|---|---|---|---|
-| Hold buffers in the top | at most 2,000 (own check) | 6,920 | 1,676 at global route; 1,862 routed (trial) | R046, R049, R048 |
-| Own placed instances | at most 32,000 (own check) | 36,591 | 31,384 at global route; 31,604 routed (trial) | R045, R049, R048 |
-| Cell area of the top | under 4,955.7 um2 (goal) | 4,955.7 um2 | 4,592.2 um2 routed (trial, own sum) | R045, R048 |
-| Power, workload run | under 135.46 mW (goal) | 135.46 mW (top's own about 12.0 mW) | not measured | R045 |
-| Hold at FF, both modes | at least +4.0 ps (goal) | +4.0 ps | +5.0 ps on the ECO's extraction before its route (trial) | R045, R048 |
+| Goal | Bound | Release 1.1 (R045) | Release 1.2 (R051) |
+|---|---|---|---|
+| Hold buffers in the top (own check) | at most 2,000 | 6,920 | 2,111 |
+| Own placed instances (own check) | at most 32,000 | 36,591 | 32,544 |
+| Cell area of the top (sign-off goal) | under 4,955.7 um2 | 4,955.7 um2 | 4,714.5 um2 |
+| Power, workload run (sign-off goal) | under 135.46 mW | 135.46 mW | 135.63 mW |
+| Hold at FF, every mode (sign-off goal) | at least +4.0 ps | +4.0 ps | +0.6 ps |
 
 ## Open items
 
 Each stands in `signoff/pending` with its figure.
 
-- Release 1.2's top has no sign-off run, and its ECO route on the routed
-  trial held at 117 violations beside `u_slice4`'s north edge (run R048).
+- Hold at FF on the top is +0.6 ps in every mode, against the goal of
+  +4.0 ps, on paths inside the steering's response queue. The ECO stage
+  repaired hold to +5.1 ps on its own extraction, and its route took the
+  rest (run R051).
+- The top holds 2,111 hold buffers and 32,544 own instances, against the
+  bounds of 2,000 and 32,000 (run R051). The work on those bounds was
+  deferred behind this release's faults.
+- No `make signoff` from a clean checkout has run on release 1.2, and its
+  hand-off views are not written.
+- The review of this change (rows K1 and K2 of `doc/design_review.rst`)
+  found two more ways in which the register handshake can lose an
+  acknowledge: a register reset while `reg_req` is still held after it, and
+  a core reset within the requester's sampling window of `reg_ack`. Both
+  need an RTL change and a new layout.
+- The top's power in the workload run is 135.63 mW, 0.17 mW over its goal
+  (release 1.1's 135.46 mW).
 - The slice's ECO stage stopped on DRT-1231 in its route (run R027). The
   slice meets timing without it.
 - The top bench's seed 512 under the kit's Verilog cell models is not
   reproduced (run S001). The sign-off gate-level runs, seed 512 among them,
   pass on both netlists.
 - The pins do not show the core cycle in which a register access is taken,
-  so a flag set one edge late would pass the patched bench (ECO plan,
-  section 7).
+  so a flag set one edge late would pass the bench (ECO plan, section 7).
 
 The flow's own IR-drop report does not run on the top (PSM-0021, no feed
 points). The sign-off command's `ir` check, with the bump feed points of
@@ -122,29 +133,28 @@ line counts the passed and failed steps. Other targets:
 |---|---|
 | `make slice-final` | slice flow from synthesis to GDS, in `build/ha_slice/` |
 | `make top-final` | top flow to GDS against views of the routed slice, ECO included, in `build/ha_top/` |
-| `make signoff` | both levels to GDS, the sign-off command at both levels, flat timing and every own check on the final databases, then `make eco` for release 1.1 (hours) |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, flat timing in func, shift and capture, and every own check on the final databases (hours) |
 | `make check-flat` | flat timing of the top with all eight slices, from both levels' sign-off netlists and extractions |
 | `make check-scan-shift`, `make check-four-state` | scan flush of every chain, four-state reset run |
 | `make check-slice`, `make check-top`, `make check-final` | own floorplan, pin, layer, cell-list and SLVT checks |
 | `make check-selftest`, `make check-sim-selftest`, `make check-flat-selftest`, `make check-shift-domains-selftest`, `make check-same-line-selftest` | each own check fails on its bad inputs in `tests/cases/` |
 | `make top-eco` | ECO stage on the routed top: repair on its own extraction (hold to 5 ps), a buffer halfway along any net that extraction still reads over the slew limit, and a route of the touched nets, started again after DRT-1231 (runs R039, R048) |
-| `make top-eco-shift` | the same script in mode shift on the ECO's database, with only the nets from the `scan_in` ports free, which repairs the chains' input hold to 10 ps against `clk_scan` (run R045). `make top-final` runs both and takes its database |
+| `make top-eco-shift`, `make top-eco-capture` | the same script in mode shift with only the nets from the `scan_in` ports free (run R045; it changed nothing in run R051), then in mode capture at FF alone with only the nets between the two domains free, each repairing hold to 10 ps. `make top-final` runs all three, connects the supply pins of held cells and takes the last database |
 | `make slice-eco` | the same stage on the routed slice. `make slice-final` takes its database when there is one (its route stopped on DRT-1231 in run R027, and the slice meets timing without it) |
 | `make top-bumps` | writes the top's IR-drop feed points, `signoff/ha_top.bumps.toml` |
 | `make slice-rc` | fits the slice's layer RC (`flow/ha_slice/layer_rc.tcl`) to its routed layout and sign-off extraction |
-| `make check-shift-domains` | shows that every path between the top's two domains in shift ends on a D input that `scan_en` deselects |
+| `make check-shift-domains` | shows that every path between the top's two domains, whose hold is cut in shift, ends on a D input that `scan_en` deselects |
 | `make model` | both Murphi models with rumur (outside CI, about 7 minutes on 2 threads) |
-| `make eco` | release 1.1: the patch in `eco/` applied to a copy of the sources, its synthesis as the reference netlist, the scripted edit of the released routed top, the repair stage, the finish, the ECO's sign-off and the own checks on its database, in `build/ha_top_eco1/` (the last step of `make signoff`) |
 | `make check-same-line` | every slice bench run with a monitor outside the bench, which fails when a same-line bit is read before its pair's first link after a reset; it shows why the slice's one surviving mutant survives (run R026) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and cell-list report of both levels, and of release 1.1's top, from the signed layouts and extractions, in `build/handoff/`, each view loaded by the tool that uses it |
+| `make handoff` | GDS, LEF, Liberty (the top's per mode), netlists, SPEF, SDC and cell-list report of both levels from the signed layouts and extractions, in `build/handoff/`, each view loaded by the tool that uses it |
 | `scripts/hold_attribution.tcl`, `scripts/hold_correlation.tcl` | the top's hold buffers by stage, class and clock, and hold slack by estimate or extraction for `scripts/hold_correlation.py` (runs R046 to R049) |
 | `make handoff-selftest` | the cell report fails on a withdrawn flop and a missing layout, the load check on a model without a pin (`tests/cases/`) |
 | `make pictures` | small layout pictures of both final databases |
 
 Each flow stage reruns only when the content of its inputs changes. `build/`
 may be a link to a cache folder. The top's global route, detailed route and
-ECO stages run on 13, 13 and 12 threads, and release 1.1's edit and repair
-on 7 and 12, whatever `NUM_CORES` is, the counts of the release builds.
+ECO stages run on 13, 13 and 12 threads whatever `NUM_CORES` is, the counts
+of the release builds.
 This does not make a clean build repeat release 1.0's top (runs R044 and
 R045), but two clean builds on one kind of machine repeated each other up
 to the ECO stage.
@@ -166,9 +176,9 @@ The project needs these tools on the machine:
 |---|---|
 | `rtl/` | RTL, one module per file; `rtl/models/` holds the register file's behavioural model |
 | `tb/`, `model/` | testbenches, the slice reference model, the Murphi models |
-| `designs/` | design files of both levels for `signoff`, and of release 1.1's patched top |
-| `eco/` | release 1.1's patch to the RTL, the top bench and the reference model |
-| `constraints/` | SDC of both levels, modes func and shift |
+| `designs/` | design files of both levels for `signoff`, and of release 1.1's patched top (outside the build) |
+| `eco/` | release 1.1's outside-mask ECO: the patch and `eco.mk`, outside the build since release 1.2 holds the change in its RTL; they run at commit 63eec5a with `make eco`, together with `flow/ha_top/eco_outside_mask.tcl` and `signoff/ha_top_eco1.toml` |
+| `constraints/` | SDC of both levels, modes func, shift and, at the top, capture |
 | `flow/` | flow settings and Tcl hooks, `common/` shared by both levels |
 | `scripts/` | own checks, CI steps, layout pictures |
 | `signoff/` | sign-off configurations and the open items (`pending`); the `*.limits.toml` files are the specification's limits, unchanged |
