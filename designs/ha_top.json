@@ -71,8 +71,8 @@
       "+test=early_rsp +seed=5 +cases=request_sweep,kept_type",
       "+test=errors +seed=6 +cases=stray_ack,outside_reserved,outside_walk,outside_every",
       "+test=regs +seed=7 +cases=test_mode_access,write_at_core_reset,outside_clear",
-      "+test=core_reset +seed=8 +cases=writeback_after_reset,held_past_reset,outside_core_reset",
-      "+test=reg_reset +seed=9 +cases=outside_reg_reset",
+      "+test=core_reset +seed=8 +cases=writeback_after_reset,held_past_reset,ack_reset_window,outside_core_reset",
+      "+test=reg_reset +seed=9 +cases=held_past_reg_reset,outside_reg_reset",
       "+test=random +seed=11",
       "+test=wait_pairs +seed=12",
       "+test=forward_pairs +seed=13"

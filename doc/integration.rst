@@ -199,6 +199,11 @@ Port            Domain        Effect of a reset of this domain alone
                               ``reg_ack`` is 0. The core and the mesh
                               channels keep running. An access in flight is
                               abandoned, and its write takes effect or not.
+                              An acknowledged access whose ``reg_req`` is
+                              still held starts nothing after the reset.
+                              After power-up, ``reg_req`` must be 0 at a
+                              ``clk_reg`` edge while ``rst_reg_n`` is
+                              asserted.
 ==============  ============  =================================================
 
 The chip must reset the stop's ends of the five mesh channels with

@@ -118,8 +118,12 @@ Port              Dir    Width  Function
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, and holds them until ``reg_ack`` is 1. It then lowers
 ``reg_req`` when it chooses, and the block lowers ``reg_ack`` in answer. A new
-access may start once ``reg_ack`` is 0. An access counts as acknowledged until
-its ``reg_req`` falls, also across a core reset (section 7.1).
+access may start once ``reg_ack`` is 0. ``reg_ack`` is driven by a register in
+``clk_reg``, so it changes only just after a rising edge. The value of a
+signal at an edge is the value that the edge samples. An access whose
+``reg_ack`` was 1 at a ``clk_reg`` rising edge, while its ``reg_req`` was 1,
+counts as acknowledged until ``reg_req`` falls, also across a reset of either
+domain (section 7).
 
 While ``clk_core`` is at least four times as fast as ``clk_reg``, ``reg_ack``
 is 1 at the fourth or fifth ``clk_reg`` rising edge after the first edge at
@@ -618,39 +622,50 @@ the block returns no inbound credit, sends no message and takes none.
 The register port sees a core reset through a flag in ``clk_reg``, which is
 set as soon as ``rst_core_n`` is asserted and cleared by the second
 ``clk_reg`` rising edge after ``rst_core_n`` rises, so that edge still sees
-it set. ``reg_ack`` falls at once when ``rst_core_n`` is asserted, and no
-access is acknowledged while the flag is set.
+it set. ``reg_ack`` is 0 after the first ``clk_reg`` rising edge at which the
+flag is set, and no such edge raises it. Until that edge ``reg_ack`` and
+``reg_rdata`` keep the values of an access that the core had already
+answered.
 
-An access whose ``reg_ack`` was 1 at a ``clk_reg`` rising edge, while its
-``reg_req`` was 1, counts as acknowledged until ``reg_req`` falls. If a core
-reset comes while ``reg_req`` is still held after the acknowledge, the access
-is neither made again nor acknowledged again, and ``reg_ack`` stays 0 until
-``reg_req`` falls. An access whose ``reg_req`` is 1 at a ``clk_reg`` edge at
-which the flag is set, and which has not been acknowledged, ends as follows
-once the flag has cleared:
+If a core reset comes while ``reg_req`` is still held after the acknowledge,
+the access is neither made again nor acknowledged again, and ``reg_ack``
+stays 0 until ``reg_req`` falls. An access whose ``reg_req`` is 1 at a
+``clk_reg`` edge at which the flag is set, and which has not been
+acknowledged, ends as follows once the flag has cleared:
 
 - A write is acknowledged without effect and is not made again. Any effect
   that it had before the reset is undone by the reset, so a write of
   ``ENABLE`` or a clear of ``CORE_RESET`` never acts after it.
 - A read is made again and returns the values after the reset.
 
-An access whose acknowledge the reset removed before any ``clk_reg`` edge
-sampled it has not been acknowledged, and ends in this way. Every access
-therefore gets its own acknowledge and its own data. An access that starts
-after the flag has cleared, including one in the first ``clk_reg`` cycle after
-that, is made normally.
+Every access therefore gets its own acknowledge and its own data. An access
+that starts after the flag has cleared, including one in the first
+``clk_reg`` cycle after that, is made normally.
 
 7.2 Register reset alone
 ------------------------
 
 ``rst_reg_n`` resets the register port's handshake in ``clk_reg``. The core
-keeps running, and the mesh channels are unaffected. ``reg_ack`` is 0 while
-the register domain is in reset. An access in flight is abandoned, and its
-write takes effect or not. The first access after the reset ends is made
-normally once the previous access has finished in the core, within a few
-``clk_core`` cycles. This rests on the core answering an access within one
-``clk_reg`` period, which holds while ``clk_core`` is at least four times as
-fast as ``clk_reg``.
+keeps running, and the mesh channels are unaffected. The reset is asserted
+asynchronously and released through a two-stage synchronizer, so the domain
+leaves it on the second or third ``clk_reg`` rising edge after ``rst_reg_n``
+rises. ``reg_ack`` is 0 after the first ``clk_reg`` rising edge after
+``rst_reg_n`` is asserted, and stays 0 until the domain has left reset.
+
+An access that was acknowledged before the reset still counts as
+acknowledged until its ``reg_req`` falls. A ``reg_req`` held across the reset
+after its acknowledge therefore starts nothing, whatever ``reg_write``,
+``reg_addr`` and ``reg_wdata`` carry by then, and gets no second
+acknowledge. An access in flight that was not acknowledged is abandoned, and
+its write takes effect or not. If its ``reg_req`` is still 1 when the domain
+leaves reset, it is made from the start and acknowledged. The mark that
+records an acknowledge is not reset, so ``reg_req`` must be 0 at one
+``clk_reg`` edge or more while ``rst_reg_n`` is asserted after power-up.
+
+The first access after the reset ends is made normally once the previous
+access has finished in the core, within a few ``clk_core`` cycles. This rests
+on the core answering an access within one ``clk_reg`` period, which holds
+while ``clk_core`` is at least four times as fast as ``clk_reg``.
 
 8. Slice Ports
 ==============
