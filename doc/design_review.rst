@@ -413,24 +413,24 @@ The register port's behaviour at a core reset (interface section 7.1), the
 register domain's test clock taken from the core tree (specification
 sections 2.2 and 9) and the capture mode (section 2.3) were reviewed by a
 reader with no part in the change, who had the requirements, the plan and
-the changed sections. Its faults are the rows K1 to K4 below. K1 and K2 need
-a change of the RTL and a new layout, and stand open.
+the changed sections. Its faults are the rows K1 to K4 below. Mending K2
+showed one more race of the same kind (row K5).
 
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | Id     | Severity | Failing case                         | Fix                                | Test or run                        |
 +========+==========+======================================+====================================+====================================+
-| K1     | serious  | An access is acknowledged, the       | Open. Reset the acknowledged mark  | A bench case with rst_reg_n pulsed |
-|        |          | requester holds reg_req and changes  | to reg_req in the register reset,  | while reg_req is held after an     |
-|        |          | the address and data, and rst_reg_n  | so that a request held across it   | acknowledge and the bus changed;   |
-|        |          | pulses. The reset clears the mark,   | starts nothing, and state in       | not written yet.                   |
-|        |          | and the held reg_req starts a new    | interface 7.2 that such a request  |                                    |
-|        |          | access with the bus as it is then.   | must be lowered and made again.    |                                    |
+| K1     | serious  | An access is acknowledged, the       | The acknowledged mark is not       | Top bench case                     |
+|        |          | requester holds reg_req and changes  | cleared by the register reset, so  | held_past_reg_reset (reg_reset     |
+|        |          | the address and data, and rst_reg_n  | a request held across it starts    | run). R052.                        |
+|        |          | pulses. The reset clears the mark,   | nothing (interface 7.2).           |                                    |
+|        |          | and the held reg_req starts a new    |                                    |                                    |
+|        |          | access with the bus as it is then.   |                                    |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
-| K2     | serious  | rst_core_n falls shortly before a    | Open. Register reg_ack in clk_reg  | A bench case sweeping rst_core_n   |
-|        |          | clk_reg edge while reg_ack is 1.     | and take the mark from that flop,  | across the clk_reg period after    |
-|        |          | reg_ack falls at once, so the        | so that the block and the          | reg_ack rises, with the requester  |
-|        |          | requester, 4 ns away, can still take | requester see one value at each    | sampling through the 4 ns budget;  |
-|        |          | it while the mark's flop samples 0,  | edge.                              | not written yet.                   |
+| K2     | serious  | rst_core_n falls shortly before a    | reg_ack is the acknowledge         | Top bench case ack_reset_window    |
+|        |          | clk_reg edge while reg_ack is 1.     | register itself, and the mark is   | (core_reset run). R052.            |
+|        |          | reg_ack falls at once, so the        | taken from it, so that the block   |                                    |
+|        |          | requester, 4 ns away, can still take | and the requester see one value at |                                    |
+|        |          | it while the mark's flop samples 0,  | each edge (interface 7.1).         |                                    |
 |        |          | or goes metastable, and the read is  |                                    |                                    |
 |        |          | made again.                          |                                    |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
@@ -442,4 +442,12 @@ a change of the RTL and a new layout, and stand open.
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+
 | K4     | minor    | The integration notes give no port   | The budget table names capture     | R051: capture timed with no        |
 |        |          | budget for capture.                  | beside shift.                      | unconstrained port.                |
++--------+----------+--------------------------------------+------------------------------------+------------------------------------+
+| K5     | serious  | rst_core_n falls just before the     | reg_rdata is loaded on the         | Reading only. A zero-delay         |
+|        |          | clk_reg edge at which a read         | synchronized acknowledge alone,    | simulation cannot place the flag's |
+|        |          | completes. The flag reaches the      | without the flag.                  | fall inside a flop's setup window. |
+|        |          | acknowledge register in time to set  |                                    |                                    |
+|        |          | it but some reg_rdata flops too late |                                    |                                    |
+|        |          | to load, and the read is             |                                    |                                    |
+|        |          | acknowledged with old data bits.     |                                    |                                    |
 +--------+----------+--------------------------------------+------------------------------------+------------------------------------+

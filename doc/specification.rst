@@ -165,23 +165,30 @@ after writing the participant mask.
 A register access that meets a core reset is handled in ``clk_reg``. A
 core-in-reset flag is set directly by ``rst_core_n`` and released through a
 two-stage ``clk_reg`` synchronizer. While the flag is set it clears the
-acknowledge synchronizer and holds ``reg_ack`` at 0, and read data is captured
-into ``clk_reg`` only on the synchronized acknowledge while the flag is clear.
-An acknowledge that was in the synchronizer when the core reset began is lost,
-so ``reg_ack`` can never rise with reset data. A write that is still
-requested at a ``clk_reg`` edge while the flag is set is marked in ``clk_reg``
-and acknowledged without effect once the flag clears. Made again, it could
-set ``ENABLE`` over the reset mask or clear the new ``CORE_RESET``. A read is
-made again, because it changes nothing.
+acknowledge synchronizer and blocks the acknowledge register, which drives
+``reg_ack``. An acknowledge that was in the synchronizer when the core reset
+began is lost, so ``reg_ack`` can never rise with reset data. A write that is
+still requested at a ``clk_reg`` edge while the flag is set is marked in
+``clk_reg`` and acknowledged without effect once the flag clears. Made again,
+it could set ``ENABLE`` over the reset mask or clear the new ``CORE_RESET``. A
+read is made again, because it changes nothing.
 
 Both rules apply only to an access that has not been acknowledged. A second
 mark in ``clk_reg`` is set at an edge at which ``reg_req`` and ``reg_ack`` are
 both 1, and cleared at an edge at which ``reg_req`` is 0. It blocks a new
 start and the acknowledge without effect, so an access whose requester holds
-``reg_req`` across a core reset after its acknowledge is neither made nor
+``reg_req`` across a reset after its acknowledge is neither made nor
 acknowledged again. Made again, its acknowledge could answer the requester's
-next access. An acknowledge that the reset removed before an edge sampled it
-sets no mark, and its access ends as one not acknowledged.
+next access. The mark is not cleared by the register reset, so a request
+held across that reset starts nothing, whatever the bus carries by then.
+
+``reg_ack`` comes straight from a register, so the requester and the mark
+see the same value at every ``clk_reg`` edge. The flag and the register reset
+fall asynchronously, and a gate behind either could let the requester take
+an acknowledge that the mark missed. For the same reason ``reg_rdata`` is
+loaded on the synchronized acknowledge alone, not on the flag. Gated by the
+flag, a core reset just before an edge could set the acknowledge and leave
+some data bits unloaded.
 
 The core's request synchronizer leaves reset at 1, and the core takes a
 request only after it has seen it at 0. A core reset of a few cycles can end

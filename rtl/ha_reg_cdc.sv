@@ -85,10 +85,9 @@ module ha_reg_cdc
 
   always_ff @(posedge reg_clk) begin
     if (!rst_reg_sync_n) begin
-      request      <= 1'b0;
-      ack_held     <= 1'b0;
-      acknowledged <= 1'b0;
-      write_cut    <= 1'b0;
+      request   <= 1'b0;
+      ack_held  <= 1'b0;
+      write_cut <= 1'b0;
     end else begin
       if (start) begin
         request <= 1'b1;
@@ -100,16 +99,23 @@ module ha_reg_cdc
       end else if (!reg_req || !core_released) begin
         ack_held <= 1'b0;
       end
-      if (reg_req && reg_ack) begin
-        acknowledged <= 1'b1;
-      end else if (!reg_req) begin
-        acknowledged <= 1'b0;
-      end
       if (reg_req && reg_write && !core_released) begin
         write_cut <= 1'b1;
       end else if (dismiss || !reg_req) begin
         write_cut <= 1'b0;
       end
+    end
+  end
+
+  // Not cleared by the register reset, so that a request held across that
+  // reset after its acknowledge starts nothing, whatever the bus carries.
+  // reg_ack is 0 from the first edge of the reset, so only the fall of
+  // reg_req clears the mark then.
+  always_ff @(posedge reg_clk) begin
+    if (reg_req && reg_ack) begin
+      acknowledged <= 1'b1;
+    end else if (!reg_req) begin
+      acknowledged <= 1'b0;
     end
   end
 
@@ -122,14 +128,18 @@ module ha_reg_cdc
     end
   end
 
+  // Loaded without the flag, which falls asynchronously. Taken through
+  // complete, a core reset just before an edge could set ack_held and leave
+  // some data bits unloaded.
   always_ff @(posedge reg_clk) begin
-    if (complete) begin
+    if (request && acknowledge_synced) begin
       reg_rdata <= core_rdata;
     end
   end
 
-  // Both reset flags fall asynchronously, so reg_ack drops at once
-  assign reg_ack = ack_held && core_released && rst_reg_sync_n;
+  // A register output, so the requester and the acknowledged mark see the
+  // same value at every edge even when a reset falls just before one
+  assign reg_ack = ack_held;
 
   // ================================================================
   // Core clock side
