@@ -4,7 +4,9 @@
 
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES   := func shift capture
+# Capture is a mode of the top alone, since a slice has one clock
+HANDOFF_SLICE_MODES := func shift
+HANDOFF_TOP_MODES   := func shift capture
 HANDOFF_JOBS    ?= 2
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_STA      = sta -no_init -no_splash -exit
@@ -34,7 +36,7 @@ handoff-inputs: slice-cells
 # ---------------------------------------------------------------- common views
 # $(1) level, $(2) its flow configuration, $(3) make variables for it,
 # $(4) the hardened blocks inside it, $(5) the build of that level whose
-# views are written, which names their folder
+# views are written, which names their folder, $(6) its modes
 define handoff_common
 	rm -rf $(HANDOFF_DIR)/$(5)
 	mkdir -p $(HANDOFF_DIR)/$(5)/logs
@@ -54,7 +56,7 @@ define handoff_common
 	    $(HANDOFF_OPENROAD) flow/common/write_netlists.tcl > $(HANDOFF_DIR)/$(5)/logs/netlists.log 2>&1
 	grep "^netlists:" $(HANDOFF_DIR)/$(5)/logs/netlists.log
 
-	printf "%s\n" $(HANDOFF_MODES) | xargs -P $(HANDOFF_JOBS) -I {} bash -c \
+	printf "%s\n" $(6) | xargs -P $(HANDOFF_JOBS) -I {} bash -c \
 	    'SDC_SETTINGS=$(HANDOFF_DIR)/$(5)/logs/settings.tcl SDC_DB=$(BUILD)/$(5)/final.odb \
 	     SDC_SPEF=$(SIGNOFF_OUT)/$(5)/parasitics/SS.spef SDC_IN=constraints/$(1).sdc SDC_MODE={} \
 	     SDC_OUT=$(HANDOFF_DIR)/$(5)/$(1)_{}.sdc \
@@ -73,7 +75,7 @@ endef
 # leaves its own SDC and SPEF files behind under the names of the hand-off
 # files, so it works in a folder of its own.
 handoff-slice: handoff-inputs
-	$(call handoff_common,ha_slice,$(SLICE_CONFIG),,fakeregfile_64x64,ha_slice)
+	$(call handoff_common,ha_slice,$(SLICE_CONFIG),,fakeregfile_64x64,ha_slice,$(HANDOFF_SLICE_MODES))
 	printf "%s\n" $(HANDOFF_CORNERS) | xargs -P $(HANDOFF_JOBS) -I {} bash -c \
 	    'VIEW_CORNER={} VIEW_SETTINGS=$(HANDOFF_DIR)/ha_slice/logs/settings.tcl \
 	     SLICE_DB=$(BUILD)/ha_slice/final.odb SLICE_SDC=constraints/ha_slice.sdc VIEWS_DIR=$(HANDOFF_DIR)/ha_slice/logs/views \
@@ -86,8 +88,8 @@ handoff-slice: handoff-inputs
 # registers from different ports (clk_core and clk_reg, or clk_scan). $(1)
 # is the build of the top.
 define handoff_top
-	$(call handoff_common,ha_top,$(TOP_CONFIG),TOP_VIEWS=$(abspath $(TOP_VIEWS)),ha_slice,$(1))
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done \
+	$(call handoff_common,ha_top,$(TOP_CONFIG),TOP_VIEWS=$(abspath $(TOP_VIEWS)),ha_slice,$(1),$(HANDOFF_TOP_MODES))
+	for mode in $(HANDOFF_TOP_MODES); do for corner in $(HANDOFF_CORNERS); do echo $$mode $$corner; done; done \
 	| xargs -P $(HANDOFF_JOBS) -L 1 bash -c \
 	    'VIEW_MODE=$$0 VIEW_CORNER=$$1 VIEW_SETTINGS=$(HANDOFF_DIR)/$(1)/logs/settings.tcl \
 	     VIEW_SLICE_VIEWS=$(TOP_VIEWS) TOP_DB=$(BUILD)/$(1)/final.odb TOP_SDC=constraints/ha_top.sdc \
@@ -114,7 +116,7 @@ handoff-load:
 	tech=$$(sed -n 's/^set setting(TECH_LEF) {\(.*\)}/\1/p' $(HANDOFF_DIR)/ha_slice/logs/settings.tcl); \
 	load $(HANDOFF_DIR)/ha_slice/logs/load_views.log env LOAD_PART=views LOAD_NAME=ha_slice \
 	    LOAD_DIR=$(HANDOFF_DIR)/ha_slice LOAD_TECH_LEF=$$tech $(HANDOFF_OPENROAD) scripts/check/handoff_load.tcl; \
-	for top in ha_top; do for mode in $(HANDOFF_MODES); do \
+	for top in ha_top; do for mode in $(HANDOFF_TOP_MODES); do \
 	    mkdir -p $(HANDOFF_DIR)/$$top/load/$$mode; \
 	    cp $(HANDOFF_DIR)/$$top/ha_top.lef $(HANDOFF_DIR)/$$top/load/$$mode/; \
 	    for corner in $(HANDOFF_CORNERS); do \
@@ -128,13 +130,14 @@ handoff-load:
 	    settings=$(HANDOFF_DIR)/$$level/logs/settings.tcl; \
 	    libs() { sed -n "s/^set setting($$1) {\(.*\)}/\1/p" $$settings; }; \
 	    extra=$$(test $$level = ha_slice && echo $(HANDOFF_REGFILE) || echo $(TOP_VIEWS)/ha_slice_typical.lib); \
+	    modes=$$(test $$level = ha_slice && echo "$(HANDOFF_SLICE_MODES)" || echo "$(HANDOFF_TOP_MODES)"); \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        case $$corner in \
 	            slow)    corner_libs="$$(libs SLOW_LIB_FILES)";; \
 	            fast)    corner_libs="$$(libs FAST_LIB_FILES)";; \
 	            typical) corner_libs="$$(libs TC_NLDM_LIB_FILES) $$extra";; \
 	        esac; \
-	        for mode in $(HANDOFF_MODES); do \
+	        for mode in $$modes; do \
 	            echo "$$level $$level $$corner $$mode $$corner_libs"; \
 	        done; \
 	    done; \
