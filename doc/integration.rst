@@ -34,7 +34,7 @@ slice      121.608 x 76.14 um      1.597:1      R0 inside the top, two rows of
 
 The top is placed R0, so that its north edge faces the mesh stop with its
 pins in the stop's order (section 2). The origin of both abstracts is the
-lower-left corner of the outline. The routed top of run R051 is built at
+lower-left corner of the outline. The routed top of run R052 is built at
 this outline with eight copies of the slice of run R037.
 
 2. Pins
@@ -129,7 +129,7 @@ their drops add. The shares and the measured drops are as follows.
 =========  ======  =======  ===========================================  ======
 Level      Share   Drop     Measured                                     Run
 =========  ======  =======  ===========================================  ======
-top        2.5%    17.5 mV  VDD 1.74% (12.2 mV), VSS 1.79% (12.5 mV)     R051
+top        2.5%    17.5 mV  VDD 1.74% (12.2 mV), VSS 1.79% (12.5 mV)     R052
 slice      0.5%    3.5 mV   VDD 0.28%, VSS 0.27%                         R037
 =========  ======  =======  ===========================================  ======
 
@@ -147,7 +147,7 @@ the figure that the IR-drop analysis uses.
 Level      Power      Basis                                           Run
 =========  =========  ==============================================  ======
 slice      15.43 mW   its own sign-off power run                      R037
-top        135.6 mW    the top with each slice at 15.43 mW             R051
+top        135.6 mW   the top with each slice at 15.43 mW             R052
 =========  =========  ==============================================  ======
 
 5. Clocks
@@ -273,11 +273,11 @@ Chains      Owner                  Domain     Flops            Run
 ==========  =====================  =========  ===============  ======
 0 to 31     slice ``k``: 4k to     core       892 or 893       R018
             4k+3                              each
-32 to 34    top                    core       1,588 or 1,589   R051
-35          top                    register   85               R051
+32 to 34    top                    core       1,588 or 1,589   R052
+35          top                    register   85               R052
 ==========  =====================  =========  ===============  ======
 
-All 36 chains flush on the routed top of run R051. The longest chain loads in
+All 36 chains flush on the routed top of run R052. The longest chain loads in
 about 16 us at 100 MHz.
 
 9. Views
@@ -357,16 +357,19 @@ sign-off are these.
 =======  =======  ==========  =========  ==========  =========  =======
 Block    Mode     SS setup    SS hold    FF setup    FF hold    Run
 =======  =======  ==========  =========  ==========  =========  =======
-top      func     +18.1       +26.5      +447.0      +0.6       R051
-top      shift    +1,184.7    +26.5      +1,217.2    +0.6       R051
-top      capture  +1,184.7    +26.5      +1,217.2    +0.6       R051
+top      func     +19.9       +18.6      +432.3      +3.1       R052
+top      shift    +5,206.4    +12.6      +5,508.4    +3.1       R052
+top      capture  +5,206.4    +12.6      +5,508.4    +3.1       R052
 slice    func     +26.1       +32.2      +175.5      +10.1      R037
 slice    shift    +8,776.1    +32.2      +8,925.6    +10.1      R037
 =======  =======  ==========  =========  ==========  =========  =======
 
-The top's worst hold in every mode is a path inside the steering's response
-queue. The 152 paths between the two domains meet hold in capture with
-more room. Flat timing of the top with its eight slices reads the same in every mode and corner (own script, run R051).
+The top's worst hold in every mode is a scan hop in the steering's input
+register. The 152 paths between the two domains meet hold in capture with
+more room. The reset paths, held to 1.25 ns from ``rst_core_n`` and
+``rst_reg_n`` to the synchronizers, read +1,168.2 ps at SS in every mode.
+Flat timing of the top with its eight slices reads the same in every mode
+and corner, with the reset paths counted as setup (own script, run R052).
 
 11. Estimates
 =============
@@ -389,11 +392,11 @@ top after the outside-mask ECO, with the project's own checks passing, and
 ``make handoff`` on its databases built and loaded every view (run B014).
 
 Release 1.2 keeps every pin, port budget and view format, and adds the
-capture mode. Its slice gives SIGNOFF PASS. Its top (run R051) meets every
+capture mode. Its slice gives SIGNOFF PASS. Its top (run R052) meets every
 limit of the specification in func, shift and capture and gives SIGNOFF
 OPEN, because the project's goals of +4.0 ps of hold at FF and of power
-under release 1.1's read +0.6 ps and 135.63 mW, and its own bounds on hold
-buffers and own instances are missed.
-The figures above are release 1.2's where they name run R051. No ``make
-signoff`` from a clean checkout and no ``make handoff`` have run on it, so
-the delivered views are still release 1.1's.
+under release 1.1's read +3.1 ps and 135.59 mW, and its own bound on own
+instances is missed by 27. The figures above are release 1.2's where they
+name run R052. ``make handoff`` on its databases wrote and loaded every view
+of both levels (run R052), so the views in ``build/handoff/`` are release
+1.2's. No ``make signoff`` from a clean checkout has run on it.

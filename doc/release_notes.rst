@@ -21,17 +21,23 @@ with every change since release 1.0.
 - Register port. A requester may hold ``reg_req`` after ``reg_ack`` for as
   long as it likes. If a core reset came in that time, the read was made
   again once the reset had ended, and its acknowledge answered the
-  requester's next access with the wrong data. An access whose ``reg_ack``
-  was 1 at a ``clk_reg`` edge now counts as acknowledged until ``reg_req``
-  falls, and is neither made nor acknowledged again (Baroghil-HA Interface,
-  section 7.1). ``ID`` still reads revision 2.
+  requester's next access with the wrong data. A register reset in that
+  time started a new access with whatever the bus then carried, and a core
+  reset just before a ``clk_reg`` edge could let the requester take an
+  acknowledge that the block did not count. An access whose ``reg_ack`` was
+  1 at a ``clk_reg`` edge now counts as acknowledged until ``reg_req`` falls,
+  across a reset of either domain, and is neither made nor acknowledged
+  again. ``reg_ack`` now comes straight from a register, so it falls at the
+  first ``clk_reg`` edge of a reset rather than at once, and ``reg_req``
+  must be 0 at an edge of the power-up register reset (Baroghil-HA
+  Interface, sections 2.3, 7.1 and 7.2). ``ID`` still reads revision 2.
 - Scan capture. The capture cycle of a scan pattern was timed in no mode,
   and the register domain's tree took ``clk_scan`` about 400 ps ahead of the
   core's, so the 152 paths between the domains raced on every capture
   pulse. Capture is now a sign-off mode of the top, and the register
   domain's multiplexer takes its test clock from a branch of the core tree,
   chosen by the tree stage so that both directions meet hold at SS and FF
-  (specification sections 2.3 and 9, runs R050 and R051).
+  (specification sections 2.3 and 9, runs R050 to R052).
 
 The outside-mask compare of release 1.1 is in the RTL, bench and model, so
 the top needs no ECO. The ECO's patch and scripts stay in the tree outside
@@ -40,30 +46,32 @@ slices (a spine of the top's own) and its hold margins come from the work
 on the top's hold buffers (runs R046 to R049), which is deferred. The slice
 is unchanged.
 
-The top's figures against release 1.1's are these (run R051, sign-off on
+The top's figures against release 1.1's are these (run R052, sign-off on
 extracted wires).
 
 ===============================  ==========================  ==========================
-Item                             Release 1.1 (R045)          Release 1.2 (R051)
+Item                             Release 1.1 (R045)          Release 1.2 (R052)
 ===============================  ==========================  ==========================
-Sign-off                         SIGNOFF PASS                SIGNOFF OPEN, 29 checks,
+Sign-off                         SIGNOFF PASS                SIGNOFF OPEN, 28 checks,
                                                              goals open
-Setup func SS / TT / FF          +10.6 / +303.6 / +460.4 ps  +18.1 / +294.0 / +447.0 ps
-Hold func SS / TT / FF           +23.1 / +21.5 / +4.0 ps     +26.5 / +14.1 / +0.6 ps
-Hold shift SS / TT / FF          +17.2 / +16.3 / +4.0 ps     +26.5 / +14.1 / +0.6 ps
-Hold capture SS / TT / FF        not timed                   +26.5 / +14.1 / +0.6 ps
+Setup func SS / TT / FF          +10.6 / +303.6 / +460.4 ps  +19.9 / +310.3 / +432.3 ps
+Hold func SS / TT / FF           +23.1 / +21.5 / +4.0 ps     +18.6 / +13.0 / +3.1 ps
+Hold shift SS / TT / FF          +17.2 / +16.3 / +4.0 ps     +12.6 / +9.5 / +3.1 ps
+Hold capture SS / TT / FF        not timed                   +12.6 / +9.5 / +3.1 ps
 IR drop VDD / VSS                1.74% / 1.79%               1.74% / 1.79%
-Power (estimate)                 135.46 mW                   135.63 mW
-Cell area                        4,955.7 um2                 4,714.5 um2
-Hold buffers (own count)         6,920                       2,111
-Own placed instances             36,591                      32,544
+Power (estimate)                 135.46 mW                   135.59 mW
+Cell area                        4,955.7 um2                 4,614.9 um2
+Hold buffers (own count)         6,920                       1,808
+Own placed instances             36,591                      32,027
 ===============================  ==========================  ==========================
 
-Release 1.2 is not signed off. Its hold at FF of +0.6 ps meets the limit
+Release 1.2 is not signed off. Its hold at FF of +3.1 ps meets the limit
 but misses the project's goal of +4.0 ps, its power misses its goal by
-0.17 mW, and the own bounds on hold buffers and own instances are missed (``signoff/pending``). The databases
-were built stage by stage in one build folder. No ``make signoff`` from a
-clean checkout and no ``make handoff`` have run on this release.
+0.13 mW, and the own bound on own instances is missed by 27
+(``signoff/pending``). The databases were built stage by stage in one
+build folder, and no ``make signoff`` from a clean checkout has run on this
+release. ``make handoff`` on those databases wrote every view of both levels
+and loaded each in the tool that uses it (run R052).
 
 
 2. Release 1.1

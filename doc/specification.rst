@@ -555,7 +555,7 @@ Chains      Owner                    Domain     Flops per chain       Measured
 
 The top's ports carry all 36 chains. The longest chain (1,589 flops) loads
 in about 16 us at the 100 MHz shift clock. The measured lengths are those
-of run R051.
+of run R052.
 
 8. Floorplan
 ============
@@ -812,9 +812,9 @@ registers at SS, and buffers before the input then bring the offset to
 25 ps. The register tree and the buffers lose more of their delay at FF than
 the core tree's long south leg, so the offset at SS centres the hold of both
 directions at FF, and a deeper net widens the window because more of the
-path is shared. In run R051 the input sits on the second level of the core
-register tree (554 ps at SS) behind 3 buffers, and the register domain
-clocks at 760 ps against 729 ps at SS. The ECO stage's capture pass repairs
+path is shared. In run R052 the input sits on the second level of the core
+register tree (547 ps at SS) behind 4 buffers, and the register domain
+clocks at 769 ps against 737 ps at SS. The ECO stage's capture pass repairs
 what extraction leaves under 10 ps.
 
 10. Power Grid and IR Drop

@@ -17,19 +17,19 @@ ha_top,bench_latency_cycles,10
 ha_top,bench_out_per_kcycle,1000
 ha_top,bench_req_per_kcycle,1000
 ha_top,bench_rsp_per_kcycle,2000
-ha_top,cell_area_um2,4714.46
+ha_top,cell_area_um2,4614.92
 ha_top,core_area_um2,149318
 ha_top,die_area_um2,152882
 ha_top,excepted_endpoints,492
 ha_top,exceptions,19
-ha_top,hold_slack_ns,0.000596
+ha_top,hold_slack_ns,0.003089
 ha_top,max_delays_ns,1.25
 ha_top,period_ns,1.25
-ha_top,power_mw,135.633
-ha_top,setup_slack_ns,0.018073
-ha_top,synth_cells,24630
+ha_top,power_mw,135.587
+ha_top,setup_slack_ns,0.019892
+ha_top,synth_cells,24776
 ha_top,timed_endpoints,32606
-ha_top,wire_length_um,551346
+ha_top,wire_length_um,536600
 ha_top_eco1,bench_cycles,1493
 ha_top_eco1,bench_latency_cycles,10
 ha_top_eco1,bench_out_per_kcycle,1000
