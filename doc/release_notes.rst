@@ -52,7 +52,7 @@ extracted wires).
 ===============================  ==========================  ==========================
 Item                             Release 1.1 (R045)          Release 1.2 (R052)
 ===============================  ==========================  ==========================
-Sign-off                         SIGNOFF PASS                SIGNOFF OPEN, 28 checks,
+Sign-off                         SIGNOFF PASS                SIGNOFF OPEN, 29 checks,
                                                              goals open
 Setup func SS / TT / FF          +10.6 / +303.6 / +460.4 ps  +19.9 / +310.3 / +432.3 ps
 Hold func SS / TT / FF           +23.1 / +21.5 / +4.0 ps     +18.6 / +13.0 / +3.1 ps

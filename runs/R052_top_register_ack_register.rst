@@ -75,7 +75,10 @@ the domains with 4 buffers and routed 7 nets to 0 violations.
 
 ``signoff run signoff/ha_top.toml -j 14 --record`` at commit 853840a read
 SIGNOFF OPEN with 28 checks passed and ``goals`` open. Every check of the
-specification's limits passes in func, shift and capture.
+specification's limits passes in func, shift and capture. A second run of
+the same databases at commit 4c64390, with the pending rows and the
+recorded figures of this run, read SIGNOFF OPEN with 29 checks passed, the
+``record`` check now comparing the figures equal.
 
 =======  =========  ========  =========  ========  =========  ========
 Mode     SS setup   SS hold   TT setup   TT hold   FF setup   FF hold

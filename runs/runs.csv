@@ -68,4 +68,4 @@ R048,2026-12-23,8a1d013,ha_top,ECO stage (spine of R047 with 10 ps hold margin; 
 R049,2026-12-23,8a1d013,ha_top,global route (spine rooted beside the multiplexer),0.0653,0,0.0100,0,,4576,"register tree 60 ps earlier at SS; 3 buffers at the spine's root and one before each lower slice's pin; slice pins within 16 ps of each other at SS and FF; hold buffers 1230 after the tree and 446 at global route (1676: chain hops 777, ports 620, into slices 237); 31384 own instances"
 R050,2026-12-24,a4d6253,ha_top,clock tree (delay at the register domain's test input; trial),,,,,,,"27 BUFx6f before the register multiplexer's clk_scan input put the register domain at 697.4 ps against 696.8 ps for the crossing's core registers at SS; capture hold between the domains on the tree's estimates: SS -67.4 / +109.4 ps, FF -137.3 / +123.6 ps (register to core / core to register); the two trees share only the port, so no delay meets both at FF; replaced by the tap of run R051"
 R051,2026-12-24,9755653,ha_top,sign-off (capture timed; register-port fix; outside-mask compare in the RTL),0.0181,0,0.0006,0,0,4714.5,"register multiplexer's test input on the core tree's clknet_2_0_1 with 3 buffers, register domain 31 ps after the crossing's core registers at SS; hold buffers 1431 after the tree, 635 at global route, 2111 in the final top; 32544 own instances; route 0 violations in 8 passes; ECO func pass 99 nets, shift pass no change, capture pass (fast corner alone) 1 path from -19.9 ps, 5 nets; sign-off hold FF +0.6 ps in every mode (goal +4.0 ps missed); flat timing pass in 3 modes at 2 corners"
-R052,2026-12-24,853840a,ha_top,sign-off (reg_ack from a register; acknowledged mark kept through the register reset),0.0199,0,0.0031,0,0,4614.9,"RTL at eeeacdc (review rows K1, K2, K5); register multiplexer's test input on clknet_2_0_1 with 4 buffers, register domain 32 ps after the crossing's core registers at SS; hold buffers 1290 after the tree, 496 at global route, 1808 in the final top (bound 2000 met); 32027 own instances (bound 32000); route 0 violations after 4 passes; ECO func pass 39 nets, shift pass no change, capture pass 2 paths from -22.9 ps, 7 nets; SIGNOFF OPEN with 28 checks, hold FF +3.1 ps (goal +4.0 ps), power 135.59 mW (goal 135.45); flat timing, scan shift, four-state and make handoff pass"
+R052,2026-12-24,853840a,ha_top,sign-off (reg_ack from a register; acknowledged mark kept through the register reset),0.0199,0,0.0031,0,0,4614.9,"RTL at eeeacdc (review rows K1, K2, K5); register multiplexer's test input on clknet_2_0_1 with 4 buffers, register domain 32 ps after the crossing's core registers at SS; hold buffers 1290 after the tree, 496 at global route, 1808 in the final top (bound 2000 met); 32027 own instances (bound 32000); route 0 violations after 4 passes; ECO func pass 39 nets, shift pass no change, capture pass 2 paths from -22.9 ps, 7 nets; SIGNOFF OPEN with 28 checks (29 at 4c64390 with the figures recorded), hold FF +3.1 ps (goal +4.0 ps), power 135.59 mW (goal 135.45); flat timing, scan shift, four-state and make handoff pass"

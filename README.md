@@ -26,7 +26,7 @@ pattern as a mode of its own. It carries release 1.1's outside-mask compare
 in the RTL, so the top is laid out once with all of it (run R052), and its
 clock distribution and hold repair are those of the work on the top's hold
 buffers (runs R046 to R049). The slice gives SIGNOFF PASS. The top's run
-gives SIGNOFF OPEN with 28 checks passed and the goals open: every check of
+gives SIGNOFF OPEN with 29 checks passed and the goals open: every check of
 the specification's limits passes in func, shift and capture, and two of
 the project's own goals are missed, hold at FF (+3.1 ps against +4.0 ps)
 and power (135.59 mW against under 135.45 mW), as is the own bound on own
