@@ -332,17 +332,16 @@ and on models whose arcs differ between corners.
 The cell-list report lists every master with its count, its threshold class
 and its verdict against the approved list, and fails on an instance outside
 the list or an SLVT share above 32%. Physical cells count as instances, and
-the SLVT share counts logic cells only. The reports of the layouts of
-releases 1.0 and 1.1 read as follows. Release 1.2's views are not written
-yet.
+the SLVT share counts logic cells only. The delivered views of release 1.2
+are written from the slice of run R037 and the top of run R052, whose
+reports read as follows.
 
 =========  ==========  ===========  ==========  =============  ========
 Block      Layout      Instances    Masters     SLVT share     Outside
                                                                the list
 =========  ==========  ===========  ==========  =============  ========
 slice      run R037    67,333       159         15.9%          none
-top        run R039    292,548      176         11.0%          none
-top, 1.1   run R041    292,650      176         10.9%          none
+top        run R052    288,192      171         11.0%          none
 =========  ==========  ===========  ==========  =============  ========
 
 The top's count holds its own cells and the eight slice instances, whose

@@ -723,8 +723,9 @@ Output           Timing
 ``count_req``    pulses 2 cycles after every valid request, also one that
                  is dropped as an error
 ``count_cmp``    pulses with ``cmp_valid``
-``busy``         1 from the third cycle after a request, or the fifth after
-                 a response, that makes an entry live, until the cycle in
-                 which the completion that retires the last live entry is
-                 valid at ``cmp_valid``
+``busy``         1 from the third cycle after an entry's request or the
+                 fifth after the response that makes it live, whichever is
+                 earlier, until the cycle in which the completion that
+                 retires the last live entry is valid at ``cmp_valid``, in
+                 which it is 0
 ===============  ============================================================
